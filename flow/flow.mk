@@ -104,37 +104,47 @@ $(foreach level,$(PNR_LEVELS),$(eval $(call level_rules,$(level))))
 outline-dmc_channel: build/pnr/dmc_channel/results/asap7/dmc_channel/base/1_synth.odb
 	$(call orfs,dmc_channel) run RUN_SCRIPT=$(CURDIR)/flow/outline.tcl RUN_LOG_NAME_STEM=outline
 
-# partition layout from placement to GDS, with the settings of route.mk on top of the placement's
-dmc_channel_ROUTE_SCRIPTS = flow/scan_stitch.tcl flow/pre_cts.tcl flow/post_cts.tcl
+# layout from placement to GDS, with the settings of route.mk on top of the placement's
+ROUTE_SCRIPTS = flow/pre_cts.tcl flow/post_cts.tcl
+dmc_channel_ROUTE_SCRIPTS = flow/scan_stitch.tcl
+cahow_dmc_ROUTE_SCRIPTS = flow/scan_stitch_top.tcl
+dmc_channel_FINAL_INPUTS =
+cahow_dmc_FINAL_INPUTS = flow/mesh_rc.tcl build/pnr/dmc_channel/final.gds
 
-build/pnr/dmc_channel/stamps/cts: build/pnr/dmc_channel/stamps/place flow/dmc_channel/route.mk $(dmc_channel_ROUTE_SCRIPTS) FORCE
-	$(stamp)
+define route_rules
+$$($(1)_STAMPS)/cts: $$($(1)_STAMPS)/place flow/$(1)/route.mk $(ROUTE_SCRIPTS) $$($(1)_ROUTE_SCRIPTS) FORCE
+	$$(stamp)
 
-build/pnr/dmc_channel/stamps/final: build/pnr/dmc_channel/stamps/cts flow/route_report.tcl FORCE
-	$(stamp)
+$$($(1)_STAMPS)/final: $$($(1)_STAMPS)/cts flow/route_report.tcl $$($(1)_FINAL_INPUTS) FORCE
+	$$(stamp)
 
-$(dmc_channel_RESULTS)/4_cts.odb: build/pnr/dmc_channel/stamps/cts $(dmc_channel_RESULTS)/3_place.odb
-	$(call orfs,dmc_channel,route) do-4_1_cts do-4_cts
+$$($(1)_RESULTS)/4_cts.odb: $$($(1)_STAMPS)/cts $$($(1)_RESULTS)/3_place.odb
+	$$(call orfs,$(1),route) do-4_1_cts do-4_cts
 
-$(dmc_channel_RESULTS)/5_1_grt.odb: $(dmc_channel_RESULTS)/4_cts.odb
-	$(call orfs,dmc_channel,route) do-5_1_grt
+$$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb
+	$$(call orfs,$(1),route) do-5_1_grt
 
-$(dmc_channel_RESULTS)/5_route.odb: $(dmc_channel_RESULTS)/5_1_grt.odb
-	$(call orfs,dmc_channel,route) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_1_grt.odb
+	$$(call orfs,$(1),route) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(dmc_channel_RESULTS)/6_final.odb: build/pnr/dmc_channel/stamps/final $(dmc_channel_RESULTS)/5_route.odb
-	$(call orfs,dmc_channel,route) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+$$($(1)_RESULTS)/6_final.odb: $$($(1)_STAMPS)/final $$($(1)_RESULTS)/5_route.odb
+	$$(call orfs,$(1),route) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
 # the DEF as written before extraction, which drops the router's patches
-build/pnr/dmc_channel/final.def: $(dmc_channel_RESULTS)/6_final.odb
-	cp $(dmc_channel_RESULTS)/6_final.def $@
+build/pnr/$(1)/final.def: $$($(1)_RESULTS)/6_final.odb
+	cp $$($(1)_RESULTS)/6_final.def $$@
 
-build/pnr/dmc_channel/final.gds: $(dmc_channel_RESULTS)/6_final.odb
-	$(call orfs,dmc_channel,route) do-gds
-	cp $(dmc_channel_RESULTS)/6_final.gds $@
+build/pnr/$(1)/final.gds: $$($(1)_RESULTS)/6_final.odb
+	$$(call orfs,$(1),route) do-gds
+	cp $$($(1)_RESULTS)/6_final.gds $$@
 
-.PHONY: route-dmc_channel
-route-dmc_channel: build/pnr/dmc_channel/final.def build/pnr/dmc_channel/final.gds $(PARTITION_VIEWS)
+.PHONY: route-$(1)
+route-$(1): build/pnr/$(1)/final.def build/pnr/$(1)/final.gds
+endef
+
+$(foreach level,$(PNR_LEVELS),$(eval $(call route_rules,$(level))))
+
+route-dmc_channel: $(PARTITION_VIEWS)
 
 # partition views from the routed layout, one session a corner, so that no view takes another corner's delays
 build/pnr/dmc_channel/stamps/views: build/pnr/dmc_channel/stamps/final flow/abstract.tcl FORCE

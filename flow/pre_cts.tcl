@@ -1,15 +1,17 @@
-source [file join [file dirname [info script]] scan_stitch.tcl]
+source $::env(SCAN_STITCH_TCL)
 
-# The SRAM clock pins are taken off the clock net here and given leaves of the register tree
+# The SRAMs' clock pins are taken off the clock net here and given leaves of the register tree
 # after it is built, because the tree builder would give them a tree of their own that runs
-# ahead of the flops and costs hold buffers at every SRAM input.
+# ahead of the flops and costs hold buffers at every SRAM input. The partitions keep theirs, so
+# that the tree allows for their insertion delay.
 set block [ord::get_db_block]
 set ::macro_clock_pins {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
     set net [[$block findBTerm [get_full_name $source]] getNet]
     foreach iterm [$net getITerms] {
-      if {[[[$iterm getInst] getMaster] isBlock]} {
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] && [string match fake* [$master getName]]} {
         lappend ::macro_clock_pins $iterm
         $iterm disconnect
       }

@@ -2,13 +2,15 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
 # clock tree, with the scan chains stitched ahead of it and timing repaired after it
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+export SCAN_STITCH_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export FLOW_SDC_FILE = $(SDC_FILE)
 export CTS_ARGS = -buf_list BUFx12_ASAP7_75t_R -root_buf BUFx12_ASAP7_75t_R -max_skew 40 -max_sink_slew 60
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# flat timing across the top reads hold inside the partition a few picoseconds worse
-export HOLD_SLACK_MARGIN = 5
+# flat timing across the top reads hold inside the partition 4 to 6 ps worse than alone, and the
+# first routed partition kept only 6.7 ps of hold, so repair aims 10 ps past the constraints
+export HOLD_SLACK_MARGIN = 10
 
 # fillers without the decaps, whose M1 shapes can break spacing to wires routed before them
 export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
