@@ -2,13 +2,15 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-.PHONY: all test bench early signoff clean
+.PHONY: all test bench early signoff checks checks-selftest clean
 
-all: route-dmc_channel place-cahow_dmc
+all: route-dmc_channel route-cahow_dmc
 
 include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
+include tools/checks_scan.mk
+include tools/checks_netsim.mk
 
 # checks that run on every landing
 test: bench place-dmc_channel eq-dmc_channel early
@@ -21,10 +23,19 @@ early: place-dmc_channel synth-cahow_dmc
 	signoff run signoff/dmc_channel.toml --early build/pnr/dmc_channel/placed.def --out build/signoff/early-dmc_channel
 	signoff run signoff/cahow_dmc.toml --early build/syn/cahow_dmc/synth.v --out build/signoff/early-cahow_dmc
 
-# every level from a clean build, partition first; the top is built through placement so far
-signoff: route-dmc_channel place-cahow_dmc
-	signoff run signoff/dmc_channel.toml
-	signoff run signoff/cahow_dmc.toml
+# every level from a clean build to GDS, partition first, then the project's own checks; a failing
+# step does not stop the later ones, and any failure fails the target
+signoff: route-dmc_channel route-cahow_dmc
+	status=0; \
+	signoff run signoff/dmc_channel.toml || status=1; \
+	signoff run signoff/cahow_dmc.toml || status=1; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status
+
+# the project's own checks on the routed levels, and each of them on its bad inputs
+checks: checks-scan checks-netsim
+
+checks-selftest: checks-scan-selftest checks-netsim-selftest
 
 clean:
 	rm -rf build/*

@@ -70,8 +70,13 @@ foreach side [list [lrange $by_x 0 $half-1] [lrange $by_x $half end]] {
   lappend quarters [lrange $by_y 0 $middle-1] [lrange $by_y $middle end]
 }
 
-# Within a quarter, the flops are cut into ten strips by height. Each strip is shifted one domain
-# after the other, west to east, and joins the partition chain whose input pin is at that height.
+# Within a quarter, the flops are cut into ten strips by height, and each strip joins the partition
+# chain whose input pin is at that height. A strip is walked one domain after the other, each in
+# bands of about 2.3 um, east and west in turn, so that links stay short. The west quarters take an
+# even count of bands and the east ones an odd count, so that a segment starts on the side of the
+# scan ports and ends beside its partition.
+set band_height 2.3
+set east_partitions {u_ch2 u_ch3}
 set segments {}
 foreach partition $partitions quarter $quarters {
   set inst [$block findInst $partition]
@@ -85,8 +90,27 @@ foreach partition $partitions quarter $quarters {
   set size [llength $quarter]
   for {set s 0} {$s < $partition_chains} {incr s} {
     set strip [lrange $quarter [expr {$s * $size / $partition_chains}] [expr {($s + 1) * $size / $partition_chains - 1}]]
-    set strip [lsort -integer -index 1 $strip]
-    set strip [lsort -index 3 $strip]
+    set ordered {}
+    foreach clock {clk pclk} {
+      set part [lsort -integer -index 2 [lsearch -all -inline -index 3 $strip $clock]]
+      if {![llength $part]} {
+        continue
+      }
+      set height [ord::dbu_to_microns [expr {[lindex $part end 2] - [lindex $part 0 2]}]]
+      set bands [expr {max(1, int(round($height / $band_height)))}]
+      if {($bands % 2) != ($partition in $east_partitions)} {
+        incr bands
+      }
+      for {set band 0} {$band < $bands} {incr band} {
+        set slice [lrange $part [expr {$band * [llength $part] / $bands}] [expr {($band + 1) * [llength $part] / $bands - 1}]]
+        if {$band % 2 == 0} {
+          lappend ordered {*}[lsort -integer -index 1 $slice]
+        } else {
+          lappend ordered {*}[lsort -integer -decreasing -index 1 $slice]
+        }
+      }
+    }
+    set strip $ordered
     set j [lindex $pins $s 0]
     set k [expr {[lsearch $partitions $partition] * $partition_chains + $j}]
     dict set segments $k [list $partition $j $strip]

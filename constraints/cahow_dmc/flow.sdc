@@ -11,7 +11,10 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks {pclk tck}]
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks {pclk tck}] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks {pclk tck}] -to [get_clocks clk]
 
-# scan enable and test mode stay free, so that the shift paths are timed and repaired as well
+# Test mode is static: the tester sets it before the clocks start, and every sign-off mode holds it
+# by case analysis. The flow holds it at its functional value. Scan enable stays free, so that the
+# shift paths are timed and repaired as well.
+set_case_analysis 0 [get_ports test_mode]
 
 # derates
 set_timing_derate -early 0.95
@@ -51,6 +54,10 @@ set_input_delay {*}$core -max 620 [get_ports {scan_en test_mode scan_in*}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode scan_in*}]
 set_output_delay {*}$core -max 620 [get_ports {scan_out* alarm_*}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out* alarm_*}]
+
+# Scan enable changes only in shift and capture, where pclk runs in phase with clk at 100 MHz and
+# those modes time its paths to the pclk registers. The crossing bound above would time them at 800 MHz.
+set_false_path -setup -from [get_ports scan_en] -to [get_clocks pclk]
 
 # apb
 set apb [at_mean_arrival pclk]

@@ -53,6 +53,8 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # placement
-export PLACE_DENSITY = 0.62
+# at 0.62 the north spine, under the client links, was packed while the south half stood half empty,
+# and global routing overflowed there
+export PLACE_DENSITY = 0.55
 export DONT_BUFFER_PORTS = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/cahow_dmc/release_regions.tcl
