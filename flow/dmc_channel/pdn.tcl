@@ -14,7 +14,11 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# queue SRAMs, whose M4 supply bars meet the M5 straps that cross them
+# Queue SRAMs: their M4 supply bars are only 8.2 um long, so the core's M5 straps cross each of them
+# once or twice, and the drop at the SRAMs was 1.07% against 0.7. Straps five times as dense over
+# them join every bar at seven points.
 define_pdn_grid -name queue_ram -macro -cells fakeregfile_64x64 -voltage_domains CORE \
   -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
+add_pdn_stripe -grid queue_ram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid queue_ram -layers {M4 M5}
+add_pdn_connect -grid queue_ram -layers {M5 M6}
