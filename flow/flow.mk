@@ -90,7 +90,7 @@ build/pnr/$(1)/placed.def: $$($(1)_STAMPS)/report $$($(1)_RESULTS)/3_place.odb
 
 build/pnr/$(1)/placement.png: $$($(1)_STAMPS)/picture build/pnr/$(1)/placed.def
 	QT_QPA_PLATFORM=offscreen $$(call orfs,$(1)) run OPENROAD_EXE=$$(shell command -v openroad) \
-	  RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=picture
+	  PICTURE_STAGE=placed RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=picture
 
 build/pnr/$(1)/floorplan.passed: $$($(1)_STAMPS)/check build/pnr/$(1)/placed.def
 	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
@@ -138,8 +138,12 @@ build/pnr/$(1)/final.gds: $$($(1)_RESULTS)/6_final.odb
 	$$(call orfs,$(1),route) do-gds
 	cp $$($(1)_RESULTS)/6_final.gds $$@
 
+build/pnr/$(1)/routed.png: $$($(1)_STAMPS)/picture build/pnr/$(1)/final.def
+	QT_QPA_PLATFORM=offscreen $$(call orfs,$(1),route) run OPENROAD_EXE=$$(shell command -v openroad) \
+	  PICTURE_STAGE=final RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=picture_routed
+
 .PHONY: route-$(1)
-route-$(1): build/pnr/$(1)/final.def build/pnr/$(1)/final.gds
+route-$(1): build/pnr/$(1)/final.def build/pnr/$(1)/final.gds build/pnr/$(1)/routed.png
 endef
 
 $(foreach level,$(PNR_LEVELS),$(eval $(call route_rules,$(level))))

@@ -4,7 +4,8 @@ Runs
 One row for each layout run that decided something. Setup is at the slow
 corner and hold at the fast corner. Placement rows use ideal clocks and
 placement parasitics, routed rows the flow's extraction for each corner. Area
-is cells, taps and macros.
+is cells, taps and macros. A row's commit is the last one before its run;
+its record names any change that the run tried ahead of a commit.
 
 ========== =============== ============ ========= ======== ======== ======== ===== ============= ===================================
 commit     level           stage        setup WNS TNS      hold WNS overflow DRC   area          record
@@ -14,4 +15,9 @@ commit     level           stage        setup WNS TNS      hold WNS overflow DRC
 7858139    ``dmc_channel`` routed       +34.4 ps  0        +8.4 ps  none     0     5,584 um2     2026-12-21-partition-route.rst
 50ff31d    ``dmc_channel`` routed       +64.8 ps  0        +6.7 ps  none     0     5,573 um2     2026-12-21-partition-route.rst
 50ff31d    ``cahow_dmc``   placement    -35.5 ps  -57.5 ps n/a      none     n/a   n/a           this table
+3f846bc    ``dmc_channel`` routed       +48.0 ps  0        +9.7 ps  none     0     5,587 um2     2026-12-21-partition-signoff.rst
+3f846bc    ``cahow_dmc``   global route -100.6 ps -3.26 ns +10 ps   251      n/a   n/a           2026-12-21-top-route.rst
+3f846bc    ``cahow_dmc``   routed       +34.1 ps  0        +8.1 ps  77 free  0     80.2% of core 2026-12-21-top-route.rst
+d15783d    ``dmc_channel`` routed       +75.1 ps  0        +10.3 ps none     0     5,623 um2     2026-12-21-partition-signoff.rst
+d15783d    ``cahow_dmc``   routed       +50.7 ps  0        +8.3 ps  22 free  0     80.2% of core 2026-12-21-top-route.rst
 ========== =============== ============ ========= ======== ======== ======== ===== ============= ===================================
