@@ -570,12 +570,20 @@ on them are estimates.
 Floorplan and clocking
 ======================
 
-The figures below are the first estimates of the plan. The measured outlines
-differ: with three head entries the partition's core is 88.02 x 117.99 um
-(outline 90.18 x 120.15 um), sized from the measured 5% growth of cell area
-between placement and routing, and its routed utilisation is 53.7%. The spine
-is 54 um wide, because 40 um cannot hold the 1,401 north-edge pins, and the die
-is 238.68 x 276.21 um. The run records in ``runs/`` give the details.
+The figures below are the first estimates of the plan. The layout differs from
+them in three places. With three head entries the partition's core is 88.452 x
+117.99 um (outline 90.612 x 120.15 um), because standard-cell area grew 10% from
+the scan netlist to the routed partition. The spine is 54 um wide, because 40 um
+cannot hold the 1,401 north-edge pins. The die outline is therefore 239.544 x
+276.21 um, a die area of 66,164 um\ :sup:`2`. The run records in ``runs/`` give
+the details.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that declares it in the README, with the die
+outline above. A later RTL change needs a reason from a sign-off report, a
+review finding or a failing test, and is named with that reason in its commit.
 
 Partition outline
 -----------------

@@ -25,8 +25,8 @@ override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*
 export DONT_USE_CELLS
 
 # floorplan
-export DIE_AREA = 0 0 238.68 276.21
-export CORE_AREA = 1.08 1.08 237.60 275.13
+export DIE_AREA = 0 0 239.544 276.21
+export CORE_AREA = 1.08 1.08 238.464 275.13
 export PARTITION_EDGE_CHANNEL = 2.16
 export PARTITION_CHANNEL = 12
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl

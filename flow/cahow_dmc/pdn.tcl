@@ -49,5 +49,5 @@ define_pdn_grid -name sram -macro -cells {fakeregfile_128x64 fakeram7_256x32} -v
   -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
 add_pdn_connect -grid sram -layers {M4 M5}
 
-puts [format "bumps: VDD at x = %.2f + %d k, y = %.2f + %d k; VSS half a pitch further in both" \
+puts [format "bumps: VSS at x = %.2f + %d k, y = %.2f + %d k; VDD half a pitch further in both" \
   $bump_x0 $pitch $bump_y0 $pitch]

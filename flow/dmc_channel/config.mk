@@ -25,12 +25,13 @@ override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*
 export DONT_USE_CELLS
 
 # floorplan
-export DIE_AREA = 0 0 90.18 120.15
-export CORE_AREA = 1.08 1.08 89.10 119.07
+export DIE_AREA = 0 0 90.612 120.15
+export CORE_AREA = 1.08 1.08 89.532 119.07
 export PARTITION_UTILISATION = 0.54
-# cell area grew 5% from global placement to the routed partition (clock tree, hold buffers),
-# measured on the first routed partition with three head entries
-export ROUTED_AREA_GROWTH = 1.05
+# Standard-cell area grew 10% from the scan netlist to the routed partition (4,610 against
+# 4,180 um2), with hold repair 10 ps past the constraints and the SRAM straps, which came out at
+# 54.1% in a core 88.02 um wide. The core is eight sites wider than that growth needs.
+export ROUTED_AREA_GROWTH = 1.10
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/dmc_channel/pins.tcl
 export IO_PLACER_H = M4
