@@ -11,6 +11,7 @@ include flow/flow.mk
 include model/model.mk
 include tools/checks_scan.mk
 include tools/checks_netsim.mk
+include tools/checks_timing.mk
 
 # checks that run on every landing
 test: bench place-dmc_channel eq-dmc_channel early
@@ -33,9 +34,9 @@ signoff: route-dmc_channel route-cahow_dmc
 	exit $$status
 
 # the project's own checks on the routed levels, and each of them on its bad inputs
-checks: checks-scan checks-netsim
+checks: checks-scan checks-netsim checks-timing
 
-checks-selftest: checks-scan-selftest checks-netsim-selftest
+checks-selftest: checks-scan-selftest checks-netsim-selftest checks-timing-selftest
 
 clean:
 	rm -rf build/*

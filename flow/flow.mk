@@ -107,7 +107,7 @@ outline-dmc_channel: build/pnr/dmc_channel/results/asap7/dmc_channel/base/1_synt
 # layout from placement to GDS, with the settings of route.mk on top of the placement's
 ROUTE_SCRIPTS = flow/pre_cts.tcl flow/post_cts.tcl
 dmc_channel_ROUTE_SCRIPTS = flow/scan_stitch.tcl
-cahow_dmc_ROUTE_SCRIPTS = flow/scan_stitch_top.tcl
+cahow_dmc_ROUTE_SCRIPTS = flow/scan_stitch_top.tcl flow/cahow_dmc/pre_cts.tcl flow/port_buffers.tcl
 dmc_channel_FINAL_INPUTS =
 cahow_dmc_FINAL_INPUTS = flow/mesh_rc.tcl build/pnr/dmc_channel/final.gds
 

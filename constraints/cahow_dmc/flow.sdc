@@ -5,11 +5,13 @@ set_clock_uncertainty -setup 40 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
 # clk, pclk and tck are asynchronous and meet only at synchronisers and at data that is held while a
-# synchronised flag passes, so each crossing keeps a bound of one core period and no hold check
+# synchronised flag passes, so each crossing keeps a bound of one core period. The hold checks
+# between clk and pclk stay, because in shift and capture the tester drives the two in phase and
+# those modes check hold across them; the pclk tree is much shorter than clk's.
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks {pclk tck}]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks {pclk tck}]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks {pclk tck}] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks {pclk tck}] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 
 # Test mode is static: the tester sets it before the clocks start, and every sign-off mode holds it
 # by case analysis. The flow holds it at its functional value. Scan enable stays free, so that the

@@ -1,7 +1,7 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
 # clock tree, with the chains stitched through the partitions ahead of it and timing repaired after it
-export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+export PRE_CTS_TCL = $(FLOW_DIR)/cahow_dmc/pre_cts.tcl
 export SCAN_STITCH_TCL = $(FLOW_DIR)/scan_stitch_top.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export FLOW_SDC_FILE = $(SDC_FILE)
