@@ -85,15 +85,42 @@ module cahow_dmc_tb;
     .tdo(tdo)
   );
 
+  // Copy the test's pin values into module variables on every falling clk edge, because the
+  // simulator does not always re-evaluate the design's logic when a class writes an interface
+  // variable. The test changes no pin at a falling clk edge, and the design samples none there.
+  logic rst_n = 1'b0;
+  logic presetn = 1'b0;
+  logic trst_n = 1'b0;
+  logic tms = 1'b1;
+  logic tdi = 1'b0;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+
+  always @(negedge clk) begin
+    rst_n = bench.rst_n;
+    presetn = bench.presetn;
+    trst_n = bench.trst_n;
+    tms = bench.tms;
+    tdi = bench.tdi;
+    apb_psel = bench.apb_psel;
+    apb_penable = bench.apb_penable;
+    apb_pwrite = bench.apb_pwrite;
+    apb_paddr = bench.apb_paddr;
+    apb_pwdata = bench.apb_pwdata;
+  end
+
   cahow_dmc dut (
     .clk(clk),
-    .rst_n(bench.rst_n),
+    .rst_n(rst_n),
     .pclk(pclk),
-    .presetn(bench.presetn),
+    .presetn(presetn),
     .tck(tck),
-    .trst_n(bench.trst_n),
-    .tms(bench.tms),
-    .tdi(bench.tdi),
+    .trst_n(trst_n),
+    .tms(tms),
+    .tdi(tdi),
     .tdo(tdo),
     .cli0_req_valid(req_valid[0]),
     .cli0_req_data(req_data[0]),
@@ -212,11 +239,11 @@ module cahow_dmc_tb;
     .rdbus_in_data(rdbus_in_data),
     .rdbus_out_valid(rdbus_out_valid),
     .rdbus_out_data(rdbus_out_data),
-    .apb_psel(bench.apb_psel),
-    .apb_penable(bench.apb_penable),
-    .apb_pwrite(bench.apb_pwrite),
-    .apb_paddr(bench.apb_paddr),
-    .apb_pwdata(bench.apb_pwdata),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
     .apb_prdata(apb_prdata),
     .apb_pready(apb_pready),
     .apb_pslverr(apb_pslverr),
@@ -263,7 +290,7 @@ module cahow_dmc_tb;
     dmc_dram_model #(.CHANNEL(c)) u_dram (
       .clk(clk),
       .cycle(cycle),
-      .rst_n(bench.rst_n),
+      .rst_n(rst_n),
       .dfi_init_complete(dfi_init_complete[c]),
       .dfi_address(dfi_address[c]),
       .dfi_cs(dfi_cs[c]),

@@ -36,6 +36,10 @@ class dmc_test;
   localparam logic [3:0] INSTRUCTION_MBIST_STATUS = 4'b1001;
   localparam logic [3:0] INSTRUCTION_BYPASS = 4'b1111;
 
+  // from Run-Test/Idle through Capture-IR, Pause-IR, Exit2-IR, Shift-IR, Update-IR, Capture-DR,
+  // Pause-DR, Exit2-DR, Shift-DR and Update-DR, and on to Pause-DR
+  localparam bit TAP_WALK[28] = '{1, 1, 0, 1, 0, 0, 1, 0, 1, 0, 1, 1, 1, 0, 1, 0, 1, 0, 1, 0, 1, 1, 0, 1, 0, 0, 1, 0};
+
   localparam int LATENCY_GOAL = 8;
   localparam int RECOVERY_WAIT = 224;
   localparam logic [31:0] LATENCY_BOUND_RESET = 32'h0003_FFFF;
@@ -681,6 +685,19 @@ class dmc_test;
     end
     $display("FIGURE idle_latency_cycles %0d", largest);
 
+    // A best-effort row miss behind the owner's write hit on bank 12 waits out tWR. The row is
+    // opened by a backfill in the window before, which must not be a refresh slot.
+    begin
+      longint start;
+      start = next_window(1, 0, bench.cycle + 3 * timing.window_length);
+      while (slot_refresh(slot_of(start - timing.window_length), 0))
+        start = next_window(1, 0, start + 1);
+      request(5, 0, 12, 30, 0, 1'b0, 1'b1, start - timing.window_length - 12);
+      request(1, 0, 12, 30, 1, 1'b1, 1'b0, start - 12);
+      request(3, 0, 12, 31, 2, 1'b0, 1'b1, start - 7);
+      wait_drained(20000, "row miss behind a write");
+    end
+
     // every client floods channel 0 while client 0 sends at its window starts
     traffic_best_effort_percent = 70;
     traffic_rows = 6;
@@ -860,9 +877,12 @@ class dmc_test;
     int bound;
     int held[NUM_CLIENTS];
 
-    build_table(short_timing(), '1);
-    configure(short_timing(), "tracker table");
-    set_latency_bounds(32'h3FFFF);
+    build_table(short_timing(), '1, 5);
+    configure(short_timing(), "tracker table with five-slot refresh runs");
+    for (int n = 0; n < NUM_CLIENTS; n++)
+      apb.write(ADDRESS_LATENCY_BOUND + 12'(4 * n), 32'h3FFFF - 32'(n));
+    for (int n = 0; n < NUM_CLIENTS; n++)
+      apb.expect_read(ADDRESS_LATENCY_BOUND + 12'(4 * n), 32'h3FFFF - 32'(n), '1, "LATENCY_BOUND");
     start_schedule();
     anchor_phase(0, 3);
     wait_drained(4000, "tracker probe");
@@ -959,6 +979,23 @@ class dmc_test;
     start_schedule();
     wait_drained(60000, "record reuse");
     expect_alarms(32'd0, ALARM_BITS, "tracker");
+
+    // Five-slot runs repay three refreshes, so a postponement limit of two is reached between
+    // runs and forces a refresh into an owned window.
+    stop_schedule();
+    begin
+      dram_timing_t forced;
+      forced = short_timing();
+      forced.refresh_postpone_limit = 4'd2;
+      configure(forced, "postponement limit 2");
+    end
+    refresh_forced_expected = 1'b1;
+    start_schedule();
+    wait_cycles(3 * int'(timing.t_refi) + 200);
+    stop_schedule();
+    expect_alarms(32'(1) << ALARM_REFRESH_FORCED, ALARM_BITS, "postponement limit 2");
+    if (!bench.alarm_error)
+      fail("forced refresh: alarm_error low");
   endtask
 
   // requests to a stopped channel: the heads fill first and the next one is written to the queue SRAM
@@ -1402,6 +1439,27 @@ class dmc_test;
     expect_alarms(32'(1) << ALARM_DESCRIPTOR_CORRECTED, ALARM_BITS, "corrected descriptor");
     stop_schedule();
     clear_alarms();
+    for (int client = 1; client < NUM_CLIENTS; client += 2) begin
+      descriptor_error(0, 1, client, STATUS_DONE_CORRECTED_DESCRIPTOR);
+      start_schedule();
+      wait_drained(20000, "corrected descriptor on channel 0");
+      stop_schedule();
+    end
+    expect_alarms(32'(1) << ALARM_DESCRIPTOR_CORRECTED, ALARM_BITS, "corrected descriptors on channel 0");
+    clear_alarms();
+    apb.write(ADDRESS_ALARM_MASK, ALARM_BITS & ~(32'(1) << ALARM_DESCRIPTOR_CORRECTED));
+    descriptor_error(3, 1, 6, STATUS_DONE_CORRECTED_DESCRIPTOR);
+    start_schedule();
+    wait_drained(20000, "masked corrected descriptor");
+    expect_alarms(32'(1) << ALARM_DESCRIPTOR_CORRECTED, ALARM_BITS, "masked corrected descriptor");
+    if (bench.alarm_info)
+      fail("alarm_info high for a masked corrected descriptor");
+    apb.write(ADDRESS_ALARM_MASK, ALARM_BITS);
+    wait_cycles(20);
+    if (!bench.alarm_info)
+      fail("alarm_info low after the corrected descriptor was unmasked");
+    stop_schedule();
+    clear_alarms();
     descriptor_error(3, 2, 6, -1);
     start_schedule();
     wait_drained(20000, "uncorrectable descriptor");
@@ -1485,6 +1543,17 @@ class dmc_test;
       fail("mbist: no done after 40 status reads");
   endtask
 
+  task pulse_tap_reset();
+    @(negedge bench.tck);
+    #3;
+    bench.trst_n = 1'b0;
+    repeat (3)
+      @(posedge bench.tck);
+    #2;
+    bench.trst_n = 1'b1;
+    tap.step(1'b0);
+  endtask
+
   task expect_idcode(input string what);
     logic [3:0] captured;
     logic [63:0] data;
@@ -1523,17 +1592,21 @@ class dmc_test;
       fail($sformatf("mbist: clean run ended with status 0x%06h", status));
     expect_alarms(32'd0, ALARM_BITS, "clean mbist");
 
+    // through both pause states with tdi low, which leaves BYPASS selected, then a TAP reset
+    // in Pause-DR that clears done and returns to Test-Logic-Reset
+    bench.tdi = 1'b0;
+    foreach (TAP_WALK[i])
+      tap.step(TAP_WALK[i]);
+    pulse_tap_reset();
+    expect_idcode("TAP reset in Pause-DR");
+    read_mbist_status(status);
+    if (status[0])
+      fail($sformatf("mbist: status 0x%06h after a TAP reset still reports done", status));
+
     // a TAP reset aborts a run, and the TAP answers in the first cycle after it
     start_mbist();
     tap.idle(4);
-    @(negedge bench.tck);
-    #3;
-    bench.trst_n = 1'b0;
-    repeat (3)
-      @(posedge bench.tck);
-    #2;
-    bench.trst_n = 1'b1;
-    tap.step(1'b0);
+    pulse_tap_reset();
     expect_idcode("first access after the TAP reset");
     wait_cycles(MBIST_CYCLES);
     read_mbist_status(status);
