@@ -16,9 +16,10 @@ include tools/checks_timing.mk
 # checks that run on every landing
 test: bench place-dmc_channel eq-dmc_channel early
 
+# the testbench with coverage and mutants at both levels; mutants take about 20 minutes of the run
 bench:
-	signoff run signoff/dmc_channel.toml --only lock,design,bench --out build/signoff/ci-dmc_channel
-	signoff run signoff/cahow_dmc.toml --only lock,design,bench --out build/signoff/ci-cahow_dmc
+	signoff run signoff/dmc_channel.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-dmc_channel
+	signoff run signoff/cahow_dmc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-cahow_dmc
 
 early: place-dmc_channel synth-cahow_dmc
 	signoff run signoff/dmc_channel.toml --early build/pnr/dmc_channel/placed.def --out build/signoff/early-dmc_channel

@@ -76,6 +76,11 @@ set_output_delay {*}$tap -max 16000 [get_ports tdo]
 set_output_delay {*}$tap -min 0 [get_ports tdo]
 
 # the resets are asserted asynchronously and released through two-stage synchronisers,
-# so they keep only a bound
+# so their setup keeps only a bound
 set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n presetn trst_n}]
-set_false_path -hold -from [get_ports {rst_n presetn trst_n}]
+set_false_path -hold -from [get_ports trst_n]
+
+# In shift and capture the tester drives rst_n and presetn with the core and APB clocks, and those
+# modes check removal at the synchronisers, so the flow repairs it too.
+set_input_delay {*}$core -min 0 [get_ports rst_n]
+set_input_delay {*}$apb -min 0 [get_ports presetn]
