@@ -30,4 +30,22 @@ joined to their M4 bars and to the core's M6, meets every bar at seven points.
 0.371% on VSS. The rebuilt partition had +75.1 ps of setup, +10.3 ps of hold,
 no router violation and 54.1% utilisation.
 
-The whole run has not been repeated on the rebuilt partition.
+That partition routed at 54.1% utilisation, over its 54% target, because
+standard-cell area grows 10% from the scan netlist to routing (4,610 against
+4,180 um\ :sup:`2`), not the 5% that had sized the outline. The core was widened
+by eight sites to 88.452 um (outline 90.612 x 120.15 um), and the partition then
+routed at 53.96% with +67.2 ps of setup and +10.1 ps of hold and no router
+violation.
+
+Second whole run
+----------------
+
+The whole run on the widened partition (built at commit 85375a6 with the
+wider outline of 979cfdb) passed 26 checks and
+recorded its figures in runs/signoff.csv: setup +78.3 ps and hold +9.3 ps over
+all four modes and corners, ir 0.377%, power 30.2 mW, drc on 36 of 130 windows
+with no marker, lvs, equiv and rtl. Only mutants failed, at 23 of 30 over all
+modules (26 needed), with the control group passing (16 of 20) after the
+testbench's new checks. The excerpt is
+runs/excerpts/dmc_channel_signoff_whole_2.txt, and the miss is listed in
+signoff/pending.

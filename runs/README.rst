@@ -20,4 +20,7 @@ commit     level           stage        setup WNS TNS      hold WNS overflow DRC
 3f846bc    ``cahow_dmc``   routed       +34.1 ps  0        +8.1 ps  77 free  0     80.2% of core 2026-12-21-top-route.rst
 d15783d    ``dmc_channel`` routed       +75.1 ps  0        +10.3 ps none     0     5,623 um2     2026-12-21-partition-signoff.rst
 d15783d    ``cahow_dmc``   routed       +50.7 ps  0        +8.3 ps  22 free  0     80.2% of core 2026-12-21-top-route.rst
+85375a6    ``dmc_channel`` routed       +67.2 ps  0        +10.1 ps none     0     5,632 um2     2026-12-21-partition-signoff.rst
+85375a6    ``cahow_dmc``   routed       +84.4 ps  0        +9.8 ps  13 free  0     80.2% of core 2026-12-21-top-signoff.rst
+6521db4    ``cahow_dmc``   routed       +42.0 ps  0        +8.6 ps  n/a      0     80.3% of core 2026-12-21-top-signoff.rst
 ========== =============== ============ ========= ======== ======== ======== ===== ============= ===================================

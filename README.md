@@ -9,59 +9,75 @@ top `cahow_dmc`, whose spine holds client ingress and steering, the slot table, 
 tracking, APB registers, graded alarms, the MBIST controller, the TAP and the 512-bit read-return
 bus.
 
-![Top level at global placement](doc/images/cahow_dmc_placement.png)
+![Routed top level](doc/images/cahow_dmc_routed.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), the hand-off in [doc/integration.rst](doc/integration.rst)
-and the review table in [doc/design_review.rst](doc/design_review.rst).
+and the review table in [doc/design_review.rst](doc/design_review.rst). The routed partition is
+pictured in [doc/images/dmc_channel_routed.png](doc/images/dmc_channel_routed.png).
 
 ## Status
 
-The design is not signed off. It is at the trial-netlist stage: the full-size RTL, testbench and
-constraints exist, both levels are placed, and the partition is routed to GDS. The top is not yet
-built past global placement, and RTL freeze has not been declared. Figures come from the runs named
-in the last column; layout figures are from commit 50ff31d, testbench results from commit 4b91292.
+The design is not signed off. Both levels are built from RTL to GDS, and RTL freeze is declared
+below. The partition's whole sign-off run is open on one check (mutants); the top's whole run and
+its open items are listed under Open items. Figures come from the runs named in the last column:
+the partition's sign-off figures from its whole run on the layout of commit 85375a6 with the outline
+of 979cfdb, the top's layout figures from the route after commit 6521db4, and the project's own
+checks from `make checks` on those layouts.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup | 1.25 ns at SS | partition routed: +64.8 ps; top placed: -35.5 ps (goal at placement: no worse than -62 ps) | flow reports, [runs/](runs/README.rst) |
-| hold | FF | partition routed: +6.7 ps | flow report |
-| all four modes at both levels | closed | partition: slack passes in func, shift, capture and mbist at SS and FF (72 items); top: not run | [partial sign-off run](runs/excerpts/dmc_channel_signoff_partial.txt) |
-| partition instances | about 25,000 | 28,932 after synthesis, `HEAD_ENTRIES` = 3 (nearest of 1 to 4) | synthesis counts |
-| top's own instances | about 17,000 | 29,402 after synthesis (per-channel ingress entries and tracker valid flops) | synthesis counts |
-| partition utilisation | 54% | 53.7% routed | flow report |
+| core clock, setup | 1.25 ns at SS | partition +78.3 ps (sign-off, all modes); top +42.0 ps (flow); flat across the hierarchy +60 ps | [partition run](runs/excerpts/dmc_channel_signoff_whole_2.txt), flow report, `checks-timing` |
+| hold | FF | partition +9.3 ps (sign-off); top +8.6 ps (flow); flat, every mode, at least +2 ps | as above |
+| all four modes at both corners | closed | partition: slack passes in func, shift, capture and mbist at SS, TT and FF (72 items) | partition run |
+| core skew across the hierarchy | 100 ps | 47 ps at SS, 29 ps at FF over 22,751 core registers | `checks-timing` |
+| partition utilisation | 54% | 53.96% routed | `checks-timing` |
 | channels | at most 12 um | 12.0 um | floorplan check |
-| SLVT share | at most 35% | partition 1.1%, top 2.0% of synthesized cells | synthesis counts |
+| SLVT share | at most 35% | partition 0.42%, top 7.40%, whole design 2.48% of instances | `checks-timing` |
+| scan | 40 chains within 2%, lockups at every crossing, scan wires at most 6% | 40 chains of 569 to 571 (0.35%), 45 lockup latches, scan wires 5.46% of the top's and 2.52% of the partition's wirelength | `checks-scan` |
+| shift through all chains | passes on routed netlists | 40 of 40 chains shift at their traced lengths | `checks-scan` |
+| MBIST through the TAP | March C- on 19 SRAMs, routed netlists | clean run passes; planted faults in the slot table, a queue SRAM and a tracker SRAM fail | `checks-netsim` |
+| no control output unknown after reset | four-state simulation | 0 unknown bits on the RTL and on the routed netlists | `checks-netsim` |
+| static IR drop | 0.7% partition, 1.7% top | partition 0.377% | partition run |
+| sign-off workload | heavier of MBIST and commanding | workload 111.4 mW against MBIST 111.3 mW (each SRAM at 2.5 mW), so the sustained workload | `checks-timing` |
 | idle latency | at most 8 cycles | 6 | `FIGURE idle_latency_cycles`, test=latency |
 | throughput | at least 1000 per 1000 cycles | 1000 | `FIGURE accept_per_kcycle`, test=workload |
-| scan | 40 chains within 2% | partition: 10 chains within 0.3%; top segments not stitched | `chains.txt` of the routed partition |
-| static IR drop | 0.7% partition, 1.7% top | not run | |
-| MBIST through the TAP | March C- on 19 SRAMs | passes on the RTL with a clean run and a planted fault; not run on netlists | test=mbist |
-| testbench | every run passes | 12 of 12 runs pass on the RTL; mutants, coverage and netlist runs not yet run | `signoff run --only bench` |
-| equivalence | netlist equal to RTL | synthesized netlists of both levels proved | equivalence job in tools/ |
+| coverage | 90% of lines and branches | top 99.1% and 98.3%; partition 100% and 99.0% | `signoff run --only coverage` |
+| mutants | 26 of 30 and 14 of 20 | top 28 and 16 (passes); partition 23 and 16 (open) | `signoff run --only mutants`, partition run |
+| partition instances | about 25,000 | 28,948 after synthesis, `HEAD_ENTRIES` = 3 | sign-off figures |
+| top's own instances | about 17,000 | 29,402 after synthesis (per-channel ingress entries and tracker valid flops) | synthesis counts |
 
-Open items:
+### RTL freeze
 
-- The testbench passes on the RTL as of commit 4b91292, but coverage and the gate-level runs have
-  not been run yet, and the layout figures above predate the last refresh-run fix. The first
-  mutant run stopped before drawing any mutant: with no mutant on, test=mbist fails on the RTL as
-  the mutant tool reads it (the TAP's instruction register captures 0000), so mutants are not yet
-  in CI.
+RTL freeze is declared with this README. The die outline is 239.544 x 276.21 um (66,164 um2), with
+four partitions of 90.612 x 120.15 um routed at 54% and a spine 54 um wide. Later RTL changes need a
+reason from a sign-off report, a review finding or a failing test.
+
+### Open items
+
+- Partition mutants: 23 of 30 over all modules are caught (26 needed); listed in
+  [signoff/pending](signoff/pending). The survivors change backfill fit decisions by a few cycles,
+  need a write-to-read turnaround of 16 cycles or more, flip descriptor bits that the injection
+  cannot reach, or wait on a PHY update during a column command, which no run makes.
+- Top whole sign-off: see [runs/2026-12-21-top-signoff.rst](runs/2026-12-21-top-signoff.rst) for
+  the first run's misses and what mended them. The top's `levels` check stays open while the
+  partition's run is not PASS.
+- The power comparison is a tie within 0.1 mW, because sign-off counts 2.5 mW for every SRAM in
+  either run while the workload enables the queue SRAMs in only 2 to 4% of cycles. If only SRAMs in
+  regular use counted, MBIST would be heavier by about 40 mW.
+- The window length leaves out tRC, and no run has tRC above tRAS + tRP + 3, so the latency bound
+  is not tested there.
+- The per-channel completion queues at the top have no proven depth bound. An overflow raises the
+  error alarm `completion_overflow`.
 - The slot monitor keeps one controller-update record per channel, so an idle channel followed by
   a refresh run with only an update could be reported falsely. No run shows it.
-- The per-channel completion queues at the top can in theory overflow under adversarial completion
-  patterns. An overflow raises the error alarm `completion_overflow`, and a bound on the queue depth
-  has not been shown.
-- Half of the tracker's record valid flops are placed in the spine's north half, against the
-  floorplan's south (listed as open).
-- The whole sign-off run of the routed partition was stopped after lock, placement, size,
-  structure, grid, design, LVS, equivalence, crossings, macros, parasitics, electrical, slack,
-  corners and routing had passed; drc, ir, power, clocks, sdc, the testbench checks and the rest
-  did not report.
-- Not built or run yet: the top's scan chains, clock tree and routing, flat timing across the
-  hierarchy, IR drop, the scan shift simulation, the netlist MBIST run, the four-state reset
-  simulation and the power comparison.
-
+- `tdo` is driven in every TAP state, where IEEE 1149.1 expects it to float outside the shift
+  states. The interface does not say so yet.
+- Only 3 of the 19 SRAM fail flags are shown failing through the TAP on the routed netlists; the
+  other 16 are shown passing.
+- The partition's hold margin is thin (+9.3 ps at sign-off). Flat timing reads hold inside it at
+  no less than +2 ps.
+- The drc check of the sign-off command samples windows of the die (36 of 130 at the partition).
 
 ## Building
 
@@ -72,11 +88,13 @@ Debian's `rumur`. `build/` is a plain folder or a link to a cache folder.
 
 | command | what it does |
 |---|---|
-| `make test` | the checks that run on every landing (CI): testbench checks at both levels, the partition's flow through global placement with its floorplan check, equivalence of the partition's netlist to the RTL, and the early constraint checks of both levels |
+| `make test` | the checks that run on every landing (CI): testbench, coverage and mutants at both levels, the partition's flow through global placement with its floorplan check, equivalence of the partition's netlist to the RTL, and the early constraint checks of both levels |
 | `make place-dmc_channel`, `make place-cahow_dmc` | synthesis, floorplan and global placement of a level |
-| `make route-dmc_channel` | the partition from placement to GDS and timing views |
-| `make signoff` | every level from a clean checkout, then the sign-off command on each |
+| `make route-dmc_channel`, `make route-cahow_dmc` | a level from placement to GDS, with the partition's timing views |
+| `make checks` | the project's own checks on the routed levels: chains, shift simulation, netlist MBIST, the four-state reset check, flat timing and skew, utilisation, SLVT share and the power comparison |
+| `make checks-selftest` | each of those checks on its bad inputs, passing only where the check fails |
+| `make signoff` | every level from a clean checkout to GDS, then the sign-off command on each and `make checks` |
 | `make model` | the two Murphi models (outside CI) |
 
 Only SIGNOFF PASS from the sign-off command is signed off. Misses that stand open are listed in
-[signoff/pending](signoff/pending), and the run records are in [runs/](runs/).
+[signoff/pending](signoff/pending), and the run records are in [runs/](runs/README.rst).
