@@ -27,8 +27,8 @@ R3 Clients 1 to 7 flood channel 0, and            critical Each channel's steeri
    window start, so its request reaches DFI at             releases its entries out of order.
    cycle 13.
 R4 ``rst_n`` pulses while a client has sent all   critical ``cliN_link_ready`` is low during reset and  ordering model (passes, fails with the
-   its credits, the reset empties its buffer and           recovery, the client clears its credits, the protocol off) and test=core_reset: not
-   the link is dead. Returning four credits gives          block returns the full count afterwards, and run yet
+   its credits, the reset empties its buffer and           recovery, the client clears its credits, the protocol off) and test=core_reset: see
+   the link is dead. Returning four credits gives          block returns the full count afterwards, and results
    an idle client eight, and a request in the              the partition reset tree has as many stages
    first cycle after release meets a partition             as the top's.
    still in reset.
@@ -81,8 +81,9 @@ C6 Requests for one channel that wait for queue   major    Credits and ingress e
 Results
 =======
 
-The testbench runs below are from commit 4b91292 on the RTL of that commit, and
-the layout figures from the runs recorded in ``runs/``.
+The testbench runs below pass on the RTL of commit 6521db4, where all twelve
+runs pass and reach 99.1% of lines and 98.3% of branches at the top. Layout
+figures are from the runs recorded in ``runs/``.
 
 == ==========================================================================
 id result
@@ -91,11 +92,15 @@ R1 reclaim model passes; test=workload passes with the DFI timing monitor
 R2 test=tracker passes
 R3 test=latency passes; idle latency 6 cycles
 R4 test=core_reset passes
-R5 routed partition at 53.7% utilisation on a 90.18 x 120.15 um outline
+R5 routed partition at 53.96% utilisation on a 90.612 x 120.15 um outline,
+   after the first outline (90.18 um wide) routed at 54.1%
 R6 test=refresh passes
 R7 test=apb_reset passes
 R8 test=workload passes and prints accept_per_kcycle 1000
-R9 top placement: spine north half 57%, south half 28%, no overflow
+R9 top global route: at a placement density of 0.62 the north spine
+   overflowed; at 0.55 its logic spreads south and every overflowing edge
+   keeps free tracks (13 tracks over the derated capacity), and the top routes
+   with no violation
 C1 reclaim model passes; test=reclaim passes
 C2 reclaim model passes; test=reclaim passes
 C3 test=core_reset passes
