@@ -8,8 +8,9 @@ four LPDDR5 PHYs and the memory data path on its south edge, and APB, test and
 the safety island on its west edge. The ports and registers are specified in
 the interface specification, and the design in the specification.
 
-Nothing physical has been built yet. Each view in this document is marked
-with its state.
+The block's outline is 239.544 x 276.21 um. Both levels are routed to GDS, and
+the design is not signed off; the README says what is open. Each view in this
+document is marked with its state.
 
 Clocks
 ======
@@ -105,21 +106,25 @@ Views handed over
 
 All views come from one clean build of the ``make`` targets of the repository.
 
-====================== =========================================================== =============
+====================== =========================================================== ===========================================
 view                   contents                                                    state
-====================== =========================================================== =============
-GDS                    merged layout of ``cahow_dmc`` with the four partitions     not built yet
+====================== =========================================================== ===========================================
+GDS                    merged layout of ``cahow_dmc`` with the four partitions     ``build/pnr/cahow_dmc/final.gds``
 LEF                    abstract with pins, obstructions on M1 to M7 and the M8 and not built yet
                        M9 power pins
 Liberty                timing model at SS 0.63 V 100 C and FF, per mode            not built yet
-netlist                Verilog of the routed block, with scan stitched             not built yet
-SPEF                   parasitics of the routed block at both corners              not built yet
-SDC                    one constraint file per mode: ``func``, ``shift``,          not built yet
+netlist                Verilog of the routed block, with scan stitched             ``results/.../6_final.v`` of each level
+SPEF                   parasitics of the routed block                              ``results/.../6_final.spef`` of each level
+SDC                    one constraint file per mode: ``func``, ``shift``,          ``constraints/cahow_dmc/``
                        ``capture``, ``mbist``
-scan chain definitions 40 chains with their lengths, order and lockup latches      not built yet
-BIST access sequence   the TAP sequence of the interface specification as a test   not built yet
+scan chain definitions 40 chains with their lengths, order and lockup latches      ``build/pnr/cahow_dmc/chains.txt`` and the
+                                                                                   partition's ``chains.txt``
+BIST access sequence   the TAP sequence of the interface specification as a test   ``checks/netsim/dmc_mbist_bench.sv``
                        pattern
-====================== =========================================================== =============
+====================== =========================================================== ===========================================
+
+The build paths are those that ``make route-cahow_dmc`` leaves, and
+``results/...`` stands for ``build/pnr/LEVEL/results/asap7/LEVEL/base``.
 
 Figures that rest on the SRAM models, which have a typical view only, are
 marked as estimates in the timing reports.
@@ -128,9 +133,11 @@ Test
 ====
 
 The block has 40 scan chains on ``scan_in[39:0]`` and ``scan_out[39:0]``,
-shifted at 100 MHz with ``scan_en`` = 1 and ``test_mode`` = 1. Their lengths,
-balanced within 2%, are not yet measured. Lockup latches sit at each crossing
-of a clock domain or a partition edge. The TAP is not on the chains.
+shifted at 100 MHz with ``scan_en`` = 1 and ``test_mode`` = 1. Each holds 569
+to 571 registers, a segment of 206 or 207 in the top and one of 363 or 364 in a
+partition, and each register shifts through its inverting output. Lockup
+latches sit at each crossing of a clock domain or a partition edge (45 in all).
+The TAP is not on the chains.
 
 The MBIST is run through the TAP with the sequence in the interface
 specification. A run takes 3.2 us at 800 MHz and leaves all SRAMs overwritten,
