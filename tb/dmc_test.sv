@@ -776,6 +776,33 @@ class dmc_test;
                      name, items[1].client, slot_of(start), results[1].slot, results[1].backfill));
   endtask
 
+  // the second ACT on a bank in a window comes exactly when tRP and tRC allow it
+  task expect_prompt_activate(input int channel, input int bank, input longint start, input string what);
+    longint activates[$];
+    longint precharge;
+    longint expected;
+    precharge = -1;
+    foreach (command_log[channel][i])
+      if (command_log[channel][i].cycle >= start && command_log[channel][i].cycle < start + timing.window_length
+          && command_log[channel][i].bank == bank) begin
+        if (command_log[channel][i].kind == COMMAND_ACTIVATE_1)
+          activates.push_back(command_log[channel][i].cycle);
+        else if (command_log[channel][i].kind == COMMAND_PRECHARGE)
+          precharge = command_log[channel][i].cycle;
+      end
+    if (activates.size() < 2 || precharge < activates[0]) begin
+      fail($sformatf("%s: bank %0d was not activated twice with a PRE between in the window from %0d", what, bank,
+                     start));
+      return;
+    end
+    expected = precharge + longint'(timing.t_rp);
+    if (activates[0] + 1 + longint'(timing.t_rc) > expected)
+      expected = activates[0] + 1 + longint'(timing.t_rc);
+    if (activates[1] != expected)
+      fail($sformatf("%s: second ACT on bank %0d at cycle %0d, expected %0d from tRP and tRC", what, bank,
+                     activates[1], expected));
+  endtask
+
   task reclaim_cases(input int channel, input int owner);
     retire_event_t retired;
     retire_event_t results[$];
@@ -839,6 +866,17 @@ class dmc_test;
                 '{'{owner, 3, 17, 5, 0, 1, -12}, '{owner, 7, 22, 6, 0, 1, -11}, '{owner, 3, 17, 5, 1, 1, -10}}, start,
                 results);
 
+    // the older of two best-effort heads of different clients is backfilled first
+    window_case("age order", channel, f, '{'{c, 9, 49, 1, 0, 1, -9}, '{e, 10, 50, 2, 0, 1, -7}}, start, results);
+    if (results[0].column > results[1].column)
+      fail($sformatf("age order: client %0d's request sent first was served at cycle %0d, after client %0d's at %0d", c,
+                     results[0].column, e, results[1].column));
+
+    // a second owner row miss on one bank activates as soon as tRC and tRP allow
+    window_case("two row misses on one bank", channel, owner,
+                '{'{owner, NUM_BANKS - 1, 70, 1, 0, 0, -12}, '{owner, NUM_BANKS - 1, 71, 2, 0, 0, -11}}, start, results);
+    expect_prompt_activate(channel, NUM_BANKS - 1, start, "two row misses on one bank");
+
     // no owner request within the intake allowance
     start = next_window(f, channel, bench.cycle + 3 * timing.window_length);
     serve(a, channel, 7, 22, 5, 1'b0, 1'b1, start - 7, "idle owner", retired, ok);
@@ -848,6 +886,17 @@ class dmc_test;
                      slot_of(start), retired.slot, retired.backfill));
     if (ok && first < start + 8)
       fail($sformatf("idle owner: backfill command at cycle %0d, %0d cycles into the window", first, first - start));
+
+    // a best-effort read hit close to the window end follows a late owner read hit by tCCD
+    for (int offset = 18; offset <= 20; offset += 2) begin
+      window_case("late owner read", channel, owner,
+                  '{'{owner, 7, 20, 0, 0, 0, -12}, '{owner, 3, 10, 0, 0, 0, -11}, '{owner, 3, 10, 1, 0, 0, offset},
+                    '{a, 7, 20, 2, 0, 1, offset + 1}}, start, results);
+      if (results[3].slot != slot_of(start) || !results[3].backfill
+          || results[3].column - results[2].column != longint'(timing.t_ccd))
+        fail($sformatf("late owner read: client %0d's read hit at cycle %0d in slot %0d (backfill %0b), owner's read at %0d in slot %0d",
+                       a, results[3].column, results[3].slot, results[3].backfill, results[2].column, slot_of(start)));
+    end
 
     // a late owner row miss waits for its next window, and the next owner still meets its bound on that bank
     window_case("late owner", channel, owner,
@@ -866,6 +915,29 @@ class dmc_test;
     anchor_phase(0, 1);
     reclaim_cases(0, 1);
     expect_alarms(32'd0, ALARM_BITS, "reclaim");
+
+    // a read-to-write turnaround longer than the leftover keeps a write hit out of the window
+    stop_schedule();
+    begin
+      dram_timing_t t;
+      retire_event_t retired;
+      retire_event_t results[$];
+      bit ok;
+      longint start;
+      t = short_timing();
+      t.t_rtw = 6'd40;
+      configure(t, "reclaim table with a long tRTW");
+      start_schedule();
+      anchor_phase(0, 1);
+      serve(1, 0, 3, 10, 0, 1'b0, 1'b0, bench.cycle + 1, "open bank 3", retired, ok);
+      serve(1, 0, 7, 20, 0, 1'b0, 1'b0, bench.cycle + 1, "open bank 7", retired, ok);
+      window_case("write after a long turnaround", 0, 1, '{'{1, 3, 10, 1, 0, 0, -12}, '{3, 7, 20, 2, 1, 1, -7}}, start,
+                  results);
+      if (results[1].slot == slot_of(start))
+        fail($sformatf("long tRTW: client 3's write hit was backfilled in slot %0d at cycle %0d, %0d cycles after the owner's read",
+                       results[1].slot, results[1].column, results[1].column - results[0].column));
+    end
+    expect_alarms(32'd0, ALARM_BITS, "reclaim with a long tRTW");
   endtask
 
   // tracker records: floods, 256 outstanding on one channel, reuse after out-of-order retirement
