@@ -50,3 +50,31 @@ flow's constraints had no hold or removal check on the reset ports. They now
 keep one for ``rst_n`` and ``presetn``, as the shift and capture modes time
 them, and the next top routed with +42.0 ps of setup, +8.6 ps of hold and
 +33.6 ps of removal at the fast corner.
+
+Second whole run
+----------------
+
+The second whole run (``signoff run --record``, layout of commit 6521db4 with the
+reset removal checks of a7c04cc) passed lock, size, structure, placement,
+design, grid, coverage, bench, equiv, crossings (16 items), macros, parasitics,
+electrical, routing, slack (90 items, all four modes at SS, TT and FF), corners,
+power, rtl, lvs and drc (135 of 672 windows, with 86,888 markers in 16 rules
+that stock blocks break too). The excerpt is
+runs/excerpts/cahow_dmc_signoff_whole_2.txt. It failed three checks:
+
+- gatesim and mutants: test=reclaim failed on the netlists and on the RTL as the
+  mutant check reads it, with a late owner read in slot 176. The cause was a new
+  check of the testbench that was being written while the run started: it
+  opened two rows for the owner about ten slots before the window that used
+  them, and a refresh run between closed them, so both accesses were row misses.
+  The check now opens both rows inside the same window. The RTL, synthesized
+  and routed netlists gave the same cycles, and no design fault was found.
+- ir: 4.73% on VDD and 5.17% on VSS against 1.7%, worst at the tracker SRAMs
+  (33.1 mV). Standard cells in the south spine dropped 28.6 mV as well, so the
+  mesh from the bumps was the cause, not the SRAMs alone. The sign-off command
+  takes 0.4 ohm a square for M7 to M9, so a 1.6 um strap has 0.25 ohm/um, and
+  one strap a rail every 50 um on M8 and M9 with 0.544 um straps 10.8 um apart
+  on M7 could not carry the top's current. M8 and M9 allow 2 um at most and M7
+  0.544 um, so the straps were made denser: M8 and M9 every 10 um (which keeps
+  each bump over a strap of its own rail), M7 every 3.6 um, and M5 every
+  1.08 um over the SRAMs as in the partition.
