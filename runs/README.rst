@@ -23,4 +23,5 @@ d15783d    ``cahow_dmc``   routed       +50.7 ps  0        +8.3 ps  22 free  0  
 85375a6    ``dmc_channel`` routed       +67.2 ps  0        +10.1 ps none     0     5,632 um2     2026-12-21-partition-signoff.rst
 85375a6    ``cahow_dmc``   routed       +84.4 ps  0        +9.8 ps  13 free  0     80.2% of core 2026-12-21-top-signoff.rst
 6521db4    ``cahow_dmc``   routed       +42.0 ps  0        +8.6 ps  n/a      0     80.3% of core 2026-12-21-top-signoff.rst
+decf1eb    ``cahow_dmc``   routed       +41.0 ps  0        +7.8 ps  n/a      0     80.4% of core 2026-12-21-top-signoff.rst
 ========== =============== ============ ========= ======== ======== ======== ===== ============= ===================================
