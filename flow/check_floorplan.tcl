@@ -182,7 +182,11 @@ foreach inst [$block getInsts] {
 check [expr {![llength $plain]}] "every core flop is a scan flop [lrange $plain 0 4]"
 
 if {$level eq "dmc_channel"} {
-  set routed [expr {($::env(ROUTED_AREA_GROWTH) * $cell_area + $fixed_area) / $core_area}]
+  # the growth is counted from the scan netlist, so the synthesized netlist is read beside the placement
+  source [file join [file dirname [info script]] scan_area.tcl]
+  set scan_area [scan_netlist_area $::env(SYNTH_NETLIST_FILES)]
+  puts [format "scan netlist %.1f um2" $scan_area]
+  set routed [expr {($::env(ROUTED_AREA_GROWTH) * $scan_area + $fixed_area) / $core_area}]
   set target $::env(PARTITION_UTILISATION)
   set low [expr {$target - 0.04}]
   set high [expr {$target + 0.01}]

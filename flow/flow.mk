@@ -63,7 +63,7 @@ $$($(1)_STAMPS)/report: $$($(1)_STAMPS)/place flow/place_report.tcl FORCE
 $$($(1)_STAMPS)/picture: $$($(1)_STAMPS)/report flow/picture.tcl FORCE
 	$$(stamp)
 
-$$($(1)_STAMPS)/check: $$($(1)_STAMPS)/report flow/check_floorplan.tcl signoff/pending FORCE
+$$($(1)_STAMPS)/check: $$($(1)_STAMPS)/report flow/check_floorplan.tcl flow/scan_area.tcl signoff/pending FORCE
 	$$(stamp)
 
 $$($(1)_RESULTS)/1_synth.odb: $$($(1)_STAMPS)/synth

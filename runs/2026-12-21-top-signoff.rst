@@ -78,3 +78,8 @@ runs/excerpts/cahow_dmc_signoff_whole_2.txt. It failed three checks:
   0.544 um, so the straps were made denser: M8 and M9 every 10 um (which keeps
   each bump over a strap of its own rail), M7 every 3.6 um, and M5 every
   1.08 um over the SRAMs as in the partition.
+
+On the top rebuilt with that mesh (commit 4c7d14e), ``signoff run --only ir``
+passed at 1.56% on VDD (10.9 mV at the tracker SRAM) and 1.55% on VSS (10.8 mV
+at ``u_ch2``). The top routed with +41.0 ps of setup and +7.8 ps of hold, and
+the project's checks passed on it.

@@ -19,31 +19,32 @@ pictured in [doc/images/dmc_channel_routed.png](doc/images/dmc_channel_routed.pn
 ## Status
 
 The design is not signed off. Both levels are built from RTL to GDS, and RTL freeze is declared
-below. The partition's whole sign-off run is open on one check (mutants); the top's whole run and
-its open items are listed under Open items. Figures come from the runs named in the last column:
-the partition's sign-off figures from its whole run on the layout of commit 85375a6 with the outline
-of 979cfdb, the top's layout figures from the route after commit 6521db4, and the project's own
-checks from `make checks` on those layouts.
+below. Figures come from the runs named in the last column: the partition's sign-off figures from
+its whole run on the layout of commit 85375a6 with the outline of 979cfdb, the top's sign-off
+figures from its second whole run on the layout of commit 6521db4, the top's flow figures and the
+project's own checks from the layout rebuilt with the denser supply mesh of commit 4c7d14e, and
+`--only` runs as named.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup | 1.25 ns at SS | partition +78.3 ps (sign-off, all modes); top +42.0 ps (flow); flat across the hierarchy +60 ps | [partition run](runs/excerpts/dmc_channel_signoff_whole_2.txt), flow report, `checks-timing` |
-| hold | FF | partition +9.3 ps (sign-off); top +8.6 ps (flow); flat, every mode, at least +2 ps | as above |
-| all four modes at both corners | closed | partition: slack passes in func, shift, capture and mbist at SS, TT and FF (72 items) | partition run |
-| core skew across the hierarchy | 100 ps | 47 ps at SS, 29 ps at FF over 22,751 core registers | `checks-timing` |
+| core clock, setup | 1.25 ns at SS | partition +78.3 ps, all modes (sign-off); top: slack passes in all modes (sign-off), +41.0 ps after the mesh change (flow); flat across the hierarchy +41 ps in func and mbist, +848 ps in shift and capture | [partition run](runs/excerpts/dmc_channel_signoff_whole_2.txt), [top run](runs/excerpts/cahow_dmc_signoff_whole_2.txt), flow report, `checks-timing` |
+| hold | FF | partition +9.3 ps (sign-off); top +7.8 ps (flow); flat across the hierarchy +8 ps in every mode | as above |
+| all four modes at SS and FF (and TT) | closed | slack passes at both levels: 72 items in the partition, 90 at the top | both whole runs |
+| core skew across the hierarchy | 100 ps | 54 ps at SS, 28 ps at FF over all core registers of both levels | `checks-timing` |
 | partition utilisation | 54% | 53.96% routed | `checks-timing` |
 | channels | at most 12 um | 12.0 um | floorplan check |
-| SLVT share | at most 35% | partition 0.42%, top 7.40%, whole design 2.48% of instances | `checks-timing` |
-| scan | 40 chains within 2%, lockups at every crossing, scan wires at most 6% | 40 chains of 569 to 571 (0.35%), 45 lockup latches, scan wires 5.46% of the top's and 2.52% of the partition's wirelength | `checks-scan` |
+| SLVT share | at most 35% | partition 0.42%, top 6.56%, whole design 2.24% of logic instances | `checks-timing` |
+| scan | 40 chains within 2%, lockups at every crossing, scan wires at most 6% | 40 chains of 569 to 571 (0.35%), 45 lockup latches, scan wires 5.32% of the top's and 2.52% of the partition's wirelength | `checks-scan` |
 | shift through all chains | passes on routed netlists | 40 of 40 chains shift at their traced lengths | `checks-scan` |
 | MBIST through the TAP | March C- on 19 SRAMs, routed netlists | clean run passes; planted faults in the slot table, a queue SRAM and a tracker SRAM fail | `checks-netsim` |
 | no control output unknown after reset | four-state simulation | 0 unknown bits on the RTL and on the routed netlists | `checks-netsim` |
-| static IR drop | 0.7% partition, 1.7% top | partition 0.377% | partition run |
-| sign-off workload | heavier of MBIST and commanding | workload 111.4 mW against MBIST 111.3 mW (each SRAM at 2.5 mW), so the sustained workload | `checks-timing` |
+| static IR drop | 0.7% partition, 1.7% top | partition 0.377%; top 1.56% on VDD and 1.55% on VSS with the denser mesh (4.73% before it) | partition run, `signoff run --only ir` |
+| sign-off workload | heavier of MBIST and commanding | workload 110.4 mW against MBIST 110.3 mW at TT (each SRAM at 2.5 mW), so the sustained workload | `checks-timing` |
+| DRC, LVS, equivalence | clean | pass at both levels (drc on 36 of 130 windows in the partition and 135 of 672 at the top) | both whole runs |
 | idle latency | at most 8 cycles | 6 | `FIGURE idle_latency_cycles`, test=latency |
 | throughput | at least 1000 per 1000 cycles | 1000 | `FIGURE accept_per_kcycle`, test=workload |
 | coverage | 90% of lines and branches | top 99.1% and 98.3%; partition 100% and 99.0% | `signoff run --only coverage` |
-| mutants | 26 of 30 and 14 of 20 | top 28 and 16 (passes); partition 23 and 16 (open) | `signoff run --only mutants`, partition run |
+| mutants | 26 of 30 and 14 of 20 | partition 27 and 16; top MUTANTS_TOP | `signoff run --only mutants` |
 | partition instances | about 25,000 | 28,948 after synthesis, `HEAD_ENTRIES` = 3 | sign-off figures |
 | top's own instances | about 17,000 | 29,402 after synthesis (per-channel ingress entries and tracker valid flops) | synthesis counts |
 
@@ -55,18 +56,21 @@ reason from a sign-off report, a review finding or a failing test.
 
 ### Open items
 
-- Partition mutants: 23 of 30 over all modules are caught (26 needed); listed in
-  [signoff/pending](signoff/pending). The survivors change backfill fit decisions by a few cycles,
-  need a write-to-read turnaround of 16 cycles or more, flip descriptor bits that the injection
-  cannot reach, or wait on a PHY update during a column command, which no run makes.
-- Top whole sign-off: see [runs/2026-12-21-top-signoff.rst](runs/2026-12-21-top-signoff.rst) for
-  the first run's misses and what mended them. The top's `levels` check stays open while the
+- Neither level has a whole sign-off run on its last layout and testbench. The partition's whole
+  run failed only mutants, which the later testbench catches (27 of 30, `--only mutants`). The
+  top's second whole run failed gatesim and mutants on a testbench check that was being written
+  (since mended; see [runs/2026-12-21-top-signoff.rst](runs/2026-12-21-top-signoff.rst)) and ir
+  (4.73%), which led to the denser mesh; `--only ir` on the rebuilt top passes at 1.56%. Its `levels` check stays open while the
   partition's run is not PASS.
 - The power comparison is a tie within 0.1 mW, because sign-off counts 2.5 mW for every SRAM in
   either run while the workload enables the queue SRAMs in only 2 to 4% of cycles. If only SRAMs in
   regular use counted, MBIST would be heavier by about 40 mW.
 - The window length leaves out tRC, and no run has tRC above tRAS + tRP + 3, so the latency bound
-  is not tested there.
+  is not tested there. A probe of the fit rule with the owner's read late in its window (cycle 34
+  of 48) saw a best-effort read hit go to the next slot where the specification's rule would let it
+  fit. That probe is not in the testbench and has not been checked against the RTL.
+- The long-turnaround case in test=reclaim opens its rows some slots before its window, so a
+  refresh run in between can turn it into a row-miss case that no longer tests t_rtw.
 - The per-channel completion queues at the top have no proven depth bound. An overflow raises the
   error alarm `completion_overflow`.
 - The slot monitor keeps one controller-update record per channel, so an idle channel followed by
@@ -75,9 +79,9 @@ reason from a sign-off report, a review finding or a failing test.
   states. The interface does not say so yet.
 - Only 3 of the 19 SRAM fail flags are shown failing through the TAP on the routed netlists; the
   other 16 are shown passing.
-- The partition's hold margin is thin (+9.3 ps at sign-off). Flat timing reads hold inside it at
-  no less than +2 ps.
-- The drc check of the sign-off command samples windows of the die (36 of 130 at the partition).
+- The hold margins are thin: +9.3 ps at the partition's sign-off and +8 ps in flat timing.
+- The drc check of the sign-off command samples windows of the die (36 of 130 in the partition, 135
+  of 672 at the top).
 
 ## Building
 
