@@ -83,3 +83,7 @@ On the top rebuilt with that mesh (commit 4c7d14e), ``signoff run --only ir``
 passed at 1.56% on VDD (10.9 mV at the tracker SRAM) and 1.55% on VSS (10.8 mV
 at ``u_ch2``). The top routed with +41.0 ps of setup and +7.8 ps of hold, and
 the project's checks passed on it.
+
+On the current testbench (commit decf1eb), ``signoff run --only gatesim,mutants``
+on the top passed gatesim with all 24 runs and mutants with 28 of 30 over all
+modules and 16 of 20 in control logic.

@@ -44,24 +44,26 @@ project's own checks from the layout rebuilt with the denser supply mesh of comm
 | idle latency | at most 8 cycles | 6 | `FIGURE idle_latency_cycles`, test=latency |
 | throughput | at least 1000 per 1000 cycles | 1000 | `FIGURE accept_per_kcycle`, test=workload |
 | coverage | 90% of lines and branches | top 99.1% and 98.3%; partition 100% and 99.0% | `signoff run --only coverage` |
-| mutants | 26 of 30 and 14 of 20 | partition 27 and 16; top MUTANTS_TOP | `signoff run --only mutants` |
+| mutants | 26 of 30 and 14 of 20 | partition 27 and 16; top 28 and 16 | `signoff run --only mutants` |
 | partition instances | about 25,000 | 28,948 after synthesis, `HEAD_ENTRIES` = 3 | sign-off figures |
 | top's own instances | about 17,000 | 29,402 after synthesis (per-channel ingress entries and tracker valid flops) | synthesis counts |
 
 ### RTL freeze
 
-RTL freeze is declared with this README. The die outline is 239.544 x 276.21 um (66,164 um2), with
-four partitions of 90.612 x 120.15 um routed at 54% and a spine 54 um wide. Later RTL changes need a
-reason from a sign-off report, a review finding or a failing test.
+RTL freeze was declared at commit d2dc1f0, on the RTL of commit 4b91292, which no later commit has
+changed. The die outline is 239.544 x 276.21 um (66,164 um2), with four partitions of 90.612 x
+120.15 um routed at 54% and a spine 54 um wide. Later RTL changes need a reason from a sign-off
+report, a review finding or a failing test.
 
 ### Open items
 
-- Neither level has a whole sign-off run on its last layout and testbench. The partition's whole
-  run failed only mutants, which the later testbench catches (27 of 30, `--only mutants`). The
-  top's second whole run failed gatesim and mutants on a testbench check that was being written
-  (since mended; see [runs/2026-12-21-top-signoff.rst](runs/2026-12-21-top-signoff.rst)) and ir
-  (4.73%), which led to the denser mesh; `--only ir` on the rebuilt top passes at 1.56%. Its `levels` check stays open while the
-  partition's run is not PASS.
+- The top has no whole sign-off run on its last layout and testbench. Its second whole run failed
+  gatesim and mutants on a testbench check that was being written (since mended; see
+  [runs/2026-12-21-top-signoff.rst](runs/2026-12-21-top-signoff.rst)) and ir at 4.73%, which led
+  to the denser mesh. On the current tree `--only gatesim,mutants` passes (24 of 24 runs; 28 of 30
+  and 16 of 20 mutants) and `--only ir` on the rebuilt top passes at 1.56%. Its `levels` check is
+  listed as open in [signoff/pending](signoff/pending), because it reads the partition's whole
+  run, which failed mutants at 23 of 30 before the testbench caught 27.
 - The power comparison is a tie within 0.1 mW, because sign-off counts 2.5 mW for every SRAM in
   either run while the workload enables the queue SRAMs in only 2 to 4% of cycles. If only SRAMs in
   regular use counted, MBIST would be heavier by about 40 mW.
