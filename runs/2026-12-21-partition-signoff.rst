@@ -49,3 +49,11 @@ modules (26 needed), with the control group passing (16 of 20) after the
 testbench's new checks. The excerpt is
 runs/excerpts/dmc_channel_signoff_whole_2.txt, and the miss is listed in
 signoff/pending.
+
+Third whole run
+---------------
+
+With the testbench of commit decf1eb, which catches 27 of 30 mutants over all
+modules, the whole run of ``dmc_channel`` on the same layout gave SIGNOFF PASS
+with 27 checks passed (runs/excerpts/dmc_channel_signoff_whole_3.txt). Its
+figures equal the second run's: +78.3 ps setup, +9.3 ps hold, 30.2 mW.

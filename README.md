@@ -18,16 +18,18 @@ pictured in [doc/images/dmc_channel_routed.png](doc/images/dmc_channel_routed.pn
 
 ## Status
 
-The design is not signed off. Both levels are built from RTL to GDS, and RTL freeze is declared
-below. Figures come from the runs named in the last column: the partition's sign-off figures from
-its whole run on the layout of commit 85375a6 with the outline of 979cfdb, the top's sign-off
-figures from its second whole run on the layout of commit 6521db4, the top's flow figures and the
-project's own checks from the layout rebuilt with the denser supply mesh of commit 4c7d14e, and
-`--only` runs as named.
+The partition `dmc_channel` is signed off: its whole run on the testbench of commit decf1eb gives
+SIGNOFF PASS (27 checks, [excerpt](runs/excerpts/dmc_channel_signoff_whole_3.txt)). The top
+`cahow_dmc` is not signed off: its last whole run predates its final supply mesh and testbench (see
+Open items). Both levels are built from RTL to GDS, and RTL freeze is declared below. Figures come
+from the runs named in the last column: the partition's sign-off figures from that whole run, on
+the layout of commit 85375a6 with the outline of 979cfdb; the top's sign-off figures from its second
+whole run on the layout of commit 6521db4; the top's flow figures and the project's own checks from
+the layout rebuilt with the denser supply mesh of commit 4c7d14e; and `--only` runs as named.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup | 1.25 ns at SS | partition +78.3 ps, all modes (sign-off); top: slack passes in all modes (sign-off), +41.0 ps after the mesh change (flow); flat across the hierarchy +41 ps in func and mbist, +848 ps in shift and capture | [partition run](runs/excerpts/dmc_channel_signoff_whole_2.txt), [top run](runs/excerpts/cahow_dmc_signoff_whole_2.txt), flow report, `checks-timing` |
+| core clock, setup | 1.25 ns at SS | partition +78.3 ps, all modes (sign-off); top: slack passes in all modes (sign-off), +41.0 ps after the mesh change (flow); flat across the hierarchy +41 ps in func and mbist, +848 ps in shift and capture | [partition run](runs/excerpts/dmc_channel_signoff_whole_3.txt), [top run](runs/excerpts/cahow_dmc_signoff_whole_2.txt), flow report, `checks-timing` |
 | hold | FF | partition +9.3 ps (sign-off); top +7.8 ps (flow); flat across the hierarchy +8 ps in every mode | as above |
 | all four modes at SS and FF (and TT) | closed | slack passes at both levels: 72 items in the partition, 90 at the top | both whole runs |
 | core skew across the hierarchy | 100 ps | 54 ps at SS, 28 ps at FF over all core registers of both levels | `checks-timing` |
@@ -44,7 +46,7 @@ project's own checks from the layout rebuilt with the denser supply mesh of comm
 | idle latency | at most 8 cycles | 6 | `FIGURE idle_latency_cycles`, test=latency |
 | throughput | at least 1000 per 1000 cycles | 1000 | `FIGURE accept_per_kcycle`, test=workload |
 | coverage | 90% of lines and branches | top 99.1% and 98.3%; partition 100% and 99.0% | `signoff run --only coverage` |
-| mutants | 26 of 30 and 14 of 20 | partition 27 and 16; top 28 and 16 | `signoff run --only mutants` |
+| mutants | 26 of 30 and 14 of 20 | partition 27 and 16 (whole run); top 28 and 16 | partition run, `signoff run --only mutants` |
 | partition instances | about 25,000 | 28,948 after synthesis, `HEAD_ENTRIES` = 3 | sign-off figures |
 | top's own instances | about 17,000 | 29,402 after synthesis (per-channel ingress entries and tracker valid flops) | synthesis counts |
 
@@ -59,11 +61,11 @@ report, a review finding or a failing test.
 
 - The top has no whole sign-off run on its last layout and testbench. Its second whole run failed
   gatesim and mutants on a testbench check that was being written (since mended; see
-  [runs/2026-12-21-top-signoff.rst](runs/2026-12-21-top-signoff.rst)) and ir at 4.73%, which led
-  to the denser mesh. On the current tree `--only gatesim,mutants` passes (24 of 24 runs; 28 of 30
-  and 16 of 20 mutants) and `--only ir` on the rebuilt top passes at 1.56%. Its `levels` check is
-  listed as open in [signoff/pending](signoff/pending), because it reads the partition's whole
-  run, which failed mutants at 23 of 30 before the testbench caught 27.
+  [runs/2026-12-21-top-signoff.rst](runs/2026-12-21-top-signoff.rst)), ir at 4.73%, which led to
+  the denser mesh, and levels, because the partition's run then failed mutants. On the current
+  tree `--only gatesim,mutants` passes (24 of 24 runs; 28 of 30 and 16 of 20 mutants), `--only ir`
+  on the rebuilt top passes at 1.56%, and the partition's run passes, so nothing stands in
+  [signoff/pending](signoff/pending). A whole top run (about 100 minutes) is the next step.
 - The power comparison is a tie within 0.1 mW, because sign-off counts 2.5 mW for every SRAM in
   either run while the workload enables the queue SRAMs in only 2 to 4% of cycles. If only SRAMs in
   regular use counted, MBIST would be heavier by about 40 mW.
