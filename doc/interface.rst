@@ -22,6 +22,7 @@ port                                               dir width  clock    use
 ``trst_n``                                         in  1      async    TAP reset, active low
 ``tms``, ``tdi``                                   in  1      ``tck``  TAP mode select and data in
 ``tdo``                                            out 1      ``tck``  TAP data out, changes on the falling edge
+``tdo_en``                                         out 1      ``tck``  ``tdo`` is valid, changes on the falling edge
 ``cliN_req_valid``                                 in  1      ``clk``  request of client N in this cycle
 ``cliN_req_data``                                  in  80     ``clk``  request (format below)
 ``cliN_req_credit``                                out 4      ``clk``  bit C: one credit for channel C returned
@@ -512,6 +513,12 @@ TAP and MBIST
 The TAP follows IEEE 1149.1 without a boundary register. The instruction
 register has 4 bits and captures ``0001``. After a TAP reset IDCODE is selected.
 Codes not in the table select BYPASS.
+
+``tdo_en`` is 1 from the falling edge of ``tck`` after the TAP enters
+Shift-IR or Shift-DR until the falling edge after it leaves that state, and 0
+in every other state and while ``trst_n`` is low. ``tdo`` changes on the same
+falling edges. The SoC's TAP chain or pad drives ``tdo`` off the die only while
+``tdo_en`` is 1.
 
 ================= ======== =====================================================
 instruction       code     data register

@@ -11,6 +11,7 @@ module dmc_control
   input  logic                       tms,
   input  logic                       tdi,
   output logic                       tdo,
+  output logic                       tdo_en,
   input  logic                       test_mode,
 
   input  logic                       apb_psel,
@@ -207,6 +208,7 @@ module dmc_control
     .tms        (tms),
     .tdi        (tdi),
     .tdo        (tdo),
+    .tdo_en     (tdo_en),
     .test_mode  (test_mode),
     .mbist_start(mbist_start),
     .mbist_abort(mbist_abort),

@@ -4,6 +4,7 @@ module dmc_tap (
   input  logic        tms,
   input  logic        tdi,
   output logic        tdo,
+  output logic        tdo_en,
   input  logic        test_mode,
 
   output logic        mbist_start,
@@ -164,8 +165,10 @@ module dmc_tap (
   always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       tdo <= 1'b0;
+      tdo_en <= 1'b0;
     end else begin
       tdo <= state == SHIFT_IR ? instruction_shift[0] : data_shift[0];
+      tdo_en <= (state == SHIFT_IR) | (state == SHIFT_DR);
     end
   end
 

@@ -72,8 +72,8 @@ set_output_delay {*}$apb -min 0 [get_ports -filter "direction == output" apb_*]
 set tap [at_mean_arrival tck]
 set_input_delay {*}$tap -max 16000 [get_ports {tms tdi}]
 set_input_delay {*}$tap -min 0 [get_ports {tms tdi}]
-set_output_delay {*}$tap -max 16000 [get_ports tdo]
-set_output_delay {*}$tap -min 0 [get_ports tdo]
+set_output_delay {*}$tap -max 16000 [get_ports {tdo tdo_en}]
+set_output_delay {*}$tap -min 0 [get_ports {tdo tdo_en}]
 
 # the resets are asserted asynchronously and released through two-stage synchronisers,
 # so their setup keeps only a bound

@@ -11,9 +11,9 @@ set_false_path -hold -from [get_clocks {clk pclk}] -to [get_clocks tck]
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks {clk pclk}]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks {clk pclk}]
 
-# the tester holds test mode and shifts the chains
+# The tester holds test mode and drives scan enable like a scan input, so the scan enable tree
+# to every scan flop is timed on the shift clock and its change into capture is checked too.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # derates
 set_timing_derate -early 0.95
