@@ -30,14 +30,14 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
-# scan chains
-set_input_delay {*}$core -max 4000 [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
+# scan enable and chains
+set_input_delay {*}$core -max 4000 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$core -max 4000 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
 # other ports
-set inputs [get_ports -filter "direction == input" {cli* dfi* rdbus_in* scan_en test_mode}]
+set inputs [get_ports -filter "direction == input" {cli* dfi* rdbus_in* test_mode}]
 set outputs [get_ports -filter "direction == output" {cli* dfi* rdbus_out* alarm_*}]
 set_input_delay {*}$core -max 620 $inputs
 set_input_delay {*}$core -min 0 $inputs
@@ -55,8 +55,8 @@ set_output_delay {*}$apb -min 0 [get_ports -filter "direction == output" apb_*]
 set tap [at_mean_arrival tck]
 set_input_delay {*}$tap -max 16000 [get_ports {tms tdi}]
 set_input_delay {*}$tap -min 0 [get_ports {tms tdi}]
-set_output_delay {*}$tap -max 16000 [get_ports tdo]
-set_output_delay {*}$tap -min 0 [get_ports tdo]
+set_output_delay {*}$tap -max 16000 [get_ports {tdo tdo_en}]
+set_output_delay {*}$tap -min 0 [get_ports {tdo tdo_en}]
 
 # test mode bypasses the reset synchronisers, so the tester drives the core and apb resets
 # in step with their clocks

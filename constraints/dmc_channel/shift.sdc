@@ -2,9 +2,9 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 40 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
-# the tester holds test mode and shifts the chains
+# The tester holds test mode and drives scan enable like a scan input, so the scan enable tree
+# to every scan flop is timed on the shift clock and its change into capture is checked too.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # derates
 set_timing_derate -early 0.95
