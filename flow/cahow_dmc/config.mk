@@ -47,6 +47,7 @@ export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export TAP_DISTANCE = 25
 export PDN_TCL = $(FLOW_DIR)/cahow_dmc/pdn.tcl
 export BUMP_PITCH = 50
+export BUMP_PAD = 16
 
 # routing
 export MIN_ROUTING_LAYER = M2

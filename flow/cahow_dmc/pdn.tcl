@@ -4,25 +4,29 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# bump array: each supply's bumps one pitch apart both ways, the other supply's half a pitch
-# off in x and y, centred on the die
+# bump array: one array at the bump pitch, centred on the die, with VDD and VSS alternating along
+# every row and column, so that neighbouring bumps of either supply are one pitch apart
 set block [ord::get_db_block]
 set die_width [ord::dbu_to_microns [[$block getDieArea] dx]]
 set die_height [ord::dbu_to_microns [[$block getDieArea] dy]]
 set core_x0 [ord::dbu_to_microns [[$block getCoreArea] xMin]]
 set core_y0 [ord::dbu_to_microns [[$block getCoreArea] yMin]]
 set pitch $::env(BUMP_PITCH)
-set half [expr {$pitch / 2.0}]
-set columns [expr {int(($die_width - 4) / $half)}]
-set rows [expr {int(($die_height - 4) / $half)}]
-set bump_x0 [expr {($die_width - $columns * $half) / 2}]
-set bump_y0 [expr {($die_height - $rows * $half) / 2}]
-# M7 to M9 have 0.4 ohm a square, and at one 1.6 um strap a rail per bump pitch on M8 and M9 and
-# 0.544 um straps 10.8 um apart on M7 the top dropped 4.7% against 1.7%. M8 and M9 allow 2 um at
-# most and M7 0.544 um, so the straps are made denser instead: M8 and M9 every 10 um, which keeps
-# each bump over a strap of its own rail, and M7 every 3.6 um.
-set mesh_width 1.6
-set mesh_pitch 10.0
+set pad $::env(BUMP_PAD)
+set columns [expr {int(($die_width - $pad) / $pitch) + 1}]
+set rows [expr {int(($die_height - $pad) / $pitch) + 1}]
+set bump_x0 [expr {($die_width - ($columns - 1) * $pitch) / 2}]
+set bump_y0 [expr {($die_height - ($rows - 1) * $pitch) / 2}]
+
+# Each bump has a VSS and a VDD strap a quarter of the mesh pitch either side of its centre on M8
+# and on M9, and two of each under its pad, so each supply's bumps meet straps of their own rail
+# wherever they sit in the array. With 15 bumps a rail, straps of 1.6 um every 10 um dropped 2.1%
+# against the top's 1.7%. Straps of 1.8 um every 6 um stay below the 1.805 um width at which the
+# kit asks for two cuts in every via, and keep the 1 um spacing of wide metal.
+set mesh_width 1.8
+set mesh_pitch 6.0
+set mesh_x_offset [expr {fmod($bump_x0 - $mesh_pitch / 4 - $mesh_width / 2 - $core_x0, $mesh_pitch)}]
+set mesh_y_offset [expr {fmod($bump_y0 - $mesh_pitch / 4 - $mesh_width / 2 - $core_y0, $mesh_pitch)}]
 
 # rails and straps for the spine and channels; the M5 and M6 straps stop at the partitions,
 # which own those layers
@@ -33,9 +37,9 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.256 -pitch 3.6 -offset 1.2
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
-  -pitch $mesh_pitch -offset [expr {$bump_y0 - $core_y0 - $mesh_width / 2}]
+  -pitch $mesh_pitch -offset $mesh_y_offset
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
-  -pitch $mesh_pitch -offset [expr {$bump_x0 - $core_x0 - $mesh_width / 2}]
+  -pitch $mesh_pitch -offset $mesh_x_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -56,5 +60,5 @@ add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offs
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
-puts [format "bumps: VSS at x = %.2f + %d k, y = %.2f + %d k; VDD half a pitch further in both" \
-  $bump_x0 $pitch $bump_y0 $pitch]
+puts [format "bumps: %d x %d at x = %.3f + %g i, y = %.3f + %g j, VSS where i + j is even" \
+  $columns $rows $bump_x0 $pitch $bump_y0 $pitch]
