@@ -2,7 +2,7 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-.PHONY: all test bench early signoff checks checks-selftest clean
+.PHONY: all test bench bench-dmc_channel bench-cahow_dmc early signoff checks checks-selftest clean
 
 all: route-dmc_channel route-cahow_dmc
 
@@ -13,13 +13,15 @@ include tools/checks_scan.mk
 include tools/checks_netsim.mk
 include tools/checks_timing.mk
 
-# checks that run on every landing
-test: bench place-dmc_channel eq-dmc_channel early
+# checks that run on every landing, side by side
+test:
+	$(MAKE) -j5 bench place-dmc_channel eq-dmc_channel early
 
-# the testbench with coverage and mutants at both levels; mutants take about 20 minutes of the run
-bench:
-	signoff run signoff/dmc_channel.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-dmc_channel
-	signoff run signoff/cahow_dmc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-cahow_dmc
+# the testbench with coverage and mutants at both levels; mutants take most of each run
+bench: bench-dmc_channel bench-cahow_dmc
+
+bench-dmc_channel bench-cahow_dmc: bench-%:
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-$*
 
 early: place-dmc_channel synth-cahow_dmc
 	signoff run signoff/dmc_channel.toml --early build/pnr/dmc_channel/placed.def --out build/signoff/early-dmc_channel
