@@ -27,14 +27,28 @@ early: place-dmc_channel synth-cahow_dmc
 	signoff run signoff/dmc_channel.toml --early build/pnr/dmc_channel/placed.def --out build/signoff/early-dmc_channel
 	signoff run signoff/cahow_dmc.toml --early build/syn/cahow_dmc/synth.v --out build/signoff/early-cahow_dmc
 
-# every level from a clean build to GDS, partition first, then the project's own checks; a failing
-# step does not stop the later ones, and any failure fails the target
-signoff: route-dmc_channel route-cahow_dmc
-	status=0; \
-	signoff run signoff/dmc_channel.toml || status=1; \
-	signoff run signoff/cahow_dmc.toml || status=1; \
-	$(MAKE) -k checks || status=1; \
-	exit $$status
+# Every level from a clean build to GDS, then the sign-off command on each and the project's own
+# checks. The partition's run goes beside the top's layout, and the own checks beside the top's
+# run. A failing run does not stop the others, and any failure fails the target.
+SIGNOFF_STATUS = build/signoff/status
+
+# --record after a change that moves the main figures, whose file runs/signoff.csv is then committed
+SIGNOFF_FLAGS ?=
+
+signoff:
+	rm -rf $(SIGNOFF_STATUS) && mkdir -p $(SIGNOFF_STATUS)
+	$(MAKE) -j3 $(addprefix $(SIGNOFF_STATUS)/,dmc_channel cahow_dmc checks)
+	cat $(SIGNOFF_STATUS)/*
+	! grep -L '^0$$' $(SIGNOFF_STATUS)/* | grep .
+
+$(SIGNOFF_STATUS)/dmc_channel: route-dmc_channel
+	signoff run signoff/dmc_channel.toml $(SIGNOFF_FLAGS); echo $$? > $@
+
+$(SIGNOFF_STATUS)/cahow_dmc: route-cahow_dmc $(SIGNOFF_STATUS)/dmc_channel
+	signoff run signoff/cahow_dmc.toml $(SIGNOFF_FLAGS); echo $$? > $@
+
+$(SIGNOFF_STATUS)/checks: route-dmc_channel route-cahow_dmc $(SIGNOFF_STATUS)/dmc_channel
+	$(MAKE) -k checks; echo $$? > $@
 
 # the project's own checks on the routed levels, and each of them on its bad inputs
 checks: checks-scan checks-netsim checks-timing
