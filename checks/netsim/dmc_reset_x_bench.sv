@@ -26,6 +26,7 @@ module dmc_reset_x_bench;
 
   // top ports
   logic tdo;
+  logic tdo_en;
   logic [NUM_CLIENTS-1:0][NUM_CHANNELS-1:0] req_credit;
   logic [NUM_CLIENTS-1:0] link_ready;
   logic [NUM_CLIENTS-1:0] cpl_valid;
@@ -76,6 +77,9 @@ module dmc_reset_x_bench;
   dmc_top_harness harness (
     .bench(bench),
     .tdo(tdo),
+`ifdef NETSIM_TDO_EN
+    .tdo_en(tdo_en),
+`endif
     .req_credit(req_credit),
     .link_ready(link_ready),
     .cpl_valid(cpl_valid),
@@ -188,6 +192,16 @@ module dmc_reset_x_bench;
   always @(posedge tck)
     if (checking)
       observe("tdo", tdo, 1);
+
+  // a netlist routed before tdo_en was added lacks the port, and the run then says so
+`ifdef NETSIM_TDO_EN
+  always @(posedge tck)
+    if (checking)
+      observe("tdo_en", tdo_en, 1);
+`else
+  initial
+    $display("netsim note: the top has no tdo_en port, so tdo_en is not checked");
+`endif
 
   // verdict
   string key = "netsim/reset_x/rtl";

@@ -3,6 +3,9 @@ module dmc_top_harness
 (
   dmc_bench_if                                  bench,
   output logic                                  tdo,
+`ifdef NETSIM_TDO_EN
+  output logic                                  tdo_en,
+`endif
   output logic [NUM_CLIENTS-1:0][NUM_CHANNELS-1:0] req_credit,
   output logic [NUM_CLIENTS-1:0]                link_ready,
   output logic [NUM_CLIENTS-1:0]                cpl_valid,
@@ -62,6 +65,9 @@ module dmc_top_harness
     .tms(bench.tms),
     .tdi(bench.tdi),
     .tdo(tdo),
+`ifdef NETSIM_TDO_EN
+    .tdo_en(tdo_en),
+`endif
     .cli0_req_valid(req_valid[0]),
     .cli0_req_data(req_data[0]),
     .cli0_req_credit(req_credit[0]),

@@ -25,6 +25,7 @@ foreach line [split [read $pending] "\n"] {
 close $pending
 
 # the bench's result line, or why there is none
+set notes {}
 proc outcome {key log} {
   if {![file readable $log]} {
     return [list none "no log $log"]
@@ -32,6 +33,9 @@ proc outcome {key log} {
   set channel [open $log]
   set text [read $channel]
   close $channel
+  foreach {line note} [regexp -all -inline -line {^netsim note: (.*)$} $text] {
+    dict lappend ::notes $note [file tail $log]
+  }
   if {[regexp -line {^missing input (.*)$} $text -> missing]} {
     return [list none "missing input $missing"]
   }
@@ -85,6 +89,11 @@ for {set index 0} {$index < [llength $entries]} {incr index $width} {
   } elseif {$verdict eq "FAIL"} {
     incr failures
   }
+}
+
+# what the runs left unchecked
+dict for {note logs} $::notes {
+  puts "netsim note: $note ([llength $logs] runs)"
 }
 
 puts "netsim: [expr {[llength $entries] / $width}] keys, $failures failed, $open_count open"
