@@ -12,6 +12,7 @@ include model/model.mk
 include tools/checks_scan.mk
 include tools/checks_netsim.mk
 include tools/checks_timing.mk
+include flow/handoff.mk
 
 # checks that run on every landing, side by side
 test:
