@@ -20,13 +20,14 @@ set bump_y0 [expr {($die_height - ($rows - 1) * $pitch) / 2}]
 
 # Each bump has a VSS and a VDD strap a quarter of the mesh pitch either side of its centre on M8
 # and on M9, and two of each under its pad, so each supply's bumps meet straps of their own rail
-# wherever they sit in the array. With 15 bumps a rail, straps of 1.6 um every 10 um dropped 2.1%
-# against the top's 1.7%. Straps of 1.8 um every 6 um stay below the 1.805 um width at which the
-# kit asks for two cuts in every via, and keep the 1 um spacing of wide metal.
+# wherever they sit in the array. A strap's offset is that of its centre line. With 15 bumps a
+# rail, straps of 1.6 um every 10 um were estimated to drop 2.1% against the top's 1.7%. Straps of
+# 1.8 um every 6 um stay below the 1.805 um width at which the kit asks for two cuts in every via,
+# and keep the 1 um spacing of wide metal.
 set mesh_width 1.8
 set mesh_pitch 6.0
-set mesh_x_offset [expr {fmod($bump_x0 - $mesh_pitch / 4 - $mesh_width / 2 - $core_x0, $mesh_pitch)}]
-set mesh_y_offset [expr {fmod($bump_y0 - $mesh_pitch / 4 - $mesh_width / 2 - $core_y0, $mesh_pitch)}]
+set mesh_x_offset [expr {fmod($bump_x0 - $mesh_pitch / 4 - $core_x0, $mesh_pitch)}]
+set mesh_y_offset [expr {fmod($bump_y0 - $mesh_pitch / 4 - $core_y0, $mesh_pitch)}]
 
 # rails and straps for the spine and channels; the M5 and M6 straps stop at the partitions,
 # which own those layers
