@@ -226,13 +226,48 @@ bank ready for the next row miss + ``t_rp``   98
 
 A read reaches ``PRE`` allowed at max(41 + ``t_rtp``, 26 + ``t_ras``) = 60,
 which is shorter. The reset value of ``window_length`` is therefore 98 cycles,
-and one rotation of the table takes 256 x 98 = 25,088 cycles (31.4 us). In
-general
+and one rotation of the table takes 256 x 98 = 25,088 cycles (31.4 us).
 
-  ``W`` >= 8 + ``t_rp`` + 1 + ``t_rcd`` + max(``t_wr``, ``t_rtp``, ``t_ras`` - ``t_rcd``) + ``t_rp``
+The need test leaves every bank ready for ``PRE`` at the end of the window, but
+an activate also holds back later activates: ``ACT-1`` to the same bank for
+``t_rc``, and to any bank for ``t_rrd`` and ``t_faw``, all counted from its
+``ACT-2``. The latest ``ACT-2`` that fits in a window lies ``E`` + ``t_rp``
+cycles before the window end, where ``E`` = max(``t_rcd`` + min(``t_rtp``,
+``t_wr``), ``t_ras``) is the shortest time from ``ACT-2`` to ``PRE`` allowed.
+The next owner's ``ACT-1`` can therefore be held back until window cycle ``X`` -
+``t_rp`` - ``E`` of its own window, where ``X`` = max(``t_rc``, ``t_rrd``,
+``t_faw``). Take the reset values with ``t_rc`` raised to 100 cycles, a
+best-effort read that opens bank 5 in window n, and the next owner's write to
+bank 5 on another row, sampled at its window start:
 
-and the commit check refuses a smaller ``window_length``, because an owner row
-miss would never pass its need test. The last ``t_rp`` term comes from the need
+================================ ====== ================== =====
+event                            window rule               cycle
+================================ ====== ================== =====
+``ACT-1``, latest that fits      n      98 - 17 - 34 - 1   46
+``ACT-2``                        n      + 1                47
+bank ready for the next row miss n      + ``E`` + ``t_rp`` 98
+``PRE``                          n + 1  intake             8
+``ACT-1`` allowed by ``t_rp``    n + 1  + ``t_rp``         25
+``ACT-1`` allowed by ``t_rc``    n + 1  47 + 100 - 98      49
+``ACT-2``                        n + 1  + 1                50
+``WR16``                         n + 1  + ``t_rcd``        65
+``PRE`` allowed                  n + 1  + ``t_wr``         105
+bank ready for the next row miss n + 1  + ``t_rp``         122
+================================ ====== ================== =====
+
+At ``W`` = 98 the owner's write would not fit and would wait a whole rotation
+of the table. The window must hold the owner's access from whichever start
+is later, so in general
+
+  ``W`` >= 1 + ``t_rcd`` + ``R`` + ``t_rp`` + max(8 + ``t_rp``, ``X`` - ``t_rp`` - ``E``)
+
+with ``R`` = max(``t_wr``, ``t_rtp``, ``t_ras`` - ``t_rcd``). The example needs
+73 + max(25, 49) = 122 cycles. The second term is the larger only when ``X``
+exceeds ``E`` + 2 ``t_rp`` + 8 (76 at the reset values). The ``t_rc`` of an
+LPDDR5 device is at most ``t_ras`` + ``t_rp``, so at its own timing the first
+term holds and the reset value stays 98. The commit check refuses a smaller
+``window_length`` (see Commit check), because the owner's row miss would then
+not pass its need test. The last ``t_rp`` of the need comes from the need
 definition below. The reclaim model shows that the guarantees also hold without
 it, which would shorten the window to 81 cycles (see Protocol models).
 
@@ -324,12 +359,13 @@ that a client owns on channel C, counted cyclically and including refresh
 slots. A request that is sampled one cycle
 after the start of an owned window may miss that window. The next owned window
 starts at most ``G`` x ``W`` - 1 cycles later, and the owner's column command is
-on DFI by window cycle 41 at the reset timing (table above). A request that finds
+on DFI by window cycle ``K`` = 1 + ``t_rcd`` + max(8 + ``t_rp``, ``X`` - ``t_rp`` -
+``E``) (see Window length), which is 41 at the reset timing. A request that finds
 ``n`` - 1 earlier requests of the same client unserved on channel C is served
 at the latest in the ``n``-th owned window after it arrives, so its latency
 from the port edge to the column command is
 
-  ``L`` <= ``n`` x ``G`` x ``W`` + 40 cycles.
+  ``L`` <= ``n`` x ``G`` x ``W`` + ``K`` - 1 cycles.
 
 For example, a client that owns every eighth slot (``G`` = 8) has ``L`` <= 824
 cycles (1.03 us) for its oldest request at ``W`` = 98. The bound assumes that
@@ -394,14 +430,20 @@ A commit reads the whole table and checks each channel (decision C4):
   of run i to the start of the next run are at most r\ :sub:`i` x ``t_refi``,
 * ``t_rfc`` is at least 69, so that a DFI update fits in one ``REFab``'s
   ``t_rfc``,
-* ``window_length`` is at least the minimum given under Window length, and
-  ``t_ccd`` is at least 4.
+* ``window_length`` is at least the minimum given under Window length,
+* ``t_ccd``, ``t_rtw`` and ``t_wtr`` are at least 4.
 
-A table that fails any rule is refused (``STATUS.commit_error``), and the
-previously committed table and timing stay in force. The ``t_ccd`` rule keeps
-the completion queues within their depth (see Completions). It costs nothing in
-practice, because a single ``t_ccd`` for LPDDR5 bank-group mode at 800 MHz must
-cover the same-group gap of four cycles.
+A timing register write is not checked. It completes with ``apb_pslverr`` = 0
+and reads back as written, also when the window it sets is too short. A commit
+that fails any rule ends with ``STATUS.commit_error`` = 1 and
+``STATUS.commit_ok`` = 0, raises no alarm, and leaves the committed timing in
+force. A table written since the last commit that passed is then not
+committed, so ``run`` starts no schedule. With the table unchanged since then,
+``run`` starts it with the old timing. The column gap rules keep the completion
+queues within their bound (see Completions). They cost nothing in practice,
+because ``t_ccd`` must cover the same-group gap of four cycles in LPDDR5
+bank-group mode at 800 MHz, and ``t_rtw`` and ``t_wtr`` are 14 and 20 at the
+reset values.
 
 Worked example at ``W`` = 98, ``t_rp`` = 17, ``t_rfc`` = 224 and ``t_refi`` =
 3124 (3.9 us):
@@ -446,22 +488,47 @@ credit      holder                      count       returned when
 =========== =========================== =========== ========================================================
 ingress     client, per channel         2           the entry leaves the ingress buffer (granted or dropped)
 queue space top, per client and channel 34 (32 + 2) the descriptor leaves the partition (issued or dropped)
-tracker     top, per client             32          the record retires
+tracker     top, per client             32          the completion event retires the record
 =========== =========================== =========== ========================================================
 
 Completions
 ===========
 
 A completion is sent when the request's column command is on DFI, or when the
-ingress drops the request. The completion events of one client from several
-channels in one cycle enter a per-client completion queue, which sends one
-completion per cycle, in channel order within a cycle. The queue has eight
-entries. With ``t_ccd`` >= 4 a channel issues at most one column command in four
-cycles, so one client receives at most one completion per cycle on average, and
-the backlog stays within the four same-cycle arrivals of the four channels.
-Without the ``t_ccd`` rule a client that owns all four channels' windows could
-build a backlog of 16 completions and overflow the queue. An event that finds
-its queue full is lost and raises ``completion_overflow``.
+ingress drops the request. The completion events of each channel enter a
+completion queue of that channel in the top, with two entries, and each client
+port sends one completion per cycle. A port serves the queue heads of its own
+client in a turn that moves one channel on every cycle, and the head of the
+channel whose turn it is goes first. A dropped request takes the port when no
+head of its client waits, or after one cycle of waiting, in a cycle in which the
+turn's channel holds no head of its client.
+
+The tracker credit returns when the completion event enters its queue, so the
+credits bound the requests outstanding but not the completions queued. The
+queue's bound follows from the rates:
+
+#. A channel issues column commands at least four cycles apart, because the
+   commit check requires ``t_ccd``, ``t_rtw`` and ``t_wtr`` >= 4, and its events
+   enter the queue with the same spacing.
+#. A head leaves its queue within four cycles, whatever the other queues and
+   the drops do, because four consecutive cycles include its channel's turn.
+#. An event that enters on edge e therefore leaves by edge e + 4. Its
+   predecessor entered by e - 4 and left by e, so the event is the head from
+   edge e on.
+#. After any clock edge a queue holds at most one event, the one that entered
+   in the last four cycles.
+
+The bound is one event per queue after every edge (``occupancy`` of each
+channel in ``dmc_tracker``). The queue has a second entry because an event can
+arrive on the edge on which its predecessor leaves, and the full test does not
+count that departure. An event that finds its queue full is lost and raises
+``completion_overflow``, which the bound excludes. Without the turn condition
+for drops, a client with a stream of dropped requests takes its port in every
+other cycle, in step with the turn, and starves the heads of two channels
+without bound. With it, in every cycle in which a drop waits, its port sends a
+column completion of the same client. Only that client's own traffic can delay
+its drops, and a client that keeps its port busy with column completions on all
+four channels holds them back for as long as it does so.
 
 Completion tracker
 ==================
@@ -525,7 +592,7 @@ source                       grade   event
 ``slot_uncorrectable``       error   a slot table read found an uncorrectable field
 ``refresh_forced``           error   a channel reached the postponement limit
 ``mbist_fail``               error   an MBIST run ended with a failing SRAM
-``completion_overflow``      error   a completion event found its client's completion queue
+``completion_overflow``      error   a completion event found its channel's completion queue
                                      full and was lost
 ``latency_bound``            warning the watchdog found a record past its bound
 ``request_uncorrectable``    warning the ingress dropped an uncorrectable request
@@ -782,9 +849,9 @@ reset lasts until both clients have seen ``link_ready`` low.
 head each (so no passing within a client) and gaps of one to three cycles
 (``t_rcd`` 2, ``t_rp`` 2, ``t_ras`` 3, ``t_wr`` 3, ``t_rtp`` 1, ``t_ccd`` 2,
 ``t_rrd`` 2, ``t_wtr`` 3, ``t_rtw`` 2, precharge-to-precharge 2), an intake of
-two cycles and a window of 12. ``t_rc`` is implied by ``t_ras`` + ``t_rp``, and
-``t_faw`` is left out because two banks cannot reach it. Refresh, refresh runs,
-forced refresh, low power and PHY updates are left out. A head of a client that
+two cycles and a window of 12. ``t_rc`` is ``t_ras`` + ``t_rp``, so it never
+holds an activate back across windows (see Window length), and ``t_faw`` is left
+out because two banks cannot reach it. Refresh, refresh runs, forced refresh, low power and PHY updates are left out. A head of a client that
 does not own the window counts as best effort, and the owner of each window
 is a free choice, which covers all tables.
 

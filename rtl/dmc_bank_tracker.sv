@@ -61,8 +61,10 @@ module dmc_bank_tracker
   logic hit_fit_read;
   logic hit_fit_write;
 
+  // The slack includes the three cycles that the decision takes anyway, so it must be at least
+  // three for a fit.
   function automatic logic inside_slack(input logic [6:0] value, input logic [8:0] slack);
-    return slack[8] && ({1'b0, value} <= slack[7:0]);
+    return slack[8] && (slack[7:0] >= 8'd3) && ({1'b0, value} <= slack[7:0]);
   endfunction
 
   function automatic logic expiring(input logic [6:0] value);

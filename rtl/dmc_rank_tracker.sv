@@ -63,8 +63,10 @@ module dmc_rank_tracker (
     return value <= 9'd2;
   endfunction
 
+  // The slack includes the three cycles that the decision takes anyway, so it must be at least
+  // three for a fit.
   function automatic logic reaches_floor(input logic [8:0] slack);
-    return slack[8] && (slack[7:0] >= 8'd2);
+    return slack[8] && (slack[7:0] >= 8'd3);
   endfunction
 
   // A column command holds the command bus for two cycles, so every column gap is at least

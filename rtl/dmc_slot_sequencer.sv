@@ -36,6 +36,7 @@ module dmc_slot_sequencer
 );
 
   localparam int INTAKE_WIDTH = $clog2(INTAKE_CYCLES + 1);
+  localparam int DECISION_WAIT = 3;
 
   logic start;
   logic [7:0] cycles_left;
@@ -45,13 +46,13 @@ module dmc_slot_sequencer
   logic [INTAKE_WIDTH-1:0] intake_count;
   logic [3:0] run_slots;
 
-  logic [7:0] recovery_cost;
-  logic [7:0] hit_read_cost;
-  logic [7:0] hit_write_cost;
-  logic [7:0] activate_read_cost;
-  logic [7:0] activate_write_cost;
-  logic [7:0] miss_read_cost;
-  logic [7:0] miss_write_cost;
+  logic [8:0] recovery_cost;
+  logic [8:0] hit_read_cost;
+  logic [8:0] hit_write_cost;
+  logic [8:0] activate_read_cost;
+  logic [8:0] activate_write_cost;
+  logic [8:0] miss_read_cost;
+  logic [8:0] miss_write_cost;
   logic [6:0] read_access;
   logic [6:0] write_access;
 
@@ -63,10 +64,11 @@ module dmc_slot_sequencer
   logic [8:0] window_miss_read;
   logic [8:0] window_miss_write;
 
-  function automatic logic [8:0] slack(input logic [7:0] left, input logic [7:0] cost);
-    logic [8:0] difference;
-    difference = {1'b0, left} - {1'b0, cost};
-    return {~difference[8], difference[7:0]};
+  // bit 8 set when the slack is not negative, saturating at 255
+  function automatic logic [8:0] slack(input logic [7:0] left, input logic [8:0] cost);
+    logic [9:0] difference;
+    difference = {2'b00, left} - {cost[8], cost};
+    return {~difference[9], difference[8] ? 8'hFF : difference[7:0]};
   endfunction
 
   // access costs, from the committed timing
@@ -74,18 +76,23 @@ module dmc_slot_sequencer
   assign write_access = 7'(t_rcd) + 7'(t_wr) + 7'd1;
 
   // Each cost holds one cycle more than the access takes, for the cycle in which a backfill
-  // access is chosen ahead of its first command.
+  // access is chosen ahead of its first command. It is kept DECISION_WAIT cycles short, as a
+  // signed value, because a wait of up to three cycles passes inside the decision anyway: a
+  // counter is read two edges ahead of the command register, and a backfill head is chosen a
+  // cycle before that. The trackers therefore need a slack of at least DECISION_WAIT to fit.
   always_ff @(posedge clk) begin
     activate_to_precharge <= 7'(t_ras) + 7'd1;
     read_to_precharge <= 7'(t_rtp) + 7'd1;
     write_to_precharge <= 7'(t_wr) + 7'd1;
-    recovery_cost <= 8'(t_rp) + 8'd1;
-    hit_read_cost <= 8'(t_rtp) + 8'(t_rp) + 8'd2;
-    hit_write_cost <= 8'(t_wr) + 8'(t_rp) + 8'd2;
-    activate_read_cost <= 8'(t_rp) + 8'd1 + 8'((read_access > 7'(t_ras) + 7'd1) ? read_access : 7'(t_ras) + 7'd1);
-    activate_write_cost <= 8'(t_rp) + 8'd1 + 8'((write_access > 7'(t_ras) + 7'd1) ? write_access : 7'(t_ras) + 7'd1);
-    miss_read_cost <= activate_read_cost + 8'(t_rp);
-    miss_write_cost <= activate_write_cost + 8'(t_rp);
+    recovery_cost <= 9'(t_rp) + 9'd1 - 9'(DECISION_WAIT);
+    hit_read_cost <= 9'(t_rtp) + 9'(t_rp) + 9'd2 - 9'(DECISION_WAIT);
+    hit_write_cost <= 9'(t_wr) + 9'(t_rp) + 9'd2 - 9'(DECISION_WAIT);
+    activate_read_cost <= 9'(t_rp) + 9'd1 - 9'(DECISION_WAIT)
+                        + 9'((read_access > 7'(t_ras) + 7'd1) ? read_access : 7'(t_ras) + 7'd1);
+    activate_write_cost <= 9'(t_rp) + 9'd1 - 9'(DECISION_WAIT)
+                         + 9'((write_access > 7'(t_ras) + 7'd1) ? write_access : 7'(t_ras) + 7'd1);
+    miss_read_cost <= activate_read_cost + 9'(t_rp);
+    miss_write_cost <= activate_write_cost + 9'(t_rp);
   end
 
   // window timing

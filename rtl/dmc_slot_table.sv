@@ -105,6 +105,11 @@ module dmc_slot_table
   logic [NUM_CHANNELS-1:0] owing;
   logic [5:0] row_recovery;
   logic [5:0] recovery;
+  logic [5:0] column_recovery;
+  logic [6:0] open_span;
+  logic [6:0] activate_gap;
+  logic [WINDOW_WIDTH-1:0] intake_window;
+  logic [WINDOW_WIDTH-1:0] activate_window;
   logic [WINDOW_WIDTH-1:0] minimum_window;
   logic timing_refused;
   logic signed [AVAIL_WIDTH-1:0] window_cycles;
@@ -228,8 +233,8 @@ module dmc_slot_table
 
   // commit check
   // The completion queues in the top are sized for at most one completion per channel every
-  // four cycles, so a column gap below four is refused. A DFI update runs inside the t_rfc of a
-  // REFab, so a t_rfc below REFRESH_MIN_RFC is refused. The timing rules are registered and
+  // four cycles, so any column gap below four is refused. A DFI update runs inside the t_rfc of
+  // a REFab, so a t_rfc below REFRESH_MIN_RFC is refused. The timing rules are registered and
   // applied at the end of the check, because the staged timing does not change during it.
   assign row_recovery = (staged.t_ras > staged.t_rcd) ? staged.t_ras - staged.t_rcd : '0;
 
@@ -243,12 +248,36 @@ module dmc_slot_table
     end
   end
 
+  // An activate late in one window can hold back the next owner's ACT-1 by t_rc, t_rrd or
+  // t_faw. The latest ACT-2 that fits leaves open_span + t_rp cycles to the window end, and
+  // open_span is never above t_rcd + recovery, so activate_window does not wrap.
+  assign column_recovery = (staged.t_rtp < staged.t_wr) ? staged.t_rtp : staged.t_wr;
+
+  always_comb begin
+    open_span = 7'(staged.t_rcd) + 7'(column_recovery);
+    if (7'(staged.t_ras) > open_span) begin
+      open_span = 7'(staged.t_ras);
+    end
+    activate_gap = staged.t_rc;
+    if (7'(staged.t_rrd) > activate_gap) begin
+      activate_gap = 7'(staged.t_rrd);
+    end
+    if (7'(staged.t_faw) > activate_gap) begin
+      activate_gap = 7'(staged.t_faw);
+    end
+  end
+
   always_ff @(posedge clk) begin
-    minimum_window <= WINDOW_WIDTH'(9) + WINDOW_WIDTH'(staged.t_rp) + WINDOW_WIDTH'(staged.t_rcd)
-                    + WINDOW_WIDTH'(recovery) + WINDOW_WIDTH'(staged.t_rp);
+    intake_window <= WINDOW_WIDTH'(9) + WINDOW_WIDTH'(staged.t_rp) + WINDOW_WIDTH'(staged.t_rcd)
+                   + WINDOW_WIDTH'(recovery) + WINDOW_WIDTH'(staged.t_rp);
+    activate_window <= WINDOW_WIDTH'(1) + WINDOW_WIDTH'(staged.t_rcd) + WINDOW_WIDTH'(recovery)
+                     + WINDOW_WIDTH'(activate_gap) - WINDOW_WIDTH'(open_span);
+    minimum_window <= (activate_window > intake_window) ? activate_window : intake_window;
     timing_refused <= (WINDOW_WIDTH'(staged.window_length) < minimum_window)
                     | (staged.t_rfc < 9'(REFRESH_MIN_RFC))
-                    | (staged.t_ccd < 6'(MIN_COLUMN_GAP));
+                    | (staged.t_ccd < 6'(MIN_COLUMN_GAP))
+                    | (staged.t_rtw < 6'(MIN_COLUMN_GAP))
+                    | (staged.t_wtr < 6'(MIN_COLUMN_GAP));
   end
 
   always_ff @(posedge clk) begin

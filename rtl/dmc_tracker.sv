@@ -41,7 +41,7 @@ module dmc_tracker
   localparam int GROUP_SIZE = 8;
   localparam int GROUPS = WORDS / GROUP_SIZE;
   localparam int CORRECTED_ENTRIES = 4;
-  localparam int QUEUE_ENTRIES = 8;
+  localparam int QUEUE_ENTRIES = 2;
   localparam int POINTER_WIDTH = $clog2(QUEUE_ENTRIES);
 
   typedef struct packed {
@@ -372,6 +372,7 @@ module dmc_tracker
     queued_t [QUEUE_ENTRIES-1:0] queue;
     logic [POINTER_WIDTH:0] write_pointer;
     logic [POINTER_WIDTH:0] read_pointer;
+    logic [POINTER_WIDTH:0] occupancy;
     logic full;
     logic push;
 
@@ -417,7 +418,8 @@ module dmc_tracker
 
     // A full completion queue drops the event rather than overwrite its head, and raises an
     // error alarm.
-    assign full = (write_pointer ^ read_pointer) == {1'b1, {POINTER_WIDTH{1'b0}}};
+    assign occupancy = write_pointer - read_pointer;
+    assign full = occupancy == (POINTER_WIDTH + 1)'(QUEUE_ENTRIES);
     assign push = event_valid[c] & ~full;
     assign overflow[c] = event_valid[c] & full;
 
@@ -453,9 +455,11 @@ module dmc_tracker
     assign head[c] = queue[read_pointer[POINTER_WIDTH-1:0]];
   end
 
-  // Each client port serves the queue heads in a turn that moves every cycle. A dropped
-  // request waiting in ingress takes the port when no head waits, or after one cycle of
-  // waiting, so that neither kind can hold the other off.
+  // Each client port serves the queue heads in a turn that moves every cycle, and the head of
+  // the channel whose turn it is always goes first, so every head leaves within four cycles. A
+  // dropped request waiting in ingress takes the port when no head waits, or after one cycle of
+  // waiting in a cycle whose turn channel holds no head of its client. Without that condition a
+  // stream of drops takes every other cycle, in step with the turn, and starves two channels.
   for (genvar n = 0; n < NUM_CLIENTS; n++) begin : g_client
     logic [NUM_CHANNELS-1:0] waiting;
     logic [NUM_CHANNELS-1:0] rotated;
@@ -476,7 +480,7 @@ module dmc_tracker
     end
 
     assign rotated_pick = rotated & (~rotated + 1'b1);
-    assign drop_ready[n] = drop_valid[n] & (~(|waiting) | drop_turn);
+    assign drop_ready[n] = drop_valid[n] & (~(|waiting) | (drop_turn & ~waiting[turn]));
 
     always_comb begin
       logic [1:0] channel;
