@@ -719,8 +719,14 @@ Routing layers and power
 ------------------------
 
 The partitions route on M1 to M6, with their supply on M6 and no wire above.
-The top routes signals up to M7, and M8 and M9 carry the power mesh, fed from
-bumps on a 50 um pitch (about 20 bump sites over the die).
+The top routes signals up to M7, and M8 and M9 carry only the power mesh. The
+bumps form one array on a 50 um pitch, centred on the die, with VDD and VSS
+alternating along every row and column, so that neighbouring bumps of either
+supply are 50 um apart. The die holds 5 columns and 6 rows, 30 bumps, 15 of each
+supply, with the first bump (VSS) at x = 19.772 um, y = 13.105 um. Each 16 um
+pad lies over two M9 straps of its own supply. M8 and M9 straps are 1.8 um wide,
+a VSS and a VDD strap every 6 um, a quarter of that pitch either side of each
+bump column and row. M7 straps are 0.544 um wide, a pair every 3.6 um.
 
 Static IR drop must stay within 3% per rail at 1.25 times the heavier of two
 loads: all 19 SRAMs in MBIST, and four channels commanding every cycle, with 2.5
@@ -738,7 +744,14 @@ total                                                         2.4%  15.1 mV
 
 The partition takes the smaller share because its grid is short and dense and
 carries only the partition current, while the top mesh carries the current of all four
-partitions and the spine from the bumps. The split is checked by the IR-drop
+partitions and the spine from the bumps.
+
+Sign-off counts 2.5 mW for every SRAM in both loads, so the commanding workload
+with every SRAM at 2.5 mW bounds both real loads. In MBIST the 19 SRAMs take
+47.5 mW at most and the logic around them runs March C- only. The workload keeps
+the same 47.5 mW for the SRAMs, though it enables a queue SRAM in only 2 to 4% of
+cycles, and adds the logic of four channels commanding every cycle. The static
+drop is therefore judged at the workload's power. The split is checked by the IR-drop
 analysis at each level, which has not run yet.
 
 Clock tree
