@@ -54,6 +54,7 @@ module cahow_dmc_tb;
   logic apb_pready;
   logic apb_pslverr;
   logic tdo;
+  logic tdo_en;
 
   logic scan_en = 1'b0;
   logic test_mode = 1'b0;
@@ -82,7 +83,8 @@ module cahow_dmc_tb;
     .apb_prdata(apb_prdata),
     .apb_pready(apb_pready),
     .apb_pslverr(apb_pslverr),
-    .tdo(tdo)
+    .tdo(tdo),
+    .tdo_en(tdo_en)
   );
 
   // Copy the test's pin values into module variables on every falling clk edge, because the
@@ -122,6 +124,7 @@ module cahow_dmc_tb;
     .tms(tms),
     .tdi(tdi),
     .tdo(tdo),
+    .tdo_en(tdo_en),
     .cli0_req_valid(req_valid[0]),
     .cli0_req_data(req_data[0]),
     .cli0_req_credit(req_credit[0]),
@@ -321,6 +324,38 @@ module cahow_dmc_tb;
     .cycle(cycle)
   );
 
+  // TAP controller followed from tms, for tdo_en
+  tap_state_t tap_state = TAP_TEST_LOGIC_RESET;
+  realtime tck_fell = -1.0;
+
+  always @(negedge tck)
+    tck_fell = $realtime;
+
+  always @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      tap_state <= TAP_TEST_LOGIC_RESET;
+    end else begin
+      if (outputs_valid) begin
+        if (tdo_en !== tap_shifting(tap_state))
+          fail($sformatf("tap: tdo_en %b in %s", tdo_en, tap_state.name()));
+        tap_states_checked[tap_state] = 1'b1;
+      end
+      tap_state <= tap_next(tap_state, tms);
+    end
+  end
+
+  // both TAP outputs move only on a falling tck edge, or fall with trst_n
+  always @(tdo_en or tdo)
+    if (outputs_valid && trst_n && $realtime != tck_fell)
+      fail($sformatf("tap: tdo_en %b tdo %b changed at %0.3f ns, last falling tck edge at %0.3f ns", tdo_en, tdo,
+                     $realtime, tck_fell));
+
+  always @(negedge trst_n) begin
+    #1;
+    if (outputs_valid && tdo_en !== 1'b0)
+      fail($sformatf("tap: tdo_en %b 1 ns after trst_n fell", tdo_en));
+  end
+
   // the core leaves reset when every link is ready
   always @(posedge clk)
     if (core_in_reset && bench.rst_n && link_ready == '1)
@@ -385,6 +420,7 @@ module cahow_dmc_tb;
     note($sformatf("controller updates %0d %0d %0d %0d, PHY updates granted %0d %0d %0d %0d", controller_updates[0],
                    controller_updates[1], controller_updates[2], controller_updates[3], phy_grants[0], phy_grants[1],
                    phy_grants[2], phy_grants[3]));
+    check_completion_queues();
     summarise_errors();
     if (errors == 0)
       $display("BENCH PASS");

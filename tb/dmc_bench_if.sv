@@ -18,7 +18,8 @@ interface dmc_bench_if
   input  logic [31:0]                   apb_prdata,
   input  logic                          apb_pready,
   input  logic                          apb_pslverr,
-  input  logic                          tdo
+  input  logic                          tdo,
+  input  logic                          tdo_en
 );
 
   logic power_on_n = 1'b0;

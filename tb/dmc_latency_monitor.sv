@@ -6,8 +6,6 @@ module dmc_latency_monitor
   input  longint cycle
 );
 
-  localparam int INTAKE_CYCLES = 8;
-
   // latest column command: the n-th owned window that starts at or after the request, by its worst-case row miss
   function automatic longint deadline(int client, int channel, longint from, int count);
     longint start;
@@ -24,7 +22,7 @@ module dmc_latency_monitor
       if (!slot_refresh(slot, channel) && slot_owner(slot, channel) == client) begin
         found++;
         if (found == count)
-          return start + INTAKE_CYCLES + longint'(timing.t_rp) + 1 + longint'(timing.t_rcd);
+          return start + longint'(owner_column_limit(timing));
       end
       start += window;
     end

@@ -173,6 +173,7 @@ module dmc_reference_model
     end
     columns[record.channel][match].claimed = 1'b1;
     command = columns[record.channel][match].command;
+    completion_residency[record.channel].push_back('{command.cycle, now});
 
     if (completion.row_hit != !command.opened)
       fail($sformatf("client %0d tag 0x%02h: row_hit %0b, but the row was %s", record.client, record.tag,

@@ -39,7 +39,7 @@ module dmc_slot_monitor
 
   int serial_seen = 0;
   longint exact_from = -1;
-  longint update_run[NUM_CHANNELS];
+  bit controller_runs[NUM_CHANNELS][longint];
 
   function automatic void clear_banks();
     for (int c = 0; c < NUM_CHANNELS; c++) begin
@@ -51,7 +51,7 @@ module dmc_slot_monitor
         bank_precharge[c][b] = NEVER;
       end
       last_refresh[c] = NEVER;
-      update_run[c] = NEVER;
+      controller_runs[c].delete();
       owner_columns[c].delete();
     end
   endfunction
@@ -290,15 +290,15 @@ module dmc_slot_monitor
     span = run_span(c, start);
     offset = update.cycle - start;
     if (update.kind == UPDATE_CONTROLLER) begin
-      if (update_run[c] == start)
+      if (controller_runs[c].exists(start))
         fail($sformatf("channel %0d: second controller update at cycle %0d in the refresh run from %0d", c,
                        update.cycle, start));
       if (offset != longint'(REFRESH_RUN_LEAD) && offset != longint'(REFRESH_RUN_LEAD) + longint'(timing.t_rp) + 1)
         fail($sformatf("channel %0d: controller update at cycle %0d, %0d cycles into the refresh run from %0d, expected %0d or %0d",
                        c, update.cycle, offset, start, REFRESH_RUN_LEAD, REFRESH_RUN_LEAD + int'(timing.t_rp) + 1));
-      update_run[c] = start;
+      controller_runs[c][start] = 1'b1;
     end else begin
-      if (update_run[c] != start)
+      if (!controller_runs[c].exists(start))
         fail($sformatf("channel %0d: PHY update granted at cycle %0d before the controller update of the run from %0d",
                        c, update.cycle, start));
       if (span - offset < longint'(PHY_GRANT_MARGIN))
@@ -316,9 +316,24 @@ module dmc_slot_monitor
       if (!slot_refresh(slot_at(phase_low, boundary - 1), c) || slot_refresh(slot_at(phase_low, boundary), c))
         continue;
       start = run_start(c, boundary - 1);
-      if (start >= exact_from && start >= epoch_first && update_run[c] != start)
-        fail($sformatf("channel %0d: no controller update in the refresh run from cycle %0d to %0d", c, start,
-                       boundary));
+      if (start >= exact_from && start >= epoch_first && !controller_runs[c].exists(start)) begin
+        if (start == planted_update_run[c])
+          planted_update_caught++;
+        else
+          fail($sformatf("channel %0d: no controller update in the refresh run from cycle %0d to %0d", c, start,
+                         boundary));
+      end
+
+      // Runs are recorded one by one, because an idle channel issues no command that would move
+      // the boundaries on, and several runs can pass before their ends are checked.
+      begin
+        longint ended[$];
+        foreach (controller_runs[c][key])
+          if (key <= start)
+            ended.push_back(key);
+        foreach (ended[i])
+          controller_runs[c].delete(ended[i]);
+      end
     end
   endfunction
 
@@ -333,7 +348,7 @@ module dmc_slot_monitor
       pending.delete();
       for (int c = 0; c < NUM_CHANNELS; c++) begin
         owner_columns[c].delete();
-        update_run[c] = NEVER;
+        controller_runs[c].delete();
       end
     end
 
@@ -370,8 +385,14 @@ module dmc_slot_monitor
     while (update_events.size() > 0 && update_events[0].cycle < cycle - CHECK_DELAY) begin
       update_event_t update;
       update = update_events.pop_front();
-      if (narrow && next_boundary >= 0 && update.cycle >= epoch_first && !refresh_forced_expected)
+      if (narrow && next_boundary >= 0 && update.cycle >= epoch_first && !refresh_forced_expected) begin
+        if (update.kind == UPDATE_CONTROLLER && planted_update_drop[update.channel]) begin
+          planted_update_drop[update.channel] = 1'b0;
+          planted_update_run[update.channel] = run_start(update.channel, update.cycle);
+          continue;
+        end
         check_update(update);
+      end
     end
 
     while (window_command_events.size() > 0 && window_command_events[0].cycle < cycle - CHECK_DELAY) begin
@@ -389,6 +410,14 @@ module dmc_slot_monitor
       end
       apply_command(command);
       last_applied = command.cycle;
+    end
+
+    // windows that ended with no command after them, as on an idle channel
+    while (narrow && next_boundary >= 0 && next_boundary < cycle - CHECK_DELAY) begin
+      check_boundary(next_boundary);
+      if (!refresh_forced_expected)
+        check_run_end(next_boundary);
+      next_boundary += window_length();
     end
   end
 

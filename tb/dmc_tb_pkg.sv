@@ -254,6 +254,27 @@ package dmc_tb_pkg;
     window_length: 8'd98
   };
 
+  // Window cycle by which an owner row miss sampled at its window start is on DFI: after the
+  // intake, or after an activate of the window before that holds its ACT-1 back by tRC, tRRD or tFAW.
+  function automatic int owner_column_limit(dram_timing_t t);
+    int open_span;
+    int hold;
+    int column_recovery;
+    column_recovery = t.t_rtp < t.t_wr ? int'(t.t_rtp) : int'(t.t_wr);
+    open_span = int'(t.t_rcd) + column_recovery;
+    if (int'(t.t_ras) > open_span)
+      open_span = int'(t.t_ras);
+    hold = int'(t.t_rc);
+    if (int'(t.t_rrd) > hold)
+      hold = int'(t.t_rrd);
+    if (int'(t.t_faw) > hold)
+      hold = int'(t.t_faw);
+    hold = hold - int'(t.t_rp) - open_span;
+    if (8 + int'(t.t_rp) > hold)
+      hold = 8 + int'(t.t_rp);
+    return 1 + int'(t.t_rcd) + hold;
+  endfunction
+
   // committed configuration
   dram_timing_t timing = RESET_TIMING;
   logic [3:0] slot_fields[SLOT_ENTRIES][NUM_CHANNELS] = '{default: '{default: 4'b0000}};
@@ -432,6 +453,11 @@ package dmc_tb_pkg;
   } update_event_t;
 
   update_event_t update_events[$];
+
+  // a controller update withheld from the slot monitor, which must report its run
+  bit [NUM_CHANNELS-1:0] planted_update_drop = '0;
+  longint planted_update_run[NUM_CHANNELS] = '{default: -1};
+  int planted_update_caught = 0;
   int controller_updates[NUM_CHANNELS] = '{default: 0};
   int phy_grants[NUM_CHANNELS] = '{default: 0};
 
@@ -517,6 +543,102 @@ package dmc_tb_pkg;
       if (outstanding[client][i].channel == channel && !outstanding[client][i].dropped)
         total++;
     return total;
+  endfunction
+
+  // IEEE 1149.1 controller states
+  typedef enum int {
+    TAP_TEST_LOGIC_RESET,
+    TAP_RUN_TEST_IDLE,
+    TAP_SELECT_DR_SCAN,
+    TAP_CAPTURE_DR,
+    TAP_SHIFT_DR,
+    TAP_EXIT1_DR,
+    TAP_PAUSE_DR,
+    TAP_EXIT2_DR,
+    TAP_UPDATE_DR,
+    TAP_SELECT_IR_SCAN,
+    TAP_CAPTURE_IR,
+    TAP_SHIFT_IR,
+    TAP_EXIT1_IR,
+    TAP_PAUSE_IR,
+    TAP_EXIT2_IR,
+    TAP_UPDATE_IR
+  } tap_state_t;
+
+  bit [15:0] tap_states_checked = '0;
+
+  function automatic tap_state_t tap_next(tap_state_t state, logic tms);
+    case (state)
+      TAP_TEST_LOGIC_RESET: return tms ? TAP_TEST_LOGIC_RESET : TAP_RUN_TEST_IDLE;
+      TAP_RUN_TEST_IDLE: return tms ? TAP_SELECT_DR_SCAN : TAP_RUN_TEST_IDLE;
+      TAP_SELECT_DR_SCAN: return tms ? TAP_SELECT_IR_SCAN : TAP_CAPTURE_DR;
+      TAP_CAPTURE_DR: return tms ? TAP_EXIT1_DR : TAP_SHIFT_DR;
+      TAP_SHIFT_DR: return tms ? TAP_EXIT1_DR : TAP_SHIFT_DR;
+      TAP_EXIT1_DR: return tms ? TAP_UPDATE_DR : TAP_PAUSE_DR;
+      TAP_PAUSE_DR: return tms ? TAP_EXIT2_DR : TAP_PAUSE_DR;
+      TAP_EXIT2_DR: return tms ? TAP_UPDATE_DR : TAP_SHIFT_DR;
+      TAP_UPDATE_DR: return tms ? TAP_SELECT_DR_SCAN : TAP_RUN_TEST_IDLE;
+      TAP_SELECT_IR_SCAN: return tms ? TAP_TEST_LOGIC_RESET : TAP_CAPTURE_IR;
+      TAP_CAPTURE_IR: return tms ? TAP_EXIT1_IR : TAP_SHIFT_IR;
+      TAP_SHIFT_IR: return tms ? TAP_EXIT1_IR : TAP_SHIFT_IR;
+      TAP_EXIT1_IR: return tms ? TAP_UPDATE_IR : TAP_PAUSE_IR;
+      TAP_PAUSE_IR: return tms ? TAP_EXIT2_IR : TAP_PAUSE_IR;
+      TAP_EXIT2_IR: return tms ? TAP_UPDATE_IR : TAP_SHIFT_IR;
+      default: return tms ? TAP_SELECT_DR_SCAN : TAP_RUN_TEST_IDLE;
+    endcase
+  endfunction
+
+  function automatic logic tap_shifting(tap_state_t state);
+    return state == TAP_SHIFT_IR || state == TAP_SHIFT_DR;
+  endfunction
+
+  // Completion queue occupancy, rebuilt from each request's column command on DFI and its
+  // completion at the port. Both paths have fixed latency, so a request that took the shortest
+  // time sat one cycle in its channel's queue, and every other request sat longer by the difference.
+  localparam int COMPLETION_QUEUE_BOUND = 1;
+
+  typedef struct {
+    longint column;
+    longint port;
+  } residency_t;
+
+  residency_t completion_residency[NUM_CHANNELS][$];
+
+  function automatic void check_completion_queues();
+    longint shortest;
+    int largest[NUM_CHANNELS];
+    int total;
+    shortest = -1;
+    total = 0;
+    for (int c = 0; c < NUM_CHANNELS; c++)
+      foreach (completion_residency[c][i]) begin
+        total++;
+        if (shortest < 0 || completion_residency[c][i].port - completion_residency[c][i].column < shortest)
+          shortest = completion_residency[c][i].port - completion_residency[c][i].column;
+      end
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      longint edges[$];
+      int level;
+      largest[c] = 0;
+      level = 0;
+
+      // a departure sorts ahead of an arrival in the same cycle
+      foreach (completion_residency[c][i]) begin
+        edges.push_back(2 * (completion_residency[c][i].column + shortest - 1) + 1);
+        edges.push_back(2 * completion_residency[c][i].port);
+      end
+      edges.sort();
+      foreach (edges[i]) begin
+        level += edges[i][0] ? 1 : -1;
+        if (level > largest[c])
+          largest[c] = level;
+      end
+      if (largest[c] > COMPLETION_QUEUE_BOUND)
+        fail($sformatf("channel %0d: completion queue held %0d events, bound %0d", c, largest[c],
+                       COMPLETION_QUEUE_BOUND));
+    end
+    note($sformatf("completion queues: largest occupancy %0d %0d %0d %0d of %0d, from %0d completions, shortest column to port %0d cycles",
+                   largest[0], largest[1], largest[2], largest[3], COMPLETION_QUEUE_BOUND, total, shortest));
   endfunction
 
   // every accepted request has completed

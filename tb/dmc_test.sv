@@ -47,6 +47,7 @@ class dmc_test;
                                                      32'h2211_0F62};
   localparam int FIGURE_CYCLES = 50;
   localparam int MBIST_CYCLES = 10 * 256 + 40;
+  localparam int LATE_READ_OFFSETS[4] = '{18, 20, 26, 28};
 
   virtual dmc_bench_if bench;
   dmc_apb_master apb;
@@ -223,11 +224,12 @@ class dmc_test;
       recovery = int'(t.t_rtp);
     if (int'(t.t_ras) - int'(t.t_rcd) > recovery)
       recovery = int'(t.t_ras) - int'(t.t_rcd);
-    return 8 + int'(t.t_rp) + 1 + int'(t.t_rcd) + recovery + int'(t.t_rp);
+    return owner_column_limit(t) + recovery + int'(t.t_rp);
   endfunction
 
   function bit table_acceptable(dram_timing_t t);
-    if (int'(t.window_length) < minimum_window(t) || t.t_ccd < 6'd4 || int'(t.t_rfc) < REFRESH_CYCLE_MINIMUM)
+    if (int'(t.window_length) < minimum_window(t) || t.t_ccd < 6'd4 || t.t_rtw < 6'd4 || t.t_wtr < 6'd4
+        || int'(t.t_rfc) < REFRESH_CYCLE_MINIMUM)
       return 1'b0;
     for (int c = 0; c < NUM_CHANNELS; c++) begin
       int starts[$];
@@ -737,8 +739,13 @@ class dmc_test;
 
   task window_case(input string name, input int channel, input int window_owner, input scripted_t items[$],
                    output longint start, output retire_event_t results[$]);
-    int tags[$];
     start = next_window(window_owner, channel, bench.cycle + 3 * timing.window_length);
+    scripted_window(name, channel, start, items, results);
+  endtask
+
+  task scripted_window(input string name, input int channel, input longint start, input scripted_t items[$],
+                       output retire_event_t results[$]);
+    int tags[$];
     foreach (items[i]) begin
       tags.push_back(next_tag[items[i].client] % 256);
       retired_by_tag[items[i].client].delete(tags[i]);
@@ -887,15 +894,42 @@ class dmc_test;
     if (ok && first < start + 8)
       fail($sformatf("idle owner: backfill command at cycle %0d, %0d cycles into the window", first, first - start));
 
-    // a best-effort read hit close to the window end follows a late owner read hit by tCCD
-    for (int offset = 18; offset <= 20; offset += 2) begin
+    // A best-effort read hit follows a late owner read hit by tCCD when it fits. Offsets 26 and
+    // 28 put the owner's read at window cycles 34 and 36 of 48, where the hit has two cycles to
+    // spare and none.
+    foreach (LATE_READ_OFFSETS[k]) begin
+      int offset;
+      int issue;
+      int recovery;
+      bit fits;
+      offset = LATE_READ_OFFSETS[k];
       window_case("late owner read", channel, owner,
                   '{'{owner, 7, 20, 0, 0, 0, -12}, '{owner, 3, 10, 0, 0, 0, -11}, '{owner, 3, 10, 1, 0, 0, offset},
                     '{a, 7, 20, 2, 0, 1, offset + 1}}, start, results);
-      if (results[3].slot != slot_of(start) || !results[3].backfill
-          || results[3].column - results[2].column != longint'(timing.t_ccd))
-        fail($sformatf("late owner read: client %0d's read hit at cycle %0d in slot %0d (backfill %0b), owner's read at %0d in slot %0d",
-                       a, results[3].column, results[3].slot, results[3].backfill, results[2].column, slot_of(start)));
+      issue = int'(results[2].column - start) + int'(timing.t_ccd);
+      recovery = int'(timing.t_rtp);
+      foreach (command_log[channel][i])
+        if (command_log[channel][i].kind == COMMAND_ACTIVATE_1 && command_log[channel][i].bank == 7
+            && command_log[channel][i].cycle >= start && command_log[channel][i].cycle < start + issue
+            && int'(command_log[channel][i].cycle - start) + 1 + int'(timing.t_ras) - issue > recovery)
+          recovery = int'(command_log[channel][i].cycle - start) + 1 + int'(timing.t_ras) - issue;
+      fits = issue + recovery + int'(timing.t_rp) <= int'(timing.window_length);
+      note($sformatf("late owner read at window cycle %0d: best-effort read hit at cycle %0d with need %0d %s, served at window cycle %0d in slot %0d (window slot %0d)",
+                     results[2].column - start, issue, recovery + int'(timing.t_rp), fits ? "fits" : "does not fit",
+                     results[3].column - start, results[3].slot, slot_of(start)));
+      if (results[2].slot != slot_of(start) || results[2].backfill)
+        fail($sformatf("late owner read: owner %0d's read hit sampled at window cycle %0d was served in slot %0d, not %0d",
+                       owner, offset, results[2].slot, slot_of(start)));
+      if (offset == 26 && results[2].column - start != 34)
+        fail($sformatf("fit-rule probe: owner's read at window cycle %0d, expected 34", results[2].column - start));
+      if (fits && (results[3].slot != slot_of(start) || !results[3].backfill
+                   || results[3].column - results[2].column != longint'(timing.t_ccd)))
+        fail($sformatf("late owner read: client %0d's read hit fits at window cycle %0d but was served at cycle %0d in slot %0d (backfill %0b), owner's read at %0d in slot %0d",
+                       a, issue, results[3].column, results[3].slot, results[3].backfill, results[2].column,
+                       slot_of(start)));
+      if (!fits && results[3].slot == slot_of(start))
+        fail($sformatf("late owner read: client %0d's read hit does not fit at window cycle %0d but was served in slot %0d at cycle %0d",
+                       a, issue, results[3].slot, results[3].column));
     end
 
     // a late owner row miss waits for its next window, and the next owner still meets its bound on that bank
@@ -916,28 +950,159 @@ class dmc_test;
     reclaim_cases(0, 1);
     expect_alarms(32'd0, ALARM_BITS, "reclaim");
 
-    // a read-to-write turnaround longer than the leftover keeps a write hit out of the window
+    // A read-to-write turnaround longer than the leftover keeps a best-effort write hit to the
+    // owner's row out of the window. The owner opens the row in that window and the next window
+    // is not a refresh slot, so no refresh run can turn the write into a row miss.
     stop_schedule();
     begin
       dram_timing_t t;
-      retire_event_t retired;
       retire_event_t results[$];
-      bit ok;
       longint start;
+      longint window;
+      longint last_read;
+      bit hit;
       t = short_timing();
       t.t_rtw = 6'd40;
       configure(t, "reclaim table with a long tRTW");
       start_schedule();
       anchor_phase(0, 1);
-      serve(1, 0, 3, 10, 0, 1'b0, 1'b0, bench.cycle + 1, "open bank 3", retired, ok);
-      serve(1, 0, 7, 20, 0, 1'b0, 1'b0, bench.cycle + 1, "open bank 7", retired, ok);
-      window_case("write after a long turnaround", 0, 1, '{'{1, 3, 10, 1, 0, 0, -12}, '{3, 7, 20, 2, 1, 1, -7}}, start,
-                  results);
+      window = longint'(timing.window_length);
+      start = next_window(1, 0, bench.cycle + 3 * window);
+      while (slot_refresh(slot_of(start + window), 0))
+        start = next_window(1, 0, start + 1);
+      scripted_window("write after a long turnaround", 0, start, '{'{1, 3, 12, 1, 0, 0, 10}, '{3, 3, 12, 2, 1, 1, 11}},
+                      results);
       if (results[1].slot == slot_of(start))
         fail($sformatf("long tRTW: client 3's write hit was backfilled in slot %0d at cycle %0d, %0d cycles after the owner's read",
                        results[1].slot, results[1].column, results[1].column - results[0].column));
+      last_read = -1;
+      hit = 1'b0;
+      foreach (command_log[0][i]) begin
+        if (command_log[0][i].kind == COMMAND_READ && command_log[0][i].cycle < results[1].column)
+          last_read = command_log[0][i].cycle;
+        if (command_log[0][i].kind == COMMAND_WRITE && command_log[0][i].cycle == results[1].column)
+          hit = !command_log[0][i].opened;
+      end
+      note($sformatf("long tRTW: owner's read at window cycle %0d, write hit %0b at cycle %0d of the next slot, %0d cycles after the last read",
+                     results[0].column - start, hit, results[1].column - start - window, results[1].column - last_read));
+      if (!hit || last_read < 0 || results[1].column - last_read < longint'(t.t_rtw)
+          || results[1].column - last_read > longint'(t.t_rtw) + 2)
+        fail($sformatf("long tRTW: the write (row hit %0b) at cycle %0d came %0d cycles after the last read at %0d, so tRTW %0d did not hold it",
+                       hit, results[1].column, results[1].column - last_read, last_read, t.t_rtw));
     end
     expect_alarms(32'd0, ALARM_BITS, "reclaim with a long tRTW");
+
+    // tRC well above tRAS + tRP: a row miss activated late in one window, then a row miss to the
+    // same bank at the start of the next window, of another owner and of the same owner
+    stop_schedule();
+    begin
+      dram_timing_t t;
+      int shared;
+      int mixed;
+      dram_timing_t short_window;
+      logic [31:0] data;
+      logic [31:0] written;
+      bit error;
+      t = short_timing();
+      t.t_rc = 7'(int'(t.t_ras) + 2 * int'(t.t_rp) + 10);
+      t.window_length = 8'(minimum_window(t));
+
+      // one cycle below the minimum: the timing write is taken, the commit is refused
+      short_window = t;
+      short_window.window_length = t.window_length - 8'd1;
+      build_table(short_window, '1);
+      written = timing_words(short_window)[0];
+      apb.transfer(1'b1, ADDRESS_TIMING, written, data, error);
+      if (error)
+        fail("tRC: a timing write with a window one cycle short ended with pslverr");
+      staged.window_length = short_window.window_length;
+      configure(short_window, $sformatf("tRC %0d with a window of %0d, one cycle short", t.t_rc,
+                                        short_window.window_length));
+      apb.expect_read(ADDRESS_TIMING, written, '1, "tRC: TIMING0 after the refused commit");
+      expect_alarms(32'd0, ALARM_BITS, "tRC: refused commit");
+
+      // the table was rewritten since the last commit that passed, so run starts nothing
+      run_bit = 1'b1;
+      write_control();
+      wait_cycles(FIRST_WINDOW_DELAY + 2 * int'(timing.window_length));
+      apb.expect_read(ADDRESS_STATUS, 32'h0000_0008, 32'h0000_000F, "tRC: STATUS with run set after the refused commit");
+      run_bit = 1'b0;
+      write_control();
+
+      build_table(t, '1);
+      shared = -1;
+      mixed = -1;
+      for (int s = 100; s < SLOT_ENTRIES - 2 && (shared < 0 || mixed < 0); s++)
+        if (!candidate[s][0][3] && !candidate[s + 1][0][3] && !candidate[s + 2][0][3]) begin
+          if (shared < 0 && mixed >= 0 && s > mixed + 2) begin
+            shared = s;
+            candidate[s + 1][0] = candidate[s][0];
+          end else if (mixed < 0) begin
+            mixed = s;
+          end
+        end
+      configure(t, $sformatf("tRC %0d with tRAS %0d and tRP %0d", t.t_rc, t.t_ras, t.t_rp));
+      start_schedule();
+      anchor_phase(0, 1);
+      activate_pair("tRC, two owners", 0, mixed, 2, 80);
+      activate_pair("tRC, one owner", 0, shared, 4, 90);
+    end
+    expect_alarms(32'd0, ALARM_BITS, "tRC");
+  endtask
+
+  // first cycle of a slot at or after a cycle
+  function longint next_slot_start(int slot, longint after);
+    longint window;
+    longint start;
+    window = longint'(timing.window_length);
+    start = phase_high + ((after - phase_high + window - 1) / window) * window;
+    for (int i = 0; i < SLOT_ENTRIES && slot_of(start) != slot; i++)
+      start += window;
+    return start;
+  endfunction
+
+  // row misses to one closed bank in a slot and the next: the first as late as it fits, the second
+  // waiting for its window
+  task activate_pair(input string name, input int channel, input int slot, input int bank, input int row);
+    longint start;
+    longint window;
+    longint bound;
+    longint activates[$];
+    retire_event_t results[$];
+    int first;
+    int second;
+    int need;
+    window = longint'(timing.window_length);
+    first = slot_owner(slot, channel);
+    second = slot_owner(slot + 1, channel);
+    start = next_slot_start(slot, bench.cycle + 3 * window);
+    need = 1 + int'(timing.t_rcd) + int'(timing.t_rp)
+           + (int'(timing.t_rtp) > int'(timing.t_ras) - int'(timing.t_rcd) ? int'(timing.t_rtp)
+                                                                         : int'(timing.t_ras) - int'(timing.t_rcd));
+    scripted_window(name, channel, start,
+                    '{'{first, bank, row, 1, 0, 0, int'(window) - need - 7},
+                      '{second, bank, row + 1, 2, 0, 0, int'(window) - 12}}, results);
+    foreach (command_log[channel][i])
+      if (command_log[channel][i].kind == COMMAND_ACTIVATE_1 && command_log[channel][i].bank == bank
+          && command_log[channel][i].cycle >= start && command_log[channel][i].cycle < start + 2 * window)
+        activates.push_back(command_log[channel][i].cycle);
+    if (activates.size() >= 2)
+      note($sformatf("%s: clients %0d and %0d, ACT at window cycles %0d and %0d of slots %0d and %0d (ACT-2 to ACT-1 %0d cycles, tRC %0d), column commands at %0d and %0d",
+                     name, first, second, activates[0] - start, activates[1] - start - window, slot, slot + 1,
+                     activates[1] - activates[0] - 1, timing.t_rc, results[0].column - start,
+                     results[1].column - start - window));
+    else
+      note($sformatf("%s: %0d ACT to bank %0d in slots %0d and %0d", name, activates.size(), bank, slot, slot + 1));
+
+    // the first request, sampled so that its ACT comes at the last cycles that fit
+    if (results[0].slot != slot || results[0].backfill)
+      fail($sformatf("%s: client %0d's row miss sampled at window cycle %0d of slot %0d fits but was served in slot %0d",
+                     name, first, int'(window) - need - 7, slot, results[0].slot));
+    bound = start + window + longint'(owner_column_limit(timing));
+    if (results[1].slot != (slot + 1) % SLOT_ENTRIES || results[1].backfill || results[1].column > bound)
+      fail($sformatf("%s: client %0d's row miss waiting for slot %0d was served at cycle %0d in slot %0d (backfill %0b), bound %0d (window cycle %0d)",
+                     name, second, slot + 1, results[1].column, results[1].slot, results[1].backfill, bound,
+                     bound - start - window));
   endtask
 
   // tracker records: floods, 256 outstanding on one channel, reuse after out-of-order retirement
@@ -1346,6 +1511,12 @@ class dmc_test;
     refused = t;
     refused.t_ccd = 6'd3;
     configure(refused, "tCCD of 3");
+    refused = t;
+    refused.t_rtw = 6'd3;
+    configure(refused, "tRTW of 3");
+    refused = t;
+    refused.t_wtr = 6'd3;
+    configure(refused, "tWTR of 3");
 
     // the valid table at a short tREFI, with the longest tRFC its runs allow
     configure(t, "short tREFI");
@@ -1415,6 +1586,53 @@ class dmc_test;
       if (candidate[slot][2][3])
         candidate[slot][2] = 4'b0011;
     configure(t, "no refresh run on channel 2");
+
+    // Every channel idle while refresh runs pass with nothing owed, so each run holds only its
+    // controller update. One update is then withheld from the slot monitor, which must name
+    // that run and nothing else.
+    begin
+      dram_timing_t idle;
+      int updates[NUM_CHANNELS];
+      int refreshes[NUM_CHANNELS];
+      int spacing;
+      idle = short_timing();
+      idle.t_refi = 13'd8000;
+      spacing = 16;
+      build_table(idle, '1, 0, spacing);
+      configure(idle, "refresh runs with nothing owed");
+      start_schedule();
+      anchor_phase(0, 2);
+      wait_drained(4000, "idle probe");
+      for (int c = 0; c < NUM_CHANNELS; c++) begin
+        updates[c] = controller_updates[c];
+        refreshes[c] = refresh_count[c];
+      end
+      planted_update_caught = 0;
+      planted_update_drop[1] = 1'b1;
+      wait_cycles(5 * spacing * int'(idle.window_length));
+      for (int c = 0; c < NUM_CHANNELS; c++) begin
+        note($sformatf("idle channel %0d: %0d controller updates and %0d REFab in %0d cycles", c,
+                       controller_updates[c] - updates[c], refresh_count[c] - refreshes[c],
+                       5 * spacing * int'(idle.window_length)));
+        if (controller_updates[c] - updates[c] < 4)
+          fail($sformatf("idle channel %0d: %0d controller updates in five refresh intervals", c,
+                         controller_updates[c] - updates[c]));
+        if (refresh_count[c] - refreshes[c] > 1)
+          fail($sformatf("idle channel %0d: %0d REFab with tREFI %0d", c, refresh_count[c] - refreshes[c],
+                         idle.t_refi));
+      end
+      traffic_limit = 8;
+      traffic('1, '1);
+      wait_cycles(300);
+      traffic_on = '0;
+      wait_drained(20000, "after the idle channels");
+      if (planted_update_drop[1])
+        fail("idle channels: no controller update on channel 1 to withhold");
+      if (planted_update_caught != 1)
+        fail($sformatf("idle channels: the slot monitor reported the withheld controller update of the run from %0d %0d times",
+                       planted_update_run[1], planted_update_caught));
+      expect_alarms(32'd0, ALARM_BITS, "idle channels");
+    end
   endtask
 
   task expect_counts(input int errors_expected, input int warnings_expected, input int infos_expected,
@@ -1706,6 +1924,16 @@ class dmc_test;
     if (!bench.alarm_error)
       fail("mbist failure: alarm_error low");
     dmc_macro_fault_pkg::fault_enable = 1'b0;
+
+    // tdo_en is checked at every rising tck edge against the state followed from tms
+    bench.tdi = 1'b0;
+    tap.reset_by_tms();
+    foreach (TAP_WALK[i])
+      tap.step(TAP_WALK[i]);
+    pulse_tap_reset();
+    for (int state = 0; state < 16; state++)
+      if (!tap_states_checked[state])
+        fail($sformatf("tap: tdo_en never checked in %s", tap_state_t'(state)));
   endtask
 
   // per-channel credits: a channel held up by the others does not hold back the link's other channels
@@ -1746,6 +1974,30 @@ class dmc_test;
     traffic_on = '0;
     wait_drained(40000, "credits");
     expect_alarms(32'd0, ALARM_BITS, "credits");
+
+    // One client owns every window of all four channels and reads open rows on all of them, so
+    // its completions arrive at the rate its port drains them and the completion queues fill most.
+    stop_schedule();
+    build_table(short_timing(), 8'b0000_0001);
+    configure(short_timing(), "one owner on every channel");
+    start_schedule();
+    traffic_best_effort_percent = 0;
+    traffic_write_percent = 0;
+    traffic_rows = 1;
+    traffic_banks = NUM_BANKS;
+    traffic_limit = TRACKER_CREDITS;
+    traffic(8'b0000_0001, '1);
+    wait_cycles(500);
+
+    // dropped requests of the same client compete for its port with the queue heads
+    for (int i = 0; i < 100; i++) begin
+      send(0, request_word(make_address(i % NUM_CHANNELS, 1, 1, i) | (40'h1 << 37), 1'b0, 1'b0, take_tag(0), '0));
+      wait_cycles(10);
+    end
+    traffic_on = '0;
+    wait_drained(20000, "one owner on every channel");
+    expect_alarms(32'(1) << ALARM_ADDRESS_ERROR, ALARM_BITS, "one owner on every channel");
+    clear_alarms();
   endtask
 
   function dram_timing_t random_timing();
@@ -1758,8 +2010,8 @@ class dmc_test;
     t.t_wr = 6'($urandom_range(4, 8));
     t.t_rtp = 6'($urandom_range(2, 4));
     t.t_ccd = 6'($urandom_range(4, 6));
-    t.t_wtr = 6'($urandom_range(3, 6));
-    t.t_rtw = 6'($urandom_range(3, 6));
+    t.t_wtr = 6'($urandom_range(4, 6));
+    t.t_rtw = 6'($urandom_range(4, 6));
     t.t_rrd = 6'($urandom_range(2, 4));
     t.t_faw = 6'($urandom_range(4 * int'(t.t_rrd), 20));
     t.t_rfc = 9'($urandom_range(REFRESH_CYCLE_MINIMUM, 90));
