@@ -156,10 +156,13 @@ code status                               meaning
 For a dropped request ``slot``, ``row_hit`` and ``backfill`` are 0. A
 completion is sent for each request except one whose descriptor became
 uncorrectable. It is sent when the column command is on DFI, or when the
-request is dropped at the ingress, and it reaches the port through a
-per-client queue that sends one completion per cycle, taking same-cycle events
-in channel order. There is no back-pressure, because a client reserves room
-for a completion when it sends the request.
+request is dropped at the ingress. A column command's completion reaches the
+port through a two-entry completion queue of its channel, and each client port
+sends one completion per cycle, taking the queue heads of its client in a turn
+that moves one channel every cycle. A dropped request's completion waits only
+in cycles in which its port sends a column completion of the same client. There
+is no back-pressure, because a client reserves room for a completion when it
+sends the request.
 
 SEC-DED codes
 =============
@@ -393,7 +396,13 @@ STATUS. ``running`` is 1 from the first window after ``run`` is set until the
 window in which it is cleared ends. ``commit_busy`` is 1 during the check
 (about 260 cycles). ``commit_ok`` and ``commit_error`` give the result of the
 last commit and clear when a commit starts. On ``commit_ok`` the staged timing
-becomes the committed timing. ``link_ready`` is 1 while the links are up.
+becomes the committed timing. A commit fails when a channel has no refresh run
+or its runs are too far apart, when ``window_length`` is below the minimum of
+the specification's window rule (which counts ``t_rc``, ``t_rrd`` and
+``t_faw``), when ``t_ccd``, ``t_rtw`` or ``t_wtr`` is below 4, or when ``t_rfc``
+is below 69. A failed commit raises no alarm and leaves the committed timing in
+force. A timing write itself is never refused while stopped, and reads back as
+written. ``link_ready`` is 1 while the links are up.
 
 TIMING0 to TIMING4. Gaps are in cycles, counted from the cycle of the first
 command to the cycle of the second (from ``ACT-2`` for a gap that starts at an
@@ -639,7 +648,7 @@ one client, different addresses in one channel                order free: a head
 one client, different channels                                order free
 different clients, one address                                order free, as the schedule gives it
 requests of several clients for one channel in one cycle      the window's owner is granted first, the others round-robin, one per cycle
-completions of one client from several channels in one cycle  queued and sent one per cycle in channel order
+completions of one client from several channels in one cycle  queued and sent one per cycle in the order of the channel turn
 several channels allocating records in one cycle              distinct records: the accepting channels take the halves of the words offered by
                                                               the two SRAMs in channel order, and when one SRAM offers a word only two
                                                               channels accept
