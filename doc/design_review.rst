@@ -78,6 +78,45 @@ C6 Requests for one channel that wait for queue   major    Credits and ingress e
    channels cannot be sent.
 == ============================================== ======== ============================================ ========================================
 
+Review of the first full pass
+=============================
+
+The design at RTL freeze was read a second time (constraints, floorplan and
+power scripts, run records, pictures, worst paths and open items). F1 to F6 are
+its findings.
+
+== ============================================== ======== ============================================ ========================================
+id failing case                                   severity fix                                          covered by
+== ============================================== ======== ============================================ ========================================
+F1 Each supply's bumps sit on their own 50 um     major    One array on a 50 um pitch with VDD and VSS  the sign-off ir check at the top, and
+   grid, the other half a pitch off, so                    alternating, 15 of each. The M8 and M9       runs/2026-12-21-bump-array.rst
+   neighbours are 35.4 um apart and the die                straps went from 1.6 um every 10 um to 1.8
+   holds 55 sites. The top's 1.56% drop rests on           um every 6 um, since the first mesh dropped
+   25 VDD bumps.                                           an estimated 2.07% on the new array.
+F2 Shift and capture hold ``scan_en`` by case     major    Shift mode times ``scan_en`` as a tester     sign-off slack in shift mode at both
+   analysis, so the enable tree to every scan              input on the shift clock at both levels,     levels
+   flop has no setup or hold check.                        with the budget of ``scan_in``.
+F3 ``tdo`` is driven in every TAP state.          major    A ``tdo_en`` output on the west edge, 1 only test=mbist (all 16 TAP states) and the
+                                                           in Shift-IR and Shift-DR, changing on the    netlist MBIST runs
+                                                           falling edge of ``tck``, timed like ``tdo``.
+F4 A best-effort read hit that fits after an      major    The fit test no longer counts the            test=reclaim (late owner reads at
+   owner read at window cycle 34 of 48 is                  decision's three cycles twice. The window    window cycles 26 to 36, tRC 30 at the
+   deferred. With ``t_rc`` above ``t_ras`` +               rule and commit check count ``t_rc``,        minimum window and one cycle short,
+   2 ``t_rp`` + 8 the next owner's row miss is             ``t_rrd`` and ``t_faw``. A waiting drop      long tRTW), test=credits and every run
+   held past its window. A stream of dropped               takes the client port only when the turn     (queue bound of 1), test=refresh (idle
+   requests starves two channels' completion               channel holds no head of its client, so a    channels with update-only runs)
+   queues without bound. The long tRTW case can            queue holds one event and is two entries
+   become a row miss after a refresh run. The              deep. The long tRTW case opens its row in
+   slot monitor keeps one update record per                its own window, and the monitor keeps a
+   channel.                                                record per run.
+F5 Only 3 of the 19 SRAM fail flags are seen      minor    A planted-fault MBIST run through the TAP    make checks-netsim
+   failing through the TAP.                                for each SRAM, each expected to fail
+                                                           exactly its own flag.
+F6 The power comparison is reported as a tie.     minor    The specification and the README state that  doc/specification.rst
+                                                           the commanding workload with every SRAM at
+                                                           2.5 mW bounds both loads.
+== ============================================== ======== ============================================ ========================================
+
 Results
 =======
 

@@ -6,6 +6,40 @@ proc is_buffer {iterm} {
   string match BUF* [[[$iterm getInst] getMaster] getName]
 }
 
+# Synthesis keeps an output that equals another port as a second port on one net, so that
+# driver's delay would hang on the loads of all the ports on it. Each such output gets a net and a
+# buffer of its own, fed from the shared net. The scan outputs are left to the stitching.
+set split 0
+foreach net [$block getNets] {
+  set bterms [$net getBTerms]
+  if {[llength $bterms] < 2 || [string match scan_* [[lindex $bterms 0] getName]]} {
+    continue
+  }
+  set kept [expr {[llength [lsearch -all -inline -exact [lmap b $bterms {$b getIoType}] INPUT]] == 0}]
+  foreach bterm $bterms {
+    if {[$bterm getIoType] ne "OUTPUT"} {
+      continue
+    }
+    if {$kept} {
+      set kept 0
+      continue
+    }
+    set own [odb::dbNet_create $block port_split_net_$split]
+    $bterm disconnect
+    $bterm connect $own
+    set buffer [odb::dbInst_create $block $master port_split_$split]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    $buffer setLocation [expr {min(max([$box xCenter], [$core xMin]), [$core xMax] - [$master getWidth])}] \
+      [expr {min(max([$box yCenter], [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $own
+    incr split
+  }
+}
+puts "port buffers: $split outputs split from a shared net"
+
 # The top's ports are not buffered by the flow, and repair buffers only the long ones, so a port
 # that meets a partition pin or a gate directly gets a buffer of its own here. Clocks get theirs
 # from the tree, and the scan ports from the stitching.
