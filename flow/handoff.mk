@@ -23,7 +23,7 @@ endef
 handoff_run = $(call orfs,$(1),route) NUM_CORES=$(HANDOFF_THREADS) run \
   HANDOFF_SCRIPTS=$(CURDIR)/$(HANDOFF_SCRIPTS) HANDOFF_DIR=$(CURDIR)/$(HANDOFF_DIR) \
   HANDOFF_WORK=$(CURDIR)/$(HANDOFF_WORK) RUN_SCRIPT=$(CURDIR)/$(HANDOFF_SCRIPTS)/$(2).tcl \
-  RUN_LOG_NAME_STEM=handoff_$(3)
+  LOG_DIR=$(CURDIR)/$(HANDOFF_WORK)/logs RUN_LOG_NAME_STEM=handoff_$(3)
 
 # the top's flow reads no typical corner, so the hand-off names its libraries
 handoff_typical = TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS) $$(PARTITION_DIR)/dmc_channel_typical.lib'

@@ -57,6 +57,21 @@ foreach line [split [string trim $messages] "\n"] {
 }
 write_port_slack $::env(HANDOFF_WORK)/model_$corner.slack
 
+# outputs whose delay also depends on other outputs' loads, listed by the model's session
+set coupled {}
+set listing $::env(HANDOFF_WORK)/coupled_$corner.txt
+if {[file readable $listing]} {
+  set source [open $listing]
+  foreach line [split [string trim [read $source]] "\n"] {
+    if {[llength $line]} {
+      dict set coupled [lindex $line 0] [lrange $line 1 end]
+    }
+  }
+  close $source
+} else {
+  lappend faults "no list of coupled outputs: $listing"
+}
+
 # A port is held to the tolerance where its slack is that of a path between registers of one clock.
 # Where a bound that ignores clock latency sets it (the resets, and crossings into an output's
 # clock), the model, whose arcs hold the clock latency, cannot follow, and the port is listed.
@@ -100,7 +115,11 @@ foreach name [dict keys $routed] {
       set worst $difference
     }
     if {abs($difference) > $tolerance} {
-      lappend faults [format "%s %s: layout %.1f ps, model %.1f ps, difference %.1f ps" $name $side $before $after $difference]
+      set fault [format "%s %s: layout %.1f ps, model %.1f ps, difference %.1f ps" $name $side $before $after $difference]
+      if {[dict exists $coupled $name]} {
+        append fault ", delay also set by the load of [join [dict get $coupled $name] {, }]"
+      }
+      lappend faults $fault
     }
   }
 }

@@ -1,4 +1,5 @@
 lassign $argv handoff work
+source [file join [file dirname [info script]] port_slack.tcl]
 
 proc first_line {file} {
   if {![file readable $file]} {
@@ -101,6 +102,86 @@ puts "and hold arcs already hold the block's derates (5%, 10% on the SRAMs), whi
 puts "plain set_timing_derate leaves alone. Bounds that ignore clock latency (the"
 puts "resets and the clock crossings) cannot be carried by a model, whose arcs hold the"
 puts "latency: the checks below list the ports where such a bound sets the slack."
+puts "The writer warns that it leaves out exceptions given with -to or -through. In"
+puts "the views' constraints these are only the clock crossings, and the checks find"
+puts "no port whose slack such a crossing sets."
+puts ""
+puts "Outputs that share a load"
+puts "~~~~~~~~~~~~~~~~~~~~~~~~~"
+puts ""
+set listing $work/coupled_slow.txt
+set coupled {}
+if {[file readable $listing]} {
+  set source [open $listing]
+  foreach line [split [string trim [read $source]] "\n"] {
+    if {[llength $line]} {
+      dict set coupled [lindex $line 0] [lrange $line 1 end]
+    }
+  }
+  close $source
+}
+if {![file readable $listing]} {
+  puts "The list of outputs whose delay depends on another output's load was not"
+  puts "written, so this section is missing."
+} elseif {![dict size $coupled]} {
+  puts "No output's delay depends on the load at another output."
+} else {
+  set slacks {}
+  foreach corner {slow typical fast} {
+    foreach {kind file} [list model model_$corner.slack layout func_$corner.check.slack] {
+      dict set slacks $corner $kind [expr {[file readable $work/$file] ? [read_port_slack $work/$file] : {}}]
+    }
+  }
+  set rows {}
+  set worst {setup 0.0 hold 0.0}
+  dict for {name others} $coupled {
+    set row [list $name]
+    foreach index {1 5} side {setup hold} {
+      foreach corner {slow typical fast} {
+        set model [dict get $slacks $corner model]
+        set layout [dict get $slacks $corner layout]
+        if {![dict exists $model $name] || ![dict exists $layout $name]} {
+          lappend row "not run"
+          continue
+        }
+        set after [lindex [dict get $model $name] $index]
+        set before [lindex [dict get $layout $name] $index]
+        if {![string is double -strict $after] || ![string is double -strict $before]} {
+          lappend row "$before/$after"
+          continue
+        }
+        set difference [expr {$after - $before}]
+        lappend row [format %.1f $difference]
+        if {$difference < [dict get $worst $side]} {
+          dict set worst $side $difference
+        }
+      }
+    }
+    lappend rows [concat $row [list $others]]
+  }
+  puts "A Liberty arc depends only on the load at its own pin. In the routed top the"
+  puts "outputs below share a net with other outputs, or are driven from another"
+  puts "output's net, so their delay also depends on the load at those other ports."
+  puts "The model writer bounds that dependence. The late arc takes the other ports"
+  puts "at their max_capacitance in the model and the early arc takes them unloaded,"
+  puts "so each arc is safe for any loads within those limits. At the 10 fF that the"
+  puts "constraints put on every output, the model is pessimistic by up to"
+  puts [format "%.1f ps in setup and %.1f ps in hold over the three corners. The table gives" \
+    [expr {-[dict get $worst setup]}] [expr {-[dict get $worst hold]}]]
+  puts "the model's slack less the layout's with the func constraints of each corner,"
+  puts "from work/model_CORNER.slack and work/func_CORNER.check.slack. The model check"
+  puts "fails on these ports and is left failing, because no Liberty arc can follow"
+  puts "the load at another pin. Where the SoC's timing fails at one of them, that"
+  puts "port should be timed on the netlist and SPEF, which hold the shared nets. The"
+  puts "pessimism goes only when every output has a driver of its own in the layout."
+  puts ""
+  puts [string trimright [format "%-18s %-23s  %s" "" "setup difference, ps" "hold difference, ps"]]
+  puts [format "%-18s %7s %7s %7s  %7s %7s %7s  %s" port slow typical fast slow typical fast \
+    "delay also set by the load of"]
+  foreach row $rows {
+    puts [format "%-18s %7s %7s %7s  %7s %7s %7s  %s" {*}[lrange $row 0 6] [join [lindex $row 7]]]
+  }
+}
 puts ""
 puts "Checks"
 puts "------"

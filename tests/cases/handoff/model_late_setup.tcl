@@ -6,6 +6,11 @@ set text [read $source]
 close $source
 set from [string first "timing_type : setup_rising;" $text]
 set to [string first "timing()" $text $from]
+# the group ends at the next pin where it is its pin's last, so the next pin's loads stay as they are
+set next [string first "pin(\"" $text $from]
+if {$next >= 0 && $next < $to} {
+  set to $next
+}
 set group [string range $text $from [expr {$to - 1}]]
 set later [subst -nobackslashes -novariables [regsub -all {(-?[0-9]+\.?[0-9]*)(?=[,"])} $group {[expr {\1 + 30}]}]]
 set target [open $bad w]
