@@ -412,6 +412,8 @@ module cahow_dmc_tb;
       end
       note($sformatf("requests taken %0d, completed %0d, dropped at the ingress %0d", accepted, completed, dropped));
     end
+    note($sformatf("drops: largest latency %0d cycles, waits behind column completions %0d, behind other drops %0d",
+                   drop_latency_largest, drop_waits_behind_columns, drop_waits_behind_drops));
     note($sformatf("completions %0d, column commands %0d, owner accesses %0d, backfills %0d, window ends %0d, bus words %0d",
                    completion_total, column_total, owner_accesses, backfills, boundaries, rdbus_checked));
     note($sformatf("commands per channel %0d %0d %0d %0d, refreshes %0d %0d %0d %0d", command_count[0],

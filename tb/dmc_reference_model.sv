@@ -12,7 +12,11 @@ module dmc_reference_model
 
   localparam int COLUMN_LATENCY_MIN = 4;
   localparam int COMPLETION_LATENCY_MAX = 16;
-  localparam int DROP_LATENCY_MAX = 24;
+
+  // A dropped request is decoded in the cycle after the edge that samples it and waits in its
+  // ingress entry from the next edge, so the port register can load its completion two edges
+  // after the request at the earliest.
+  localparam int DROP_INGRESS_LATENCY = 2;
 
   typedef struct {
     command_event_t command;
@@ -75,6 +79,7 @@ module dmc_reference_model
       record.status = single ? STATUS_DONE_CORRECTED_REQUEST : STATUS_DONE;
     end
     record.late_drop = 1'b0;
+    record.idle_reported = 1'b0;
     key = client * 256 + int'(record.tag);
     if (!record.dropped && status_override.exists(key)) begin
       int value;
@@ -135,9 +140,11 @@ module dmc_reference_model
       if (completion.slot != '0 || completion.row_hit || completion.backfill)
         fail($sformatf("client %0d tag 0x%02h: dropped with slot %0d, row_hit %0b, backfill %0b", client, record.tag,
                        completion.slot, completion.row_hit, completion.backfill));
-      if (!record.late_drop && now - record.sent > DROP_LATENCY_MAX)
-        fail($sformatf("client %0d tag 0x%02h: drop reported %0d cycles after the request", client, record.tag,
-                       now - record.sent));
+      if (!record.late_drop && now - record.sent < DROP_INGRESS_LATENCY)
+        fail($sformatf("client %0d tag 0x%02h: drop reported %0d cycles after the request, before its ingress entry",
+                       client, record.tag, now - record.sent));
+      if (!record.late_drop && now - record.sent > drop_latency_largest)
+        drop_latency_largest = now - record.sent;
       dropped_count[client]++;
     end else begin
       retire(record, completion, now);
@@ -205,6 +212,7 @@ module dmc_reference_model
   // a request is timed by the edge that samples it, a completion or command by the edge that loads it
   always @(negedge clk) begin
     longint now;
+    completion_t port_completion;
     now = sampled_cycle;
 
     if (outputs_valid) begin
@@ -240,13 +248,25 @@ module dmc_reference_model
         end
       end
 
-      // drops must be reported promptly
+      // A drop past its ingress latency may wait only in a cycle in which its port sends another
+      // completion of its client. Another drop is accepted as well, because two waiting drops
+      // cannot both be sent in one cycle.
       for (int n = 0; n < NUM_CLIENTS; n++)
         foreach (outstanding[n][i])
-          if (outstanding[n][i].dropped && !outstanding[n][i].late_drop
-              && now - outstanding[n][i].sent == DROP_LATENCY_MAX + 1)
-            fail($sformatf("client %0d tag 0x%02h: no drop completion within %0d cycles", n, outstanding[n][i].tag,
-                           DROP_LATENCY_MAX));
+          if (!core_in_reset && outstanding[n][i].dropped && !outstanding[n][i].late_drop
+              && now - outstanding[n][i].sent >= DROP_INGRESS_LATENCY) begin
+            port_completion = completion_t'(sampled_cpl_data[n]);
+            if (!sampled_cpl_valid[n]) begin
+              if (!outstanding[n][i].idle_reported)
+                fail($sformatf("client %0d tag 0x%02h: drop waited at cycle %0d, %0d cycles after the request, with its port idle",
+                               n, outstanding[n][i].tag, now, now - outstanding[n][i].sent));
+              outstanding[n][i].idle_reported = 1'b1;
+            end else if (port_completion.status[2]) begin
+              drop_waits_behind_drops++;
+            end else begin
+              drop_waits_behind_columns++;
+            end
+          end
     end
   end
 

@@ -498,6 +498,7 @@ package dmc_tb_pkg;
     int status;
     bit dropped;
     bit late_drop;
+    bit idle_reported;
     longint sent;
     int ahead;
     bit prompt;
@@ -509,6 +510,11 @@ package dmc_tb_pkg;
   int dropped_count[NUM_CLIENTS] = '{default: 0};
   int status_override[int];
   int leaked_records[NUM_CLIENTS] = '{default: 0};
+
+  // drops held at a busy port
+  longint drop_latency_largest = 0;
+  int drop_waits_behind_columns = 0;
+  int drop_waits_behind_drops = 0;
 
   // tallies for the report
   int completion_total = 0;
