@@ -30,7 +30,8 @@ early: place-dmc_channel synth-cahow_dmc
 
 # Every level from a clean build to GDS, then the sign-off command on each and the project's own
 # checks. The partition's run goes beside the top's layout, and the own checks beside the top's
-# run. A failing run does not stop the others, and any failure fails the target.
+# run. A failing run does not stop the others, and any failure fails the target. The layout flow's
+# own make runs with one job, since its stage goals must not run side by side.
 SIGNOFF_STATUS = build/signoff/status
 
 # --record after a change that moves the main figures, whose file runs/signoff.csv is then committed
@@ -38,18 +39,16 @@ SIGNOFF_FLAGS ?=
 
 signoff:
 	rm -rf $(SIGNOFF_STATUS) && mkdir -p $(SIGNOFF_STATUS)
-	$(MAKE) -j3 $(addprefix $(SIGNOFF_STATUS)/,dmc_channel cahow_dmc checks)
-	cat $(SIGNOFF_STATUS)/*
-	! grep -L '^0$$' $(SIGNOFF_STATUS)/* | grep .
-
-$(SIGNOFF_STATUS)/dmc_channel: route-dmc_channel
-	signoff run signoff/dmc_channel.toml $(SIGNOFF_FLAGS); echo $$? > $@
-
-$(SIGNOFF_STATUS)/cahow_dmc: route-cahow_dmc $(SIGNOFF_STATUS)/dmc_channel
-	signoff run signoff/cahow_dmc.toml $(SIGNOFF_FLAGS); echo $$? > $@
-
-$(SIGNOFF_STATUS)/checks: route-dmc_channel route-cahow_dmc $(SIGNOFF_STATUS)/dmc_channel
-	$(MAKE) -k checks; echo $$? > $@
+	$(MAKE) route-dmc_channel
+	{ signoff run signoff/dmc_channel.toml $(SIGNOFF_FLAGS) > $(SIGNOFF_STATUS)/dmc_channel.log 2>&1; \
+	  echo $$? > $(SIGNOFF_STATUS)/dmc_channel; } & \
+	$(MAKE) route-cahow_dmc; echo $$? > $(SIGNOFF_STATUS)/route; wait
+	tail -1 $(SIGNOFF_STATUS)/dmc_channel.log
+	test "$$(cat $(SIGNOFF_STATUS)/route)" = 0
+	{ $(MAKE) -k checks > $(SIGNOFF_STATUS)/checks.log 2>&1; echo $$? > $(SIGNOFF_STATUS)/checks; } & \
+	signoff run signoff/cahow_dmc.toml $(SIGNOFF_FLAGS); echo $$? > $(SIGNOFF_STATUS)/cahow_dmc; wait
+	tail -3 $(SIGNOFF_STATUS)/checks.log
+	! grep -L '^0$$' $(addprefix $(SIGNOFF_STATUS)/,dmc_channel cahow_dmc checks) | grep .
 
 # the project's own checks on the routed levels, and each of them on its bad inputs
 checks: checks-scan checks-netsim checks-timing

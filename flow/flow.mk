@@ -14,7 +14,7 @@ PARTITION_VIEWS = build/pnr/dmc_channel/dmc_channel.lef \
 dmc_channel_INPUTS = constraints/dmc_channel/flow.sdc constraints/dmc_channel/views.sdc
 cahow_dmc_INPUTS = constraints/cahow_dmc/flow.sdc $(PARTITION_VIEWS)
 
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/$(or $(2),config).mk \
   WORK_HOME=$(CURDIR)/build/pnr/$(1) \
   PROJECT_DIR=$(CURDIR) \
