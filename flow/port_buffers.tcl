@@ -7,24 +7,25 @@ proc is_buffer {iterm} {
 }
 
 # Synthesis keeps an output that equals another port as a second port on one net, so that
-# driver's delay would hang on the loads of all the ports on it. Each such output gets a net and a
-# buffer of its own, fed from the shared net. The scan outputs are left to the stitching.
+# driver's delay would hang on the loads of all the ports on it. Each such output gets a net of
+# its own, named after it, and a buffer fed from the shared net. The port that names the shared
+# net stays on it, or a netlist written from here would drive that name twice. The scan outputs
+# are left to the stitching.
 set split 0
 foreach net [$block getNets] {
   set bterms [$net getBTerms]
   if {[llength $bterms] < 2 || [string match scan_* [[lindex $bterms 0] getName]]} {
     continue
   }
-  set kept [expr {[llength [lsearch -all -inline -exact [lmap b $bterms {$b getIoType}] INPUT]] == 0}]
   foreach bterm $bterms {
-    if {[$bterm getIoType] ne "OUTPUT"} {
+    set name [$bterm getName]
+    if {[$bterm getIoType] ne "OUTPUT" || $name eq [$net getName]} {
       continue
     }
-    if {$kept} {
-      set kept 0
-      continue
+    set own [odb::dbNet_create $block $name]
+    if {$own eq "NULL"} {
+      set own [odb::dbNet_create $block port_split_net_$split]
     }
-    set own [odb::dbNet_create $block port_split_net_$split]
     $bterm disconnect
     $bterm connect $own
     set buffer [odb::dbInst_create $block $master port_split_$split]
