@@ -13,6 +13,7 @@ include tools/checks_scan.mk
 include tools/checks_netsim.mk
 include tools/checks_timing.mk
 include flow/handoff.mk
+include doc/doc.mk
 
 # checks that run on every landing, side by side
 test:

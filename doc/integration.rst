@@ -2,143 +2,458 @@
 cahow-dmc integration notes
 ================================
 
-cahow-dmc is delivered as one hard block, ``cahow_dmc``, with the four channel
-partitions inside it. It sits between eight NoC client links on its north edge,
-four LPDDR5 PHYs and the memory data path on its south edge, and APB, test and
-the safety island on its west edge. The ports and registers are specified in
-the interface specification, and the design in the specification.
+``cahow_dmc`` is delivered as one hard block of 239.544 x 276.21 um in ASAP7,
+with the four channel partitions and its 19 SRAM macros inside. It takes eight
+NoC client links on its north edge, four LPDDR5 PHYs and the memory data path
+on its south edge, and APB, the test controller and the safety island on its
+west edge. The ports and registers are specified in the interface
+specification and the design in the specification. These notes give what the
+SoC needs to place, supply, clock, constrain and test the block.
 
-The block's outline is 239.544 x 276.21 um. Both levels are routed to GDS, and
-the design is not signed off; the README says what is open. Each view in this
-document is marked with its state.
+The design is not signed off, and the README lists what is open. Layout
+figures below come from the routed top built on commit 49dde0f with the RTL
+changes then in the working tree ("the last routed top"), unless a table names
+another run. Every figure that rests on the typical-only SRAM models is an
+estimate (see Estimates).
+
+Outline and orientation
+=======================
+
+The block is a rectangle with its origin at the lower left corner and is
+delivered in orientation R0, with the client links on the north edge. The core
+is inset 1.08 um on every side. The four partitions sit in the corners and the
+top's own logic and SRAMs in a spine 54 um wide between them.
+
+========= =============== =========== ================= ===================
+instance  master          orientation lower left (um)   channel and corner
+========= =============== =========== ================= ===================
+``u_ch0`` ``dmc_channel`` R0          2.16, 12          0, south-west
+``u_ch1`` ``dmc_channel`` R0          2.16, 144.06      1, north-west
+``u_ch2`` ``dmc_channel`` MY          146.772, 12       2, south-east
+``u_ch3`` ``dmc_channel`` MY          146.772, 144.06   3, north-east
+========= =============== =========== ================= ===================
+
+Each partition is 90.612 x 120.15 um. The block routes signals on M1 to M7 and
+carries its supply mesh on M8 and M9. The abstract obstructs M1 to M9 over the
+whole outline, so the SoC routes nothing across the block and reaches its pins
+only from outside the edge.
+
+Pins
+====
+
+The block has 2,210 signal pins, all on the north, south and west edges. The
+pin placer keeps each group inside its span below and chooses the position of
+every bit, so the order of bits within a group follows no index. The LEF and
+the DEF give each pin's position. Pins on the north and south edges use M5 and
+M7, and pins on the west edge M4 and M6. Neighbouring
+pins on one layer are at least one routing track apart (0.048 um on M4 and M5,
+0.064 um on M6 and M7).
+
+===== ================================================= ======= ==================== ==========================
+edge  ports                                             signals layers               span along the edge (um)
+===== ================================================= ======= ==================== ==========================
+north ``cli0_*`` to ``cli3_*`` (4 x 111)                444     M5, M7               x 86.772 to 110.772
+north ``rdbus_out_valid``, ``rdbus_out_data``           513     M5, M7               x 110.772 to 128.772
+north ``cli4_*`` to ``cli7_*`` (4 x 111)                444     M5, M7               x 128.772 to 152.772
+south ``dfi0_*``, ``dfi1_*`` (2 x 30)                   60      ``dfi0`` M5,         x 4.16 to 90.772
+                                                                ``dfi1`` M7
+south ``rdbus_in_valid``, ``rdbus_in_data``             513     M5, M7               x 92.772 to 146.772
+south ``dfi2_*``, ``dfi3_*`` (2 x 30)                   60      ``dfi2`` M5,         x 148.772 to 235.384
+                                                                ``dfi3`` M7
+west  ``clk``, ``rst_n``, APB (83 with ``pclk`` and     176     M4, M6               y 132.15 to 144.06
+      ``presetn``), test (82), TAP (6), alarms (3)
+===== ================================================= ======= ==================== ==========================
+
+The north groups lie over the spine, so the client links and the bus output
+leave the block between x 86.772 and 152.772. The DFI pins of each channel
+pair sit under its column of partitions, with the north partition's on M7,
+because its wires pass over the south partition. The west pins lie on the
+middle channel between the north and south partitions. The spans are set by
+``flow/cahow_dmc/pins.tcl`` from the partition outline, and the layers and the
+pin count were read from the DEF of the last routed top.
+
+Power
+=====
+
+The block has one supply, ``VDD`` and ``VSS``, with no level shifter or power
+switch. The SoC feeds it from bumps on the block's own array, one array of 50 um
+pitch centred on the outline, with ``VDD`` and ``VSS`` alternating along every
+row and column. Bump i, j (i = 0 to 4 from the west, j = 0 to 5 from the south)
+stands at x = 19.772 + 50 i, y = 13.105 + 50 j, and is ``VSS`` where i + j is
+even. Each rail has 15 bumps, and each pad is 16 um across.
+
+======= ========== ========== =========== =========== ===========
+y (um)  x = 19.772 x = 69.772 x = 119.772 x = 169.772 x = 219.772
+======= ========== ========== =========== =========== ===========
+263.105 VDD        VSS        VDD         VSS         VDD
+213.105 VSS        VDD        VSS         VDD         VSS
+163.105 VDD        VSS        VDD         VSS         VDD
+113.105 VSS        VDD        VSS         VDD         VSS
+63.105  VDD        VSS        VDD         VSS         VDD
+13.105  VSS        VDD        VSS         VDD         VSS
+======= ========== ========== =========== =========== ===========
+
+The bumps land on the block's top straps, which are 1.8 um wide with one strap
+of each rail every 6 um. A 16 um pad therefore covers two or three M9 straps of
+each rail wherever it sits, and the SoC's bump connects only to the straps of
+its own rail. The abstract gives ``VDD`` and ``VSS`` as pins with these straps
+as their shapes.
+
+===== ========== ========= ==================== ==================== =====================
+layer direction  width     ``VSS`` centres (um) ``VDD`` centres (um) extent (um)
+===== ========== ========= ==================== ==================== =====================
+M9    vertical   1.8 um    x = 5.372 + 6 k      x = 8.372 + 6 k      y 6.805 to 272.605
+M8    horizontal 1.8 um    y = 4.705 + 6 k      y = 7.705 + 6 k      x 1.216 to 238.352
+M7    vertical   0.544 um  every 3.6 um         every 3.6 um         whole core          
+===== ========== ========= ==================== ==================== =====================
+
+The mesh is laid by ``flow/cahow_dmc/pdn.tcl``, and the centres were read from
+the DEF of the last routed top (k = 0 to 38 on M9 and 0 to 45 on M8). The M7
+straps cross the partitions and feed them at their M6 supply pins.
+
+Supply current
+--------------
+
+The static IR drop inside the block is budgeted at 2.4% of the supply at the
+sign-off load, shared between the partitions and the top as derived in the
+specification (Routing layers and power), and the SoC's own budget ends at the
+bumps. The currents below are power / 0.7 V, at the typical corner.
+
+==================================================== ======== ======== ===================================================
+load                                                 power    current  run
+==================================================== ======== ======== ===================================================
+the whole block, sign-off power of ``test=workload`` 155.1 mW 221.5 mA second whole sign-off run of the top
+                                                                       (``runs/excerpts/cahow_dmc_signoff_whole_2.txt``)
+one partition, within the above                      30.22 mW 43.2 mA  third whole sign-off run of the partition
+                                                                       (``runs/excerpts/dmc_channel_signoff_whole_3.txt``)
+the top's own cells, within the above                15.5 mW  22.2 mA  report of the second whole run of the top
+the top's three SRAMs, within the above              18.7 mW  26.6 mA  report of the second whole run of the top
+four channels commanding every cycle                 110.4 mW 157.7 mA power comparison of ``make checks`` on the
+                                                                       routed top of run table row decf1eb
+all 19 SRAMs in MBIST                                110.3 mW 157.6 mA as above
+==================================================== ======== ======== ===================================================
+
+The sign-off power counts each SRAM at its Liberty power in the workload plus
+2.5 mW, where the power comparison of the two loads counts exactly 2.5 mW for
+each of the 19 SRAMs. The sign-off figure is therefore the larger, and bounds both loads. The
+two loads differ by 0.1 mW, because both count the same 2.5 mW for every SRAM
+while the workload enables the queue SRAMs in only 2 to 4% of its cycles.
+
+The IR drop of the current mesh has not been measured by the sign-off
+command. The last measurements were 0.377% in the partition (its third whole
+run) and 1.56% on ``VDD`` and 1.55% on ``VSS`` in the top with the previous
+mesh of 1.6 um straps every 10 um (``signoff run --only ir`` on the top of
+commit 4c7d14e), against 0.7% and 1.7%.
 
 Clocks
 ======
 
-======== ======= =============================== ======= ================================================
-clock    func    shift and capture               mbist   source
-======== ======= =============================== ======= ================================================
-``clk``  800 MHz 100 MHz, in phase with ``pclk`` 800 MHz the DRAM CK of the four channels (DFI ratio 1:1)
-``pclk`` 100 MHz 100 MHz                         100 MHz the APB clock
-``tck``  25 MHz  25 MHz                          25 MHz  the test controller
-======== ======= =============================== ======= ================================================
+======== ======== ======================== ======== ================================
+clock    func     shift and capture        mbist    registers
+======== ======== ======================== ======== ================================
+``clk``  800 MHz  100 MHz, in phase with   800 MHz  scheduler, partitions, bus,
+                  ``pclk``                          alarms, MBIST controller
+``pclk`` 100 MHz  100 MHz                  100 MHz  APB interface
+``tck``  25 MHz   25 MHz                   25 MHz   TAP
+======== ======== ======================== ======== ================================
 
-The three clocks are asynchronous to each other in func and mbist. All DFI,
-client link and read-return bus ports are timed to ``clk``. The block has no
-divided or generated clock at its boundary.
+The three clocks are asynchronous to each other in func and mbist. ``clk`` is
+the DRAM CK of all four channels (DFI frequency ratio 1:1). The block has no
+divided or generated clock, and every port other than the resets and
+``scan_en`` and ``test_mode`` belongs to one of the three clocks (interface
+specification, Top ports). Each clock enters on the west edge and drives a
+built tree, so the SoC treats the clock port as one sink with the insertion
+delay below.
+
+======== ================================= ========= ================= ========= =================
+clock    registers                         SS mean   SS range          FF mean   FF range
+======== ================================= ========= ================= ========= =================
+``clk``  all 22,107, top and partitions    390.4 ps  365.3 to 431.1 ps 218.2 ps  202.9 to 238.2 ps
+``clk``  7,551 of the top                  403.9 ps  388.4 to 431.1 ps 222.2 ps  211.8 to 238.2 ps
+``pclk`` all 86                            131.2 ps  130.2 to 132.1 ps 68.5 ps   67.4 to 69.4 ps
+``tck``  all 50 on the rising edge         143.6 ps  143.2 to 144.0 ps 81.9 ps   81.4 to 82.3 ps
+======== ================================= ========= ================= ========= =================
+
+=================== =============== ========= ================= =================
+ports               clock           registers SS range          FF range
+=================== =============== ========= ================= =================
+``cliN_*``          ``clk``         881       389.4 to 409.1 ps 212.3 to 227.8 ps
+``dfiC_*``          ``clk``         423       381.5 to 418.2 ps 209.6 to 233.3 ps
+``rdbus_in_*``      ``clk``         513       397.4 to 413.0 ps 219.0 to 229.8 ps
+``rdbus_out_*``     ``clk``         508       393.5 to 400.6 ps 213.0 to 218.9 ps
+``alarm_*``         ``clk``         3         397.4 to 397.9 ps 217.9 to 218.5 ps
+``scan_in``         ``clk``         38        391.4 to 413.7 ps 214.8 to 231.6 ps
+``scan_out``        ``clk``         58        381.5 to 407.0 ps 210.5 to 227.5 ps
+``apb_*``           ``pclk``        79        130.2 to 132.1 ps 67.4 to 69.4 ps
+``tms``, ``tdi``    ``tck``         7         143.3 to 144.0 ps 81.6 to 82.2 ps
+``tdo``, ``tdo_en`` ``tck`` falling 2         161.1 ps          86.8 ps
+=================== =============== ========= ================= =================
+
+The insertion delay is the clock arrival at the register clock pins, from the
+clock port, taken midway between its early and late value under the derates
+of the constraints. The second table gives it at the registers next to each
+group of ports, the first registers reached from a port through its buffers
+and logic, traced through at most eight cells. ``tdo`` and ``tdo_en`` are
+launched on the falling edge of ``tck``, so their figure counts from that
+edge. The figures were measured on the last routed top in OpenSTA runs of
+their own, one per corner, flat with the routed partition netlist in all four
+places, the extracted parasitics of both levels and the func constraints. The
+spread of ``clk`` over all its registers is the core skew across the
+hierarchy, against a limit of 100 ps.
 
 Resets
 ======
 
 ``rst_n``, ``presetn`` and ``trst_n`` are active low and may be asserted
 asynchronously. Each is released inside the block through a two-stage
-synchroniser, so the SoC needs no synchroniser of its own. The logic behind
-each synchroniser has synchronous resets, so a reset must be held for at least
-four cycles of its clock while the clock runs.
+synchroniser on its own clock, so the SoC needs no synchroniser of its own. The
+logic behind the core and APB synchronisers has synchronous resets, so a reset
+must be held for at least four cycles of its clock while that clock runs.
 
-The block never drives ``dfiC_reset_n`` low. At power-on the PHY must reset and
-initialise the DRAM itself, and the block waits for ``dfiC_init_complete``. A
-core reset alone keeps the DRAM contents, and the block restores the banks and
-refresh before ``cliN_link_ready`` rises (about 2,034 cycles, 2.5 us, at the
-reset timing).
+=================== ============================================================
+reset               effect when asserted alone
+=================== ============================================================
+core (``rst_n``)    Every ``cliN_link_ready`` falls, queued and outstanding
+                    requests are dropped without completions, the DFI outputs
+                    go idle and APB accesses to core registers end with
+                    ``apb_pslverr``. The configuration and alarms return to
+                    their reset values and the schedule stops. The slot table
+                    keeps its contents but must be committed again. After the
+                    release each channel restores its banks and refresh before
+                    ``cliN_link_ready`` rises, and then returns every credit.
+APB (``presetn``)   Only the APB interface restarts. The core runs on with its
+                    committed configuration, and the alarms are unaffected. An
+                    access in progress may be lost and is repeated by software.
+TAP (``trst_n``)    The TAP goes to Test-Logic-Reset and a running MBIST is
+                    aborted.
+=================== ============================================================
 
-Requirements on the neighbours
-==============================
+The block never drives ``dfiC_reset_n`` low. At power-on the PHY resets and
+initialises the DRAM, and the block waits for ``dfiC_init_complete``. The
+specification gives the recovery after a core reset step by step (Recovery
+after a core reset).
 
-* Clients clear their credit count and outstanding requests while
-  ``cliN_link_ready`` is low, send only with a credit of the request's channel,
-  and accept a completion in every cycle.
-* A client has at most 32 requests in the tracker. Further requests wait in the
-  ingress buffer and hold their channel's credits.
-* The PHY runs at a frequency ratio of 1:1, uses a write latency
-  (``tphy_wrlat``) and read enable delay (``trddata_en``) of one cycle, sets the
-  device for a continuously running WCK and ends a PHY update within ``t_rfc``
-  cycles of its acknowledge.
-* The safety island synchronises ``alarm_error``, ``alarm_warning`` and
-  ``alarm_info``, which are levels in the ``clk`` domain.
+Crossings
+=========
+
+The SoC sees no crossing at the boundary, because each port is timed to its
+own clock and the block synchronises everything that passes between its
+domains. The three alarm outputs are levels in the ``clk`` domain, which the
+safety island synchronises. Inside the block the clocks meet only where the
+sign-off configuration lists a crossing:
+
+* The core reset is released through two-stage synchronisers in the core and
+  APB domains, and the APB reset through one in the APB domain. The core
+  reset's synchroniser asserts at once into the top's reset stages and each
+  partition's ``rst_n`` pin.
+* ``trst_n`` resets the TAP registers asynchronously and is released on
+  ``tck``.
+* In shift and capture the resets bypass their synchronisers, and the tester
+  holds them steady.
+* One-bit flags cross through two-stage synchronisers: the APB request and its
+  acknowledge, and the MBIST start, abort and done.
+* An APB request's write flag, address and write data are loaded while no
+  request is pending and held until it is acknowledged, and the core takes them
+  on its synchronised request. The read data and error of the response are held
+  while the acknowledge is up, and the APB side takes them on its synchronised
+  acknowledge.
+* The MBIST pass and fail flags stay fixed from the end of a run until the next
+  start, and the TAP reads them only once done has crossed.
+* Lockup latches on ``pclk`` feed partition scan inputs, which only take data
+  in shift, where ``clk`` and ``pclk`` run in phase.
 
 Port budgets
 ============
 
-Each budget is the delay outside the block, at a 10 fF load driven by
-``BUFx4_ASAP7_75t_R``. The time left inside the block is the period less the
-budget and the 40 ps setup uncertainty.
+Each budget is the delay outside the block, with every input driven by
+``BUFx4_ASAP7_75t_R`` and every output loaded with 10 fF. The minimum external
+delay is 0 on every timed port, so each input must stay stable until the
+clock edge has reached the block's registers. The mode constraints count each
+budget from the mean clock arrival at the block's registers. The SDC files of
+the hand-off add that arrival back at every corner, so that they time the
+ports from the clock ports directly.
 
-========================================== ============ ======= ===========
-ports                                      clock period outside left inside
-========================================== ============ ======= ===========
-``cliN_*``                                 1.25 ns      620 ps  590 ps
-``dfiC_*``                                 1.25 ns      500 ps  710 ps
-``rdbus_*``                                1.25 ns      560 ps  650 ps
-``apb_*``                                  10 ns        4 ns    5.96 ns
-``scan_in``, ``scan_out`` (shift, capture) 10 ns        4 ns    5.96 ns
-``tms``, ``tdi``, ``tdo``                  40 ns        16 ns   23.96 ns
-========================================== ============ ======= ===========
+=================================== ========= =================== =================== ================
+ports                               clock     func and mbist      shift               capture
+=================================== ========= =================== =================== ================
+``cliN_*``                          ``clk``   620 ps of 1.25 ns   620 ps of 10 ns     620 ps of 10 ns
+``dfiC_*``                          ``clk``   500 ps of 1.25 ns   620 ps of 10 ns     620 ps of 10 ns
+``rdbus_*``                         ``clk``   560 ps of 1.25 ns   620 ps of 10 ns     620 ps of 10 ns
+``alarm_*``                         ``clk``   620 ps of 1.25 ns   620 ps of 10 ns     620 ps of 10 ns
+``scan_in``, ``scan_out``           ``clk``   620 ps of 1.25 ns   4 ns of 10 ns       4 ns of 10 ns
+``scan_en``                         ``clk``   held at 0           4 ns of 10 ns       held at 0
+``test_mode``                                 held at 0           held at 1           held at 1
+``apb_*``                           ``pclk``  4 ns of 10 ns       4 ns of 10 ns       4 ns of 10 ns
+``tms``, ``tdi``, ``tdo``,          ``tck``   16 ns of 40 ns      16 ns of 40 ns      16 ns of 40 ns
+``tdo_en``
+``rst_n``                           ``clk``   1.25 ns bound       620 ps of 10 ns     620 ps of 10 ns
+``presetn``                         ``pclk``  1.25 ns bound       620 ps of 10 ns     620 ps of 10 ns
+``trst_n``                                    1.25 ns bound       1.25 ns bound       1.25 ns bound
+=================================== ========= =================== =================== ================
 
-The ports of the ``clk`` domain are registered directly at the boundary. The
-read-return bus crosses the die from south to north through two register
-stages, so each of its three wire segments has one cycle.
+A bound is a maximum delay from the port to the first register, with the
+clock latency ignored and no hold check, because the reset is asserted
+asynchronously. In shift and capture ``rst_n`` and ``presetn`` bypass their
+synchronisers, so they are timed like data on ``clk`` and ``pclk``. The setup
+uncertainty is 40 ps and the hold uncertainty 10 ps on every clock.
 
-Pin edges and power
-===================
-
-===== ========================================================
-edge  ports
-===== ========================================================
-north client request links and completions, ``rdbus_out_*``
-south ``dfiC_*`` of all four channels, ``rdbus_in_*``
-west  ``clk``, ``rst_n``, APB, TAP, ``scan_*``, ``test_mode``,
-      alarms
-east  none
-===== ========================================================
-
-The DFI pins of each channel are grouped south of the partition that drives
-them. The block uses M1 to M7 for signals and M8 and M9 for its power mesh,
-which is fed from bumps on a 50 um pitch over the block. The SoC places
-``VDD`` and ``VSS`` bumps on that pitch over the whole outline and routes no
-signal over the block. The static IR drop inside the block is within 2.4% of
-the supply at the sign-off load (0.7% in the partitions and 1.7% in the top,
-as derived in the specification), so the SoC grid up to the bumps is outside
-this budget.
-
-Views handed over
-=================
-
-All views come from one clean build of the ``make`` targets of the repository.
-
-====================== =========================================================== ===========================================
-view                   contents                                                    state
-====================== =========================================================== ===========================================
-GDS                    merged layout of ``cahow_dmc`` with the four partitions     ``build/pnr/cahow_dmc/final.gds``
-LEF                    abstract with pins, obstructions on M1 to M7 and the M8 and not built yet
-                       M9 power pins
-Liberty                timing model at SS 0.63 V 100 C and FF, per mode            not built yet
-netlist                Verilog of the routed block, with scan stitched             ``results/.../6_final.v`` of each level
-SPEF                   parasitics of the routed block                              ``results/.../6_final.spef`` of each level
-SDC                    one constraint file per mode: ``func``, ``shift``,          ``constraints/cahow_dmc/``
-                       ``capture``, ``mbist``
-scan chain definitions 40 chains with their lengths, order and lockup latches      ``build/pnr/cahow_dmc/chains.txt`` and the
-                                                                                   partition's ``chains.txt``
-BIST access sequence   the TAP sequence of the interface specification as a test   ``checks/netsim/dmc_mbist_bench.sv``
-                       pattern
-====================== =========================================================== ===========================================
-
-The build paths are those that ``make route-cahow_dmc`` leaves, and
-``results/...`` stands for ``build/pnr/LEVEL/results/asap7/LEVEL/base``.
-
-Figures that rest on the SRAM models, which have a typical view only, are
-marked as estimates in the timing reports.
+The read-return bus crosses the block from south to north through two
+register stages, so ``rdbus_out`` follows ``rdbus_in`` by two cycles.
 
 Test
 ====
 
-The block has 40 scan chains on ``scan_in[39:0]`` and ``scan_out[39:0]``,
-shifted at 100 MHz with ``scan_en`` = 1 and ``test_mode`` = 1. Each holds 569
-to 571 registers, a segment of 206 or 207 in the top and one of 363 or 364 in a
-partition, and each register shifts through its inverting output. Lockup
-latches sit at each crossing of a clock domain or a partition edge (45 in all).
-The TAP is not on the chains.
+================ =========== ============= ==================================================
+mode             ``scan_en`` ``test_mode`` use
+================ =========== ============= ==================================================
+``func``         0           0             normal operation
+``shift``        1           1             scan shift at 100 MHz
+``capture``      0           1             scan capture at 100 MHz
+``mbist``        0           0             March C- on all 19 SRAMs at 800 MHz, through the TAP
+================ =========== ============= ==================================================
 
-The MBIST is run through the TAP with the sequence in the interface
-specification. A run takes 3.2 us at 800 MHz and leaves all SRAMs overwritten,
-so the SoC applies a core reset after it.
+In shift and capture the tester drives ``clk`` and ``pclk`` in phase at
+100 MHz, and the reset synchronisers pass their ports. ``scan_en`` is timed as
+a tester input in shift, so its change into capture is checked too.
+``test_mode`` is static and must be set before the clocks start.
+
+Scan chains
+-----------
+
+The block has 40 chains from ``scan_in[k]`` to ``scan_out[k]``. Chain 10 p + k
+runs through a segment in the top and then through chain k of partition
+``u_ch``\ p. Every scan flop shifts through its inverting output. Lockup
+latches (``DLLx1_ASAP7_75t_R``) sit wherever a chain crosses a partition edge
+or changes clock. The TAP is not on the chains. The ``make checks`` chain check
+on the last routed top traced 40 chains of 553 to 555 cells (0.36% apart),
+each a top segment of 190 or 191 cells and a partition segment of 363 or 364,
+with 43 lockup latches in all.
+
+The chain definitions are built by ``make handoff`` from the routed databases
+into ``build/handoff/chains/dmc_channel.chains`` and
+``build/handoff/chains/cahow_dmc.chains``, the partition's first, since the
+top's file takes its segments from it. Each is a text file of one record per
+line:
+
+========================================================== =================================================
+record                                                     meaning
+========================================================== =================================================
+``chains LEVEL COUNT``                                     level and number of chains
+``generator``, ``source``                                  the script and the routed database it read
+``signal scan_en SHIFT CAPTURE``                           value of ``scan_en`` in shift and in capture
+``signal test_mode 1 1``                                   value of ``test_mode`` in both
+``shift_clocks clk pclk``                                  the clocks pulsed in phase during shift
+``chain K IN OUT LENGTH LATCHES INVERSION``                chain K, its ports, its cells, its lockup latches
+                                                           and whether it inverts from input to output
+``segment K OWNER CLOCK FIRST LAST``                       cells FIRST to LAST of chain K lie in OWNER
+                                                           (``top`` or ``u_ch``\ p) on CLOCK
+``cell K POSITION NAME CLOCK INVERSION``                   scan cell at POSITION (1 at ``scan_in``), its
+                                                           instance, clock (``~`` for the falling edge) and
+                                                           inversion from ``scan_in``
+``lockup K POSITION NAME CLOCK INVERSION``                 lockup latch after cell POSITION
+========================================================== =================================================
+
+Partition cells are named ``u_ch``\ p/NAME, as in the routed netlists. The
+generator fails when a chain does not end at a ``scan_out``, a cell is reached
+twice, or ``scan_en`` reaches the chain flops with both polarities.
+
+TAP and MBIST
+-------------
+
+The TAP follows IEEE 1149.1 without a boundary register. Its instructions,
+IDCODE and the status word are given in the interface specification (TAP and
+MBIST). ``tdo`` and ``tdo_en`` change on the falling edge of ``tck``.
+``tdo_en`` is 1 only in Shift-IR and Shift-DR, and the SoC's TAP chain or pad
+drives ``tdo`` off the die only while it is 1.
+
+The BIST access sequence is built by ``make handoff`` into
+``build/handoff/bist/cahow_dmc_mbist.seq``. It needs ``clk`` at 800 MHz, the
+core out of reset and the schedule stopped. In 195 ``tck`` cycles (7.8 us) it
+resets the TAP by ``tms``, reads and compares IDCODE, loads MBIST_CONTROL and
+shifts in the start bit, waits 100 cycles in Run-Test/Idle, then loads
+MBIST_STATUS and reads the 21-bit status, bit 0 first. A clean run reads
+``0x000003`` (done and pass). A run overwrites every SRAM, so the SoC applies
+a core reset and writes and commits the slot table before the schedule starts
+again.
+
+======================================== =========================================================
+record                                   meaning
+======================================== =========================================================
+``bist cahow_dmc march_c_minus``         block and algorithm
+``tck_period_ns``, ``clk_mhz``           the clocks the sequence assumes (40 ns, 800 MHz)
+``run_clk``                              ``clk`` cycles from the start to done (2,571)
+``wait_tck WAIT NEEDED``                 ``tck`` cycles spent in Run-Test/Idle and the least that
+                                         the run needs (100 and 84)
+``ir_length LENGTH CAPTURE``             instruction register length and captured value
+``instruction NAME CODE LENGTH``         each instruction with its data register length
+``idcode``                               the IDCODE value
+``status BIT EXPECTED NAME``             each status bit, its value after a clean run, and for a
+                                         fail flag the SRAM instance behind it
+``status_clean``                         the status word of a clean run
+``cycles N``                             number of vectors
+``vector CYCLE TMS TDI TDO LABEL``       one per ``tck`` cycle: ``tms`` and ``tdi`` are applied at
+                                         the falling edge before the cycle's rising edge, where
+                                         ``tdo`` is compared unless it is X
+======================================== =========================================================
+
+The status bits map to the SRAMs as follows: bits 2 to 17 are the queue SRAMs,
+bit 2 + 4 c + k being ``u_ch``\ c/``g_queue[k].u_queue_ram.u_ram``, bit 18 the
+slot table and bits 19 and 20 the two tracker SRAMs. The generator reads the
+instruction codes and register lengths from the RTL and fails when any SRAM
+behind a flag is missing from the routed netlists. The netlist MBIST check of
+``make checks`` replays this file on the routed netlists. Its last run passed
+the clean run and showed each of the 19 fail flags failing with a fault
+planted in its SRAM.
+
+Views
+=====
+
+``make handoff`` writes every view into ``build/handoff/`` from the routed
+build as it stands. It never rebuilds a level, so the routed build must be
+current (``make all``) before it runs.
+
+======================================== ====================================================================
+file under ``build/handoff/``            contents
+======================================== ====================================================================
+``gds/cahow_dmc.gds``                    layout of the block with the routed partitions merged in
+``lef/cahow_dmc.lef``                    abstract: signal pins, ``VDD`` and ``VSS`` pins on the mesh,
+                                         obstructions on M1 to M9
+``lib/cahow_dmc_slow.lib``,              timing models at SS (0.63 V, 100 C), TT and FF, for every mode
+``lib/cahow_dmc_typical.lib``,           (scan and test ports keep their arcs)
+``lib/cahow_dmc_fast.lib``
+``netlist/cahow_dmc.v``,                 routed netlists of the top and the partition, with scan stitched
+``netlist/dmc_channel.v``
+``netlist/cahow_dmc_supply.v``,          the same with ``VDD`` and ``VSS`` connections
+``netlist/dmc_channel_supply.v``
+``spef/cahow_dmc.spef``,                 parasitics of each level, one file for every corner because the kit
+``spef/dmc_channel.spef``                has one set of extraction rules
+``sdc/cahow_dmc_MODE_CORNER.sdc``        constraints for ``func``, ``shift``, ``capture`` and ``mbist`` at
+                                         slow, typical and fast, with the port budgets resolved at the clock
+                                         ports
+``chains/*.chains``                      scan chain definitions (see Scan chains)
+``bist/cahow_dmc_mbist.seq``             BIST access sequence (see TAP and MBIST)
+``README.txt``                           the list of files and the results of the checks below
+======================================== ====================================================================
+
+The target checks its own views. The abstract's pins must match the routed
+layout by name, direction, layer and rectangle. Each SDC file must read
+without a message, give the same slack on every input port as the mode's own
+constraints (within 1 ps) and give no looser slack on any output. Each timing
+model, timed with the func constraints of its corner, must give every port the
+slack of the routed layout within 10 ps.
+
+Estimates
+=========
+
+The SRAM macros have Liberty views at the typical corner only, so timing
+through them carries a 10% derate in place of the 5% of the other cells. These
+figures are estimates:
+
+* the setup and hold slack of every path that starts or ends at an SRAM, in
+  every mode and at every corner, and so the worst slack of a level wherever
+  such a path sets it,
+* the SRAM power, and with it the block's power, the supply currents above and
+  the IR drop.
+
+The ports of the ``clk`` domain are registered at the boundary, so the port
+arcs of the timing models do not pass through an SRAM.
