@@ -9,6 +9,11 @@ export CTS_ARGS = -buf_list BUFx12_ASAP7_75t_R -root_buf BUFx12_ASAP7_75t_R -max
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 
+# The long paths from the west edge's scan inputs to the first flop of each top segment lost up to
+# 20 ps from the tree's repair to the routed wires, and one missed by 3 ps at sign-off, so setup
+# repair aims 30 ps past the constraints.
+export SETUP_SLACK_MARGIN = 30
+
 # fillers without the decaps, whose M1 shapes can break spacing to wires routed before them
 export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
 
