@@ -11,10 +11,9 @@ specification and the design in the specification. These notes give what the
 SoC needs to place, supply, clock, constrain and test the block.
 
 The design is not signed off, and the README lists what is open. Layout
-figures below come from the routed top built on commit 49dde0f with the RTL
-changes then in the working tree ("the last routed top"), unless a table names
-another run. Every figure that rests on the typical-only SRAM models is an
-estimate (see Estimates).
+figures below come from the clean build of commit 893dd89, unless a table or
+paragraph names another run. Every figure that rests on the typical-only SRAM
+models is an estimate (see Estimates).
 
 Outline and orientation
 =======================
@@ -28,9 +27,9 @@ top's own logic and SRAMs in a spine 54 um wide between them.
 instance  master          orientation lower left (um)   channel and corner
 ========= =============== =========== ================= ===================
 ``u_ch0`` ``dmc_channel`` R0          2.16, 12          0, south-west
-``u_ch1`` ``dmc_channel`` R0          2.16, 144.06      1, north-west
+``u_ch1`` ``dmc_channel`` R0          2.16, 144.096     1, north-west
 ``u_ch2`` ``dmc_channel`` MY          146.772, 12       2, south-east
-``u_ch3`` ``dmc_channel`` MY          146.772, 144.06   3, north-east
+``u_ch3`` ``dmc_channel`` MY          146.772, 144.096  3, north-east
 ========= =============== =========== ================= ===================
 
 Each partition is 90.612 x 120.15 um. The block routes signals on M1 to M7 and
@@ -49,28 +48,29 @@ M7, and pins on the west edge M4 and M6. Neighbouring
 pins on one layer are at least one routing track apart (0.048 um on M4 and M5,
 0.064 um on M6 and M7).
 
-===== ================================================= ======= ==================== ==========================
-edge  ports                                             signals layers               span along the edge (um)
-===== ================================================= ======= ==================== ==========================
-north ``cli0_*`` to ``cli3_*`` (4 x 111)                444     M5, M7               x 86.772 to 110.772
-north ``rdbus_out_valid``, ``rdbus_out_data``           513     M5, M7               x 110.772 to 128.772
-north ``cli4_*`` to ``cli7_*`` (4 x 111)                444     M5, M7               x 128.772 to 152.772
-south ``dfi0_*``, ``dfi1_*`` (2 x 30)                   60      ``dfi0`` M5,         x 4.16 to 90.772
+===== ================================================= ======= ==================== ===================== =====================
+edge  ports                                             signals layers               span along the edge   pins placed
+===== ================================================= ======= ==================== ===================== =====================
+north ``cli0_*`` to ``cli3_*`` (4 x 111)                444     M5, M7               x 86.772 to 110.772   x 86.796 to 110.748
+north ``rdbus_out_valid``, ``rdbus_out_data``           513     M5, M7               x 110.772 to 128.772  x 110.796 to 128.748
+north ``cli4_*`` to ``cli7_*`` (4 x 111)                444     M5, M7               x 128.772 to 152.772  x 128.784 to 152.748
+south ``dfi0_*``, ``dfi1_*`` (2 x 30)                   60      ``dfi0`` M5,         x 4.16 to 90.772      x 15.612 to 90.704
                                                                 ``dfi1`` M7
-south ``rdbus_in_valid``, ``rdbus_in_data``             513     M5, M7               x 92.772 to 146.772
-south ``dfi2_*``, ``dfi3_*`` (2 x 30)                   60      ``dfi2`` M5,         x 148.772 to 235.384
+south ``rdbus_in_valid``, ``rdbus_in_data``             513     M5, M7               x 92.772 to 146.772   x 99.984 to 136.572
+south ``dfi2_*``, ``dfi3_*`` (2 x 30)                   60      ``dfi2`` M5,         x 148.772 to 235.384  x 148.86 to 223.952
                                                                 ``dfi3`` M7
-west  ``clk``, ``rst_n``, APB (83 with ``pclk`` and     176     M4, M6               y 132.15 to 144.06
+west  ``clk``, ``rst_n``, APB (83 with ``pclk`` and     176     M4, M6               y 132.15 to 144.06    y 132.156 to 144.06
       ``presetn``), test (82), TAP (6), alarms (3)
-===== ================================================= ======= ==================== ==========================
+===== ================================================= ======= ==================== ===================== =====================
 
 The north groups lie over the spine, so the client links and the bus output
 leave the block between x 86.772 and 152.772. The DFI pins of each channel
 pair sit under its column of partitions, with the north partition's on M7,
 because its wires pass over the south partition. The west pins lie on the
 middle channel between the north and south partitions. The spans are set by
-``flow/cahow_dmc/pins.tcl`` from the partition outline, and the layers and the
-pin count were read from the DEF of the last routed top.
+``flow/cahow_dmc/pins.tcl`` from the partition outline. The pin count, the
+layers and the range of pin positions in each group (all in um) were read from
+the DEF.
 
 Power
 =====
@@ -94,22 +94,29 @@ y (um)  x = 19.772 x = 69.772 x = 119.772 x = 169.772 x = 219.772
 ======= ========== ========== =========== =========== ===========
 
 The bumps land on the block's top straps, which are 1.8 um wide with one strap
-of each rail every 6 um. A 16 um pad therefore covers two or three M9 straps of
-each rail wherever it sits, and the SoC's bump connects only to the straps of
-its own rail. The abstract gives ``VDD`` and ``VSS`` as pins with these straps
-as their shapes.
+of each rail every 6 um. The centre lines of the straps lie a quarter of that
+pitch (1.5 um) either side of the first column and the first row of bumps, so
+the bump at x = 19.772, y = 13.105 has ``VSS`` straps at x = 18.272 and
+y = 11.605 and ``VDD`` straps at x = 21.272 and y = 14.605. A 16 um pad
+therefore covers two or three M9 straps of each rail wherever it sits, and the
+SoC's bump connects only to the straps of its own rail. The abstract gives
+``VDD`` and ``VSS`` as pins with these straps as their shapes.
 
-===== ========== ========= ==================== ==================== =====================
-layer direction  width     ``VSS`` centres (um) ``VDD`` centres (um) extent (um)
-===== ========== ========= ==================== ==================== =====================
-M9    vertical   1.8 um    x = 5.372 + 6 k      x = 8.372 + 6 k      y 6.805 to 272.605
-M8    horizontal 1.8 um    y = 4.705 + 6 k      y = 7.705 + 6 k      x 1.216 to 238.352
-M7    vertical   0.544 um  every 3.6 um         every 3.6 um         whole core          
-===== ========== ========= ==================== ==================== =====================
+===== ========== ======== ==================== ==================== ========================= =========================
+layer direction  width    ``VSS`` centres (um) ``VDD`` centres (um) ``VSS`` extent (um)       ``VDD`` extent (um)
+===== ========== ======== ==================== ==================== ========================= =========================
+M9    vertical   1.8 um   x = 6.272 + 6 k      x = 9.272 + 6 k      y 4.705 to 270.505        y 7.705 to 273.505
+M8    horizontal 1.8 um   y = 5.605 + 6 k      y = 8.605 + 6 k      x 2.008 to 236.552        x 1.216 to 238.352
+M7    vertical   0.544 um x = 2.28 + 3.6 k     x = 4.08 + 3.6 k     y 1.449 to 271.737        y 1.833 to 273.505
+===== ========== ======== ==================== ==================== ========================= =========================
 
-The mesh is laid by ``flow/cahow_dmc/pdn.tcl``, and the centres were read from
-the DEF of the last routed top (k = 0 to 38 on M9 and 0 to 45 on M8). The M7
-straps cross the partitions and feed them at their M6 supply pins.
+The mesh is laid by ``flow/cahow_dmc/pdn.tcl``, and the centres and extents
+were read from the DEF (k = 0 to 38 on M9, 0 to 44 on M8 and 0 to 65 on M7).
+Each M9 strap ends at the outer edges of the outermost M8 straps of its rail,
+and each M8 strap at those of the outermost M7 straps. An extra ``VDD`` strap
+on M7 at x = 1.488 runs along the west edge in two pieces (y 7.233 to 137.121
+and 142.233 to 266.721). The M7 straps cross the partitions and feed them at
+their M6 supply pins.
 
 Supply current
 --------------
@@ -117,19 +124,23 @@ Supply current
 The static IR drop inside the block is budgeted at 2.4% of the supply at the
 sign-off load, shared between the partitions and the top as derived in the
 specification (Routing layers and power), and the SoC's own budget ends at the
-bumps. The currents below are power / 0.7 V, at the typical corner.
+bumps. The currents below are power / 0.7 V, at the typical corner. The
+sign-off command has not yet measured the power of the clean build, so every
+figure below comes from an earlier layout, which its row names.
 
 ==================================================== ======== ======== ===================================================
 load                                                 power    current  run
 ==================================================== ======== ======== ===================================================
-the whole block, sign-off power of ``test=workload`` 155.1 mW 221.5 mA second whole sign-off run of the top
+the whole block, sign-off power of ``test=workload`` 155.1 mW 221.5 mA second whole sign-off run of the top, on the
+                                                                       layout of commit 6521db4
                                                                        (``runs/excerpts/cahow_dmc_signoff_whole_2.txt``)
-one partition, within the above                      30.22 mW 43.2 mA  third whole sign-off run of the partition
+one partition, within the above                      30.22 mW 43.2 mA  third whole sign-off run of the partition, on
+                                                                       the layout of commit 85375a6
                                                                        (``runs/excerpts/dmc_channel_signoff_whole_3.txt``)
 the top's own cells, within the above                15.5 mW  22.2 mA  report of the second whole run of the top
 the top's three SRAMs, within the above              18.7 mW  26.6 mA  report of the second whole run of the top
 four channels commanding every cycle                 110.4 mW 157.7 mA power comparison of ``make checks`` on the
-                                                                       routed top of run table row decf1eb
+                                                                       routed top of commit decf1eb
 all 19 SRAMs in MBIST                                110.3 mW 157.6 mA as above
 ==================================================== ======== ======== ===================================================
 
@@ -139,11 +150,12 @@ each of the 19 SRAMs. The sign-off figure is therefore the larger, and bounds bo
 two loads differ by 0.1 mW, because both count the same 2.5 mW for every SRAM
 while the workload enables the queue SRAMs in only 2 to 4% of its cycles.
 
-The IR drop of the current mesh has not been measured by the sign-off
-command. The last measurements were 0.377% in the partition (its third whole
-run) and 1.56% on ``VDD`` and 1.55% on ``VSS`` in the top with the previous
-mesh of 1.6 um straps every 10 um (``signoff run --only ir`` on the top of
-commit 4c7d14e), against 0.7% and 1.7%.
+The IR drop of the current mesh has not been measured by the sign-off command.
+The last measurements were 0.377% in the partition (its second and third whole
+runs, on the layout of commit 85375a6) and 1.56% on ``VDD`` and 1.55% on
+``VSS`` in the top with the previous mesh of 1.6 um straps every 10 um and two
+bump grids (``signoff run --only ir`` on the top of commit 4c7d14e), against
+0.7% and 1.7%.
 
 Clocks
 ======
@@ -168,38 +180,39 @@ delay below.
 ======== ================================= ========= ================= ========= =================
 clock    registers                         SS mean   SS range          FF mean   FF range
 ======== ================================= ========= ================= ========= =================
-``clk``  all 22,107, top and partitions    390.4 ps  365.3 to 431.1 ps 218.2 ps  202.9 to 238.2 ps
-``clk``  7,551 of the top                  403.9 ps  388.4 to 431.1 ps 222.2 ps  211.8 to 238.2 ps
-``pclk`` all 86                            131.2 ps  130.2 to 132.1 ps 68.5 ps   67.4 to 69.4 ps
-``tck``  all 50 on the rising edge         143.6 ps  143.2 to 144.0 ps 81.9 ps   81.4 to 82.3 ps
+``clk``  all 22,135, top and partitions    385.2 ps  365.1 to 408.1 ps 213.0 ps  200.9 to 227.6 ps
+``clk``  7,551 of the top                  392.9 ps  379.8 to 408.1 ps 214.0 ps  206.3 to 226.0 ps
+``pclk`` all 86                            141.4 ps  139.4 to 142.9 ps 78.3 ps   76.3 to 79.9 ps
+``tck``  all 50 on the rising edge         144.0 ps  143.6 to 144.6 ps 83.1 ps   82.7 to 83.7 ps
 ======== ================================= ========= ================= ========= =================
 
 =================== =============== ========= ================= =================
 ports               clock           registers SS range          FF range
 =================== =============== ========= ================= =================
-``cliN_*``          ``clk``         881       389.4 to 409.1 ps 212.3 to 227.8 ps
-``dfiC_*``          ``clk``         423       381.5 to 418.2 ps 209.6 to 233.3 ps
-``rdbus_in_*``      ``clk``         513       397.4 to 413.0 ps 219.0 to 229.8 ps
-``rdbus_out_*``     ``clk``         508       393.5 to 400.6 ps 213.0 to 218.9 ps
-``alarm_*``         ``clk``         3         397.4 to 397.9 ps 217.9 to 218.5 ps
-``scan_in``         ``clk``         38        391.4 to 413.7 ps 214.8 to 231.6 ps
-``scan_out``        ``clk``         58        381.5 to 407.0 ps 210.5 to 227.5 ps
-``apb_*``           ``pclk``        79        130.2 to 132.1 ps 67.4 to 69.4 ps
-``tms``, ``tdi``    ``tck``         7         143.3 to 144.0 ps 81.6 to 82.2 ps
-``tdo``, ``tdo_en`` ``tck`` falling 2         161.1 ps          86.8 ps
+``cliN_*``          ``clk``         881       381.3 to 396.8 ps 207.3 to 219.4 ps
+``dfiC_*``          ``clk``         132       376.0 to 390.0 ps 205.6 to 216.2 ps
+``rdbus_in_*``      ``clk``         513       387.6 to 393.1 ps 210.2 to 214.0 ps
+``rdbus_out_*``     ``clk``         513       381.1 to 394.4 ps 207.1 to 216.9 ps
+``alarm_*``         ``clk``         3         392.7 to 395.6 ps 212.6 to 213.4 ps
+``scan_in``         ``clk``         40        383.7 to 407.6 ps 208.7 to 225.4 ps
+``scan_out``        ``clk``         40        377.0 to 393.7 ps 207.4 to 221.4 ps
+``apb_*``           ``pclk``        80        139.4 to 142.9 ps 76.3 to 79.9 ps
+``tms``, ``tdi``    ``tck``         9         143.6 to 144.4 ps 82.8 to 83.5 ps
+``tdo``, ``tdo_en`` ``tck`` falling 2         162.3 to 162.4 ps 88.4 to 88.5 ps
 =================== =============== ========= ================= =================
 
 The insertion delay is the clock arrival at the register clock pins, from the
-clock port, taken midway between its early and late value under the derates
-of the constraints. The second table gives it at the registers next to each
-group of ports, the first registers reached from a port through its buffers
-and logic, traced through at most eight cells. ``tdo`` and ``tdo_en`` are
-launched on the falling edge of ``tck``, so their figure counts from that
-edge. The figures were measured on the last routed top in OpenSTA runs of
-their own, one per corner, flat with the routed partition netlist in all four
-places, the extracted parasitics of both levels and the func constraints. The
-spread of ``clk`` over all its registers is the core skew across the
-hierarchy, against a limit of 100 ps.
+clock port, taken midway between its early and late value under the derates of
+the constraints. The second table gives it at the registers next to each group
+of ports, the first registers reached from a port through its buffers and
+logic, inside the partitions as well (the timing fan-out of an input and the
+fan-in of an output). ``tdo`` and ``tdo_en`` are launched on the falling edge
+of ``tck``, so their figure counts from that edge. The figures were measured
+on the routed netlists in OpenSTA runs of their own, one per corner, flat with
+the routed partition netlist in all four places, the extracted parasitics of
+both levels and the func constraints. The spread of ``clk`` over all its
+registers is the core skew across the hierarchy, 43.0 ps at SS and 26.7 ps at
+FF against a limit of 100 ps.
 
 Resets
 ======
@@ -323,11 +336,12 @@ Scan chains
 The block has 40 chains from ``scan_in[k]`` to ``scan_out[k]``. Chain 10 p + k
 runs through a segment in the top and then through chain k of partition
 ``u_ch``\ p. Every scan flop shifts through its inverting output. Lockup
-latches (``DLLx1_ASAP7_75t_R``) sit wherever a chain crosses a partition edge
-or changes clock. The TAP is not on the chains. The ``make checks`` chain check
-on the last routed top traced 40 chains of 553 to 555 cells (0.36% apart),
-each a top segment of 190 or 191 cells and a partition segment of 363 or 364,
-with 43 lockup latches in all.
+latches (``DLLx1`` to ``DLLx3`` of any threshold voltage, as sized in the
+layout) sit wherever a chain crosses a partition edge or changes clock. The
+TAP is not on the chains. The chain trace of ``make checks``
+(``checks/scan/chains.tcl``), run on the routed databases, traced 40 chains of
+554 to 556 cells (0.36% apart), each a top segment of 190 or 191 cells and a
+partition segment of 364 or 365, with 43 lockup latches in all.
 
 The chain definitions are built by ``make handoff`` from the routed databases
 into ``build/handoff/chains/dmc_channel.chains`` and
@@ -401,9 +415,10 @@ bit 2 + 4 c + k being ``u_ch``\ c/``g_queue[k].u_queue_ram.u_ram``, bit 18 the
 slot table and bits 19 and 20 the two tracker SRAMs. The generator reads the
 instruction codes and register lengths from the RTL and fails when any SRAM
 behind a flag is missing from the routed netlists. The netlist MBIST check of
-``make checks`` replays this file on the routed netlists. Its last run passed
-the clean run and showed each of the 19 fail flags failing with a fault
-planted in its SRAM.
+``make checks`` replays this file on the routed netlists. Its last run, on the
+routed netlists of an earlier top built on commit 49dde0f with uncommitted RTL
+changes, passed the clean run and showed each of the 19 fail flags failing
+with a fault planted in its SRAM. It has not been run on the clean build.
 
 Views
 =====
