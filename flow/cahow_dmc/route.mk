@@ -14,6 +14,12 @@ export HOLD_SLACK_MARGIN = 10
 # repair aims 30 ps past the constraints.
 export SETUP_SLACK_MARGIN = 30
 
+# Those paths and others across the spine run up to 250 um between buffers, and 12 pins of one top
+# came out of routing over the 320 ps slew limit, so repair after global routing keeps slew and
+# load 30% and 20% under their limits.
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 20
+
 # fillers without the decaps, whose M1 shapes can break spacing to wires routed before them
 export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
 
