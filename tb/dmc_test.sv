@@ -47,7 +47,7 @@ class dmc_test;
                                                      32'h2211_0F62};
   localparam int FIGURE_CYCLES = 50;
   localparam int MBIST_CYCLES = 10 * 256 + 40;
-  localparam int LATE_READ_OFFSETS[4] = '{18, 20, 26, 28};
+  localparam int LATE_READ_OFFSETS[8] = '{18, 20, 21, 22, 23, 24, 26, 28};
 
   virtual dmc_bench_if bench;
   dmc_apb_master apb;
@@ -896,7 +896,7 @@ class dmc_test;
 
     // A best-effort read hit follows a late owner read hit by tCCD when it fits. Offsets 26 and
     // 28 put the owner's read at window cycles 34 and 36 of 48, where the hit has two cycles to
-    // spare and none.
+    // spare and none. Offsets 21 to 24 leave it seven down to four cycles to spare.
     foreach (LATE_READ_OFFSETS[k]) begin
       int offset;
       int issue;
@@ -989,6 +989,34 @@ class dmc_test;
           || results[1].column - last_read > longint'(t.t_rtw) + 2)
         fail($sformatf("long tRTW: the write (row hit %0b) at cycle %0d came %0d cycles after the last read at %0d, so tRTW %0d did not hold it",
                        hit, results[1].column, results[1].column - last_read, last_read, t.t_rtw));
+    end
+
+    // The same turnaround after an owner read at the window start. The write hit cannot fit
+    // however early the read, so it must wait for the next window, which is not a refresh slot.
+    // A best-effort read in the window before opens the row, and the write is sampled too late
+    // to fit in that window.
+    begin
+      retire_event_t results[$];
+      longint start;
+      longint window;
+      window = longint'(timing.window_length);
+      start = next_window(1, 0, bench.cycle + 3 * window);
+      while (slot_refresh(slot_of(start - window), 0) || slot_refresh(slot_of(start + window), 0))
+        start = next_window(1, 0, start + 1);
+      scripted_window("write after a long turnaround, early read", 0, start,
+                      '{'{3, 3, 12, 3, 0, 1, -int'(window)}, '{1, 3, 12, 1, 0, 0, -12}, '{3, 3, 12, 2, 1, 1, -3}},
+                      results);
+      note($sformatf("long tRTW, early read: owner's read at window cycle %0d in slot %0d, write hit at window cycle %0d of slot %0d",
+                     results[1].column - start, slot_of(start), (results[2].column - start) % window, results[2].slot));
+      if (results[1].slot != slot_of(start) || results[1].backfill || results[1].column - start >= LATENCY_GOAL)
+        fail($sformatf("long tRTW, early read: owner's read waiting at the start of slot %0d was served at window cycle %0d in slot %0d",
+                       slot_of(start), results[1].column - start, results[1].slot));
+      if (results[2].slot == slot_of(start))
+        fail($sformatf("long tRTW, early read: client 3's write hit cannot fit after the read at window cycle %0d but was served in slot %0d at window cycle %0d",
+                       results[1].column - start, results[2].slot, results[2].column - start));
+      else if (results[2].slot != slot_of(start + window) || !results[2].backfill)
+        fail($sformatf("long tRTW, early read: client 3's write hit fits in slot %0d but was served in slot %0d (backfill %0b)",
+                       slot_of(start + window), results[2].slot, results[2].backfill));
     end
     expect_alarms(32'd0, ALARM_BITS, "reclaim with a long tRTW");
 
