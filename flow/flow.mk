@@ -111,6 +111,10 @@ cahow_dmc_ROUTE_SCRIPTS = flow/scan_stitch_top.tcl flow/cahow_dmc/pre_cts.tcl fl
 dmc_channel_FINAL_INPUTS =
 cahow_dmc_FINAL_INPUTS = flow/mesh_rc.tcl build/pnr/dmc_channel/final.gds
 
+# The top's routed layout gets a scripted ECO as a stage of its own, between detailed routing with
+# fill and the final step, so that a change to the script reruns that stage alone.
+cahow_dmc_ECO = flow/eco.tcl
+
 define route_rules
 $$($(1)_STAMPS)/cts: $$($(1)_STAMPS)/place flow/$(1)/route.mk $(ROUTE_SCRIPTS) $$($(1)_ROUTE_SCRIPTS) FORCE
 	$$(stamp)
@@ -124,8 +128,21 @@ $$($(1)_RESULTS)/4_cts.odb: $$($(1)_STAMPS)/cts $$($(1)_RESULTS)/3_place.odb
 $$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb
 	$$(call orfs,$(1),route) do-5_1_grt
 
+ifeq ($$($(1)_ECO),)
 $$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_1_grt.odb
 	$$(call orfs,$(1),route) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+else
+$$($(1)_STAMPS)/eco: $$($(1)_STAMPS)/cts $$($(1)_ECO) FORCE
+	$$(stamp)
+
+$$($(1)_RESULTS)/5_3_fillcell.odb: $$($(1)_RESULTS)/5_1_grt.odb
+	$$(call orfs,$(1),route) do-5_2_route do-5_3_fillcell
+
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_STAMPS)/eco $$($(1)_RESULTS)/5_3_fillcell.odb
+	$$(call orfs,$(1),route) run RUN_SCRIPT=$(CURDIR)/$$($(1)_ECO) RUN_LOG_NAME_STEM=5_4_eco
+	cp $$($(1)_RESULTS)/5_4_eco.odb $$@
+	$$(call orfs,$(1),route) do-5_route.sdc
+endif
 
 $$($(1)_RESULTS)/6_final.odb: $$($(1)_STAMPS)/final $$($(1)_RESULTS)/5_route.odb
 	$$(call orfs,$(1),route) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
