@@ -120,9 +120,9 @@ F6 The power comparison is reported as a tie.     minor    The specification and
 Results
 =======
 
-The testbench runs below pass on the RTL of commit 6521db4, where all twelve
-runs pass and reach 99.1% of lines and 98.3% of branches at the top. Layout
-figures are from the runs recorded in ``runs/``.
+The testbench runs below pass on the RTL and bench of commit 41ed627, in the
+whole sign-off runs of the clean build of that commit, where all twelve runs
+pass at both levels. Layout figures are from the runs recorded in ``runs/``.
 
 == ==========================================================================
 id result
@@ -146,4 +146,16 @@ C3 test=core_reset passes
 C4 test=refresh passes
 C5 test=tracker passes
 C6 test=credits passes
+F1 top ir at 1.20% on VDD and 1.27% on VSS with 15 bumps a supply, against
+   1.7% (the first mesh on the new array was estimated at 2.07%)
+F2 slack passes in shift mode with ``scan_en`` timed, at both levels (partition
+   hold in shift +8.2 ps at FF)
+F3 test=mbist passes with ``tdo_en`` checked in all 16 TAP states, and fails
+   on a TAP that drives it in Exit1-DR; the netlist MBIST runs check it too
+F4 test=reclaim, test=credits and test=refresh pass with the new cases; the
+   late owner read at window cycle 36 and the tRC 30 pair failed on the RTL
+   before the fixes; the completion queues held at most 1 event in every run
+F5 make checks-netsim: each of the 19 planted-fault runs reads exactly its
+   own fail flag
+F6 the specification gives the bound with the sign-off and comparison figures
 == ==========================================================================

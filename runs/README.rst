@@ -24,4 +24,10 @@ d15783d    ``cahow_dmc``   routed       +50.7 ps  0        +8.3 ps  22 free  0  
 85375a6    ``cahow_dmc``   routed       +84.4 ps  0        +9.8 ps  13 free  0     80.2% of core 2026-12-21-top-signoff.rst
 6521db4    ``cahow_dmc``   routed       +42.0 ps  0        +8.6 ps  n/a      0     80.3% of core 2026-12-21-top-signoff.rst
 decf1eb    ``cahow_dmc``   routed       +41.0 ps  0        +7.8 ps  n/a      0     80.4% of core 2026-12-21-top-signoff.rst
+300fc15    ``dmc_channel`` routed       +35.7 ps  0        +8.0 ps  none     0     5,614 um2     2026-12-21-closure.rst
+300fc15    ``cahow_dmc``   routed       +38.9 ps  0        n/a      n/a      0     80.0% of core 2026-12-21-closure.rst
+fb371bb    ``cahow_dmc``   routed       +42.8 ps  0        n/a      n/a      0     79.9% of core 2026-12-21-closure.rst
+893dd89    ``cahow_dmc``   routed       -16.2 ps  n/a      n/a      n/a      0     79.9% of core 2026-12-21-closure.rst
+8979e31    ``cahow_dmc``   routed       -29.4 ps  n/a      n/a      n/a      0     n/a           2026-12-21-closure.rst
+81f8bbf    ``cahow_dmc``   routed       +0.7 ps   0        n/a      n/a      0     79.5% of core 2026-12-21-closure.rst
 ========== =============== ============ ========= ======== ======== ======== ===== ============= ===================================

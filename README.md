@@ -18,74 +18,80 @@ pictured in [doc/images/dmc_channel_routed.png](doc/images/dmc_channel_routed.pn
 
 ## Status
 
-The partition `dmc_channel` is signed off: its whole run on the testbench of commit decf1eb gives
-SIGNOFF PASS (27 checks, [excerpt](runs/excerpts/dmc_channel_signoff_whole_3.txt)). The top
-`cahow_dmc` is not signed off: its last whole run predates its final supply mesh and testbench (see
-Open items). Both levels are built from RTL to GDS, and RTL freeze is declared below. Figures come
-from the runs named in the last column: the partition's sign-off figures from that whole run, on
-the layout of commit 85375a6 with the outline of 979cfdb; the top's sign-off figures from its second
-whole run on the layout of commit 6521db4; the top's flow figures and the project's own checks from
-the layout rebuilt with the denser supply mesh of commit 4c7d14e; and `--only` runs as named.
+`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit 41ed627 (empty `build/`)
+built both levels to GDS and ran the sign-off command on each and `make checks`
+([partition excerpt](runs/excerpts/dmc_channel_signoff_clean.txt),
+[top excerpt](runs/excerpts/cahow_dmc_signoff_clean.txt)):
+
+- `dmc_channel` gives SIGNOFF PASS (27 checks) and is signed off.
+- `cahow_dmc` gives SIGNOFF FAIL: 27 checks passed and electrical failed, on 8 pins over the 0.32 ns
+  slew limit at SS (worst 0.468 ns). The wires behind them are detoured by the router at the mouth
+  of the middle channel. A scripted ECO stage on the routed database (commit c984e26) mends them: on
+  a top rebuilt with it from the same placement, `signoff run --only electrical,slack,routing`
+  passes with no slew miss, +45.1 ps of setup and +9.0 ps of hold, and its structure, equiv, rtl,
+  crossings, placement, grid, power, ir, drc and lvs pass in `--only` runs as well
+  ([excerpt](runs/excerpts/cahow_dmc_eco_only.txt)). No whole run has been made with the ECO stage
+  yet, so the top is not signed off, and the miss stands in [signoff/pending](signoff/pending).
+- `make checks` passes on the clean build.
+
+Figures come from that clean build unless the last column names another run.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup | 1.25 ns at SS | partition +78.3 ps, all modes (sign-off); top: slack passes in all modes (sign-off), +41.0 ps after the mesh change (flow); flat across the hierarchy +41 ps in func and mbist, +848 ps in shift and capture | [partition run](runs/excerpts/dmc_channel_signoff_whole_3.txt), [top run](runs/excerpts/cahow_dmc_signoff_whole_2.txt), flow report, `checks-timing` |
-| hold | FF | partition +9.3 ps (sign-off); top +7.8 ps (flow); flat across the hierarchy +8 ps in every mode | as above |
-| all four modes at SS and FF (and TT) | closed | slack passes at both levels: 72 items in the partition, 90 at the top | both whole runs |
-| core skew across the hierarchy | 100 ps | 54 ps at SS, 28 ps at FF over all core registers of both levels | `checks-timing` |
-| partition utilisation | 54% | 53.96% routed | `checks-timing` |
+| core clock, setup | 1.25 ns at SS | partition +53.7 ps, top +41.1 ps in all modes; flat across the hierarchy +1 ps in func and mbist, +906 ps in shift and capture | whole runs, `checks-timing` |
+| hold | FF, every mode | partition +8.2 ps, top +9.0 ps; flat +10 ps in every mode | whole runs, `checks-timing` |
+| all four modes at SS and FF (and TT) | closed | slack passes at both levels: 72 items in the partition, 90 at the top | whole runs |
+| core skew across the hierarchy | 100 ps | 36 ps at SS, 29 ps at FF over all core registers of both levels | `checks-timing` |
+| partition utilisation | 54% | 53.79% routed | `checks-timing` |
 | channels | at most 12 um | 12.0 um | floorplan check |
-| SLVT share | at most 35% | partition 0.42%, top 6.56%, whole design 2.24% of logic instances | `checks-timing` |
-| scan | 40 chains within 2%, lockups at every crossing, scan wires at most 6% | 40 chains of 569 to 571 (0.35%), 45 lockup latches, scan wires 5.32% of the top's and 2.52% of the partition's wirelength | `checks-scan` |
-| shift through all chains | passes on routed netlists | 40 of 40 chains shift at their traced lengths | `checks-scan` |
-| MBIST through the TAP | March C- on 19 SRAMs, routed netlists | clean run passes; planted faults in the slot table, a queue SRAM and a tracker SRAM fail | `checks-netsim` |
+| SLVT share | at most 35% | partition 2.52%, top 7.95%, whole design 4.06% of logic instances | `checks-timing` |
+| scan | 40 chains within 2%, lockups at every crossing, scan wires at most 6% | 40 chains of 554 to 556 (0.36%), 43 lockup latches, scan wires 5.71% of the top's and 2.71% of the partition's wirelength | `checks-scan` |
+| shift through all chains | passes on routed netlists | 40 of 40 chains shift, reading the handed-off chain definitions | `checks-scan` |
+| MBIST through the TAP | March C- on 19 SRAMs, routed netlists | the handed-off BIST sequence passes clean; a planted fault in each of the 19 SRAMs fails exactly its own flag | `checks-netsim` |
 | no control output unknown after reset | four-state simulation | 0 unknown bits on the RTL and on the routed netlists | `checks-netsim` |
-| static IR drop | 0.7% partition, 1.7% top | partition 0.377%; top 1.56% on VDD and 1.55% on VSS with the denser mesh (4.73% before it) | partition run, `signoff run --only ir` |
-| sign-off workload | heavier of MBIST and commanding | workload 110.4 mW against MBIST 110.3 mW at TT (each SRAM at 2.5 mW), so the sustained workload | `checks-timing` |
-| DRC, LVS, equivalence | clean | pass at both levels (drc on 36 of 130 windows in the partition and 135 of 672 at the top) | both whole runs |
+| static IR drop | 0.7% partition, 1.7% top | partition 0.377%; top 1.20% on VDD and 1.27% on VSS, from one 50 um bump array with VDD and VSS alternating | whole runs |
+| sign-off load | heavier of MBIST and commanding | sign-off's run is the commanding workload with 2.5 mW added to every SRAM's Liberty power (155.3 mW), which bounds both loads: with each SRAM at 2.5 mW in place of its Liberty power the workload takes 112.4 mW and MBIST 112.3 mW | top run, `checks-timing` |
+| electrical | slew, capacitance, fanout | partition passes; top fails on 8 pins (see above), passes with the ECO stage | whole runs, `--only` run |
+| DRC, LVS, equivalence | clean | pass at both levels; the top's drc finds no marker outside the deck's stock classes on 135 of 672 windows | whole runs |
 | idle latency | at most 8 cycles | 6 | `FIGURE idle_latency_cycles`, test=latency |
 | throughput | at least 1000 per 1000 cycles | 1000 | `FIGURE accept_per_kcycle`, test=workload |
-| coverage | 90% of lines and branches | top 99.1% and 98.3%; partition 100% and 99.0% | `signoff run --only coverage` |
-| mutants | 26 of 30 and 14 of 20 | partition 27 and 16 (whole run); top 28 and 16 | partition run, `signoff run --only mutants` |
-| partition instances | about 25,000 | 28,948 after synthesis, `HEAD_ENTRIES` = 3 | sign-off figures |
-| top's own instances | about 17,000 | 29,402 after synthesis (per-channel ingress entries and tracker valid flops) | synthesis counts |
+| coverage | 90% of lines and branches | partition 100% and 99.0%; top 99.0% and 98.2% | whole runs |
+| mutants | 26 of 30 and 14 of 20 | partition 28 and 16; top 28 and 16 | whole runs |
+| outline | 66,165 um2 top, 10,888 um2 partition | 239.544 x 276.21 um (66,164 um2); 90.612 x 120.15 um (10,887 um2) | whole runs (goals) |
+| partition instances | about 25,000 | 29,126 after synthesis, `HEAD_ENTRIES` = 3 | sign-off figures |
+| top's own instances | about 17,000 | 28,609 after synthesis (per-channel ingress entries and tracker valid flops) | sign-off figures |
 
 ### RTL freeze
 
-RTL freeze was declared at commit d2dc1f0, on the RTL of commit 4b91292, which no later commit has
-changed. The die outline is 239.544 x 276.21 um (66,164 um2), with four partitions of 90.612 x
-120.15 um routed at 54% and a spine 54 um wide. Later RTL changes need a reason from a sign-off
-report, a review finding or a failing test.
+RTL freeze was declared at commit d2dc1f0. The die outline is 239.544 x 276.21 um (66,164 um2),
+with four partitions of 90.612 x 120.15 um routed at 54% and a spine 54 um wide. The RTL changed
+after it only for the findings of the second reading of the design, each with its failing test
+(F3 `tdo_en`, and the F4 fit test, window rule, commit check and completion queues, commits
+185f1e2 and 0b689d4; see [doc/design_review.rst](doc/design_review.rst)).
 
 ### Open items
 
-- The top has no whole sign-off run on its last layout and testbench. Its second whole run failed
-  gatesim and mutants on a testbench check that was being written (since mended; see
-  [runs/2026-12-21-top-signoff.rst](runs/2026-12-21-top-signoff.rst)), ir at 4.73%, which led to
-  the denser mesh, and levels, because the partition's run then failed mutants. On the current
-  tree `--only gatesim,mutants` passes (24 of 24 runs; 28 of 30 and 16 of 20 mutants), `--only ir`
-  on the rebuilt top passes at 1.56%, and the partition's run passes, so nothing stands in
-  [signoff/pending](signoff/pending). A whole top run (about 100 minutes) is the next step.
-- The power comparison is a tie within 0.1 mW, because sign-off counts 2.5 mW for every SRAM in
-  either run while the workload enables the queue SRAMs in only 2 to 4% of cycles. If only SRAMs in
-  regular use counted, MBIST would be heavier by about 40 mW.
-- The window length leaves out tRC, and no run has tRC above tRAS + tRP + 3, so the latency bound
-  is not tested there. A probe of the fit rule with the owner's read late in its window (cycle 34
-  of 48) saw a best-effort read hit go to the next slot where the specification's rule would let it
-  fit. That probe is not in the testbench and has not been checked against the RTL.
-- The long-turnaround case in test=reclaim opens its rows some slots before its window, so a
-  refresh run in between can turn it into a row-miss case that no longer tests t_rtw.
-- The per-channel completion queues at the top have no proven depth bound. An overflow raises the
-  error alarm `completion_overflow`.
-- The slot monitor keeps one controller-update record per channel, so an idle channel followed by
-  a refresh run with only an update could be reported falsely. No run shows it.
-- `tdo` is driven in every TAP state, where IEEE 1149.1 expects it to float outside the shift
-  states. The interface does not say so yet.
-- Only 3 of the 19 SRAM fail flags are shown failing through the TAP on the routed netlists; the
-  other 16 are shown passing.
-- The hold margins are thin: +9.3 ps at the partition's sign-off and +8 ps in flat timing.
-- The drc check of the sign-off command samples windows of the die (36 of 130 in the partition, 135
-  of 672 at the top).
+- The top has no whole sign-off run with its ECO stage, so it is not signed off (see Status).
+  `signoff run --release` has not been run at either level, and release 1.0 is not made.
+- The wires from the spine to the west-edge ports are detoured around the middle channel's mouth,
+  which has no horizontal track left. The ECO stage splits each with a buffer, but the floorplan
+  or pin plan should give that corner more capacity. The same wires hold the top's setup to +41 ps
+  and the flat timing to +1 ps in func and mbist.
+- The owner's first command, when stage two loads it directly at the start of a window, passes a
+  fit test that is one cycle stricter than the rule: at the minimum window it must reach DFI by
+  window cycle 7, where the specification's intake allows 8. The RTL's intake reaches DFI by cycle
+  6, or 7 with a record wait, so no run can reach the case, but it is not fixed.
+- A client that keeps its port busy with its own column completions on all four channels holds
+  back its own dropped requests for as long as it does so (43 cycles in test=credits). The
+  specification gives the rule and no bound, and the bench checks the rule.
+- Partition mutant survivors 4 (a SEC-DED refill decode bit, which needs a read-side fault hook in
+  the queue SRAM model) and 15 (argued equivalent by hand, not proved) have no killing test.
+- The top's Liberty model of the hand-off is pessimistic on outputs whose driver was shared in the
+  flow before the port split; on the clean build the hand-off check has not been run yet.
+- The hold margins are thin: +8.2 ps in the partition and +9.0 ps at the top.
+- The drc check of the sign-off command samples windows of the die (135 of 672 at the top).
+- The 12 bench runs take 36 to 43 s in all, over the 40 s at which the sign-off command notes that
+  gatesim and mutants slow down.
 
 ## Building
 
@@ -96,12 +102,14 @@ Debian's `rumur`. `build/` is a plain folder or a link to a cache folder.
 
 | command | what it does |
 |---|---|
-| `make test` | the checks that run on every landing (CI, `.ci/run`): testbench, coverage and mutants at both levels, the partition's flow through global placement with its floorplan check, equivalence of the partition's netlist to the RTL, and the early constraint checks of both levels; 35 minutes from an empty build on a busy machine at commit a7a1cd2, of which mutants take about 20 |
+| `make test` | the checks that run on every landing (CI, `.ci/run`), side by side: testbench, coverage and mutants at both levels, the partition's flow through global placement with its floorplan check, equivalence of the partition's netlist to the RTL, and the early constraint checks of both levels; CI_TIME |
 | `make place-dmc_channel`, `make place-cahow_dmc` | synthesis, floorplan and global placement of a level |
-| `make route-dmc_channel`, `make route-cahow_dmc` | a level from placement to GDS, with the partition's timing views |
-| `make checks` | the project's own checks on the routed levels: chains, shift simulation, netlist MBIST, the four-state reset check, flat timing and skew, utilisation, SLVT share and the power comparison |
+| `make route-dmc_channel`, `make route-cahow_dmc` | a level from placement to GDS, with the partition's timing views and the top's ECO stage |
+| `make checks` | the project's own checks on the routed levels: chains, shift simulation, netlist MBIST with a planted fault in each SRAM, the four-state reset check, flat timing and skew, utilisation, SLVT share and the power comparison |
 | `make checks-selftest` | each of those checks on its bad inputs, passing only where the check fails |
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off command on each and `make checks` |
+| `make signoff` | every level from a clean checkout to GDS, then the sign-off command on each and `make checks` (1 h 45 min from an empty build at commit 41ed627); `SIGNOFF_FLAGS=--record` after a change that moves the main figures |
+| `make handoff` | the hand-off views of the routed build in `build/handoff/`: merged GDS, LEF, Liberty at three corners, netlists with and without supply pins, SPEF, SDC by mode and corner, chain definitions and the BIST access sequence, with their checks (`make handoff-selftest` for the checks' bad inputs) |
+| `make unit-counts` | the specification's table of instances by unit, from the synthesized netlists |
 | `make model` | the two Murphi models (outside CI) |
 
 Only SIGNOFF PASS from the sign-off command is signed off. Misses that stand open are listed in
