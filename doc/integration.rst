@@ -124,38 +124,32 @@ Supply current
 The static IR drop inside the block is budgeted at 2.4% of the supply at the
 sign-off load, shared between the partitions and the top as derived in the
 specification (Routing layers and power), and the SoC's own budget ends at the
-bumps. The currents below are power / 0.7 V, at the typical corner. The
-sign-off command has not yet measured the power of the clean build, so every
-figure below comes from an earlier layout, which its row names.
+bumps. The currents below are power / 0.7 V, at the typical corner, from the
+whole sign-off runs and the power comparison of ``make checks`` on the clean
+build of commit 41ed627 (``runs/excerpts/cahow_dmc_signoff_clean.txt`` and
+``runs/excerpts/dmc_channel_signoff_clean.txt``).
 
-==================================================== ======== ======== ===================================================
-load                                                 power    current  run
-==================================================== ======== ======== ===================================================
-the whole block, sign-off power of ``test=workload`` 155.1 mW 221.5 mA second whole sign-off run of the top, on the
-                                                                       layout of commit 6521db4
-                                                                       (``runs/excerpts/cahow_dmc_signoff_whole_2.txt``)
-one partition, within the above                      30.22 mW 43.2 mA  third whole sign-off run of the partition, on
-                                                                       the layout of commit 85375a6
-                                                                       (``runs/excerpts/dmc_channel_signoff_whole_3.txt``)
-the top's own cells, within the above                15.5 mW  22.2 mA  report of the second whole run of the top
-the top's three SRAMs, within the above              18.7 mW  26.6 mA  report of the second whole run of the top
-four channels commanding every cycle                 110.4 mW 157.7 mA power comparison of ``make checks`` on the
-                                                                       routed top of commit decf1eb
-all 19 SRAMs in MBIST                                110.3 mW 157.6 mA as above
-==================================================== ======== ======== ===================================================
+==================================================== ======== ========
+load                                                 power    current
+==================================================== ======== ========
+the whole block, sign-off power of ``test=workload`` 155.3 mW 221.8 mA
+one partition, within the above                      30.21 mW 43.2 mA
+the top's own cells, within the above                15.8 mW  22.5 mA
+the top's three SRAMs, within the above              18.7 mW  26.6 mA
+four channels commanding every cycle                 112.4 mW 160.6 mA
+all 19 SRAMs in MBIST                                112.3 mW 160.4 mA
+==================================================== ======== ========
 
 The sign-off power counts each SRAM at its Liberty power in the workload plus
 2.5 mW, where the power comparison of the two loads counts exactly 2.5 mW for
-each of the 19 SRAMs. The sign-off figure is therefore the larger, and bounds both loads. The
-two loads differ by 0.1 mW, because both count the same 2.5 mW for every SRAM
-while the workload enables the queue SRAMs in only 2 to 4% of its cycles.
+each of the 19 SRAMs. The sign-off figure is therefore the larger, and bounds
+both loads. The two loads differ by 0.1 mW, because both count the same 2.5 mW
+for every SRAM while the workload enables the queue SRAMs in only 2 to 4% of its
+cycles.
 
-The IR drop of the current mesh has not been measured by the sign-off command.
-The last measurements were 0.377% in the partition (its second and third whole
-runs, on the layout of commit 85375a6) and 1.56% on ``VDD`` and 1.55% on
-``VSS`` in the top with the previous mesh of 1.6 um straps every 10 um and two
-bump grids (``signoff run --only ir`` on the top of commit 4c7d14e), against
-0.7% and 1.7%.
+The sign-off command measured a static drop of 0.377% in the partition and of
+1.20% on ``VDD`` and 1.27% on ``VSS`` in the top, against 0.7% and 1.7%, on the
+same build.
 
 Clocks
 ======

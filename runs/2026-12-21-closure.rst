@@ -133,3 +133,14 @@ runs/excerpts/cahow_dmc_signoff_clean.txt.
 The ECO stage was written after this run and was run only on a top rebuilt
 from the same placement (the table above). A whole run on a build that
 includes it has not been made.
+
+Hand-off views
+--------------
+
+``make handoff`` on the clean build of commit 41ed627 built every view in 7
+minutes and passed its checks: the LEF's 2,210 signal pins match the routed
+database, the 12 SDC files (four modes at three corners) read cleanly on the
+layout, and the Liberty models give the routed block's port timing within
+3.7 ps at SS, 3.4 ps at TT and 3.3 ps at FF, against a tolerance of 10 ps. On
+the earlier top, before the shared link-ready nets were split, the same check
+had failed on five ``cliN_link_ready`` outputs by up to 492 ps.

@@ -86,8 +86,11 @@ after it only for the findings of the second reading of the design, each with it
   specification gives the rule and no bound, and the bench checks the rule.
 - Partition mutant survivors 4 (a SEC-DED refill decode bit, which needs a read-side fault hook in
   the queue SRAM model) and 15 (argued equivalent by hand, not proved) have no killing test.
-- The top's Liberty model of the hand-off is pessimistic on outputs whose driver was shared in the
-  flow before the port split; on the clean build the hand-off check has not been run yet.
+- `make handoff` on the clean build of commit 41ed627 built every view and passed its checks: the
+  LEF's 2,210 signal pins match the routed pins, the 12 SDC files read cleanly on the layout, and
+  the Liberty models at SS, TT and FF give the routed block's port timing within 3.7 ps (tolerance
+  10 ps). It has not been run on a build with the ECO stage, and the SPEF is one file for every
+  corner, because the kit has one set of extraction rules.
 - The hold margins are thin: +8.2 ps in the partition and +9.0 ps at the top.
 - The drc check of the sign-off command samples windows of the die (135 of 672 at the top).
 - The 12 bench runs take 36 to 43 s in all, over the 40 s at which the sign-off command notes that
