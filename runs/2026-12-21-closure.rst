@@ -137,7 +137,7 @@ includes it has not been made.
 Hand-off views
 --------------
 
-``make handoff`` on the clean build of commit 41ed627 built every view in 7
+``make handoff`` on the clean build of commit 41ed627 built every view in 6
 minutes and passed its checks: the LEF's 2,210 signal pins match the routed
 database, the 12 SDC files (four modes at three corners) read cleanly on the
 layout, and the Liberty models give the routed block's port timing within
