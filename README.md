@@ -75,8 +75,9 @@ after it only for the findings of the second reading of the design, each with it
   `signoff run --release` has not been run at either level, and release 1.0 is not made.
 - The wires from the spine to the west-edge ports are detoured around the middle channel's mouth,
   which has no horizontal track left. The ECO stage splits each with a buffer, but the floorplan
-  or pin plan should give that corner more capacity. The same wires hold the top's setup to +41 ps
-  and the flat timing to +1 ps in func and mbist.
+  or pin plan should give that corner more capacity. A path of the same kind, from a flop of
+  `u_ch3` across the die to `scan_out[32]` on the west edge, sets the flat timing's +1 ps in func
+  and mbist.
 - The owner's first command, when stage two loads it directly at the start of a window, passes a
   fit test that is one cycle stricter than the rule: at the minimum window it must reach DFI by
   window cycle 7, where the specification's intake allows 8. The RTL's intake reaches DFI by cycle
