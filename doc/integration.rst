@@ -12,8 +12,11 @@ SoC needs to place, supply, clock, constrain and test the block.
 
 The design is not signed off, and the README lists what is open. Layout
 figures below come from the clean build of commit 893dd89, unless a table or
-paragraph names another run. Every figure that rests on the typical-only SRAM
-models is an estimate (see Estimates).
+paragraph names another run. From commit c984e26 on, the top's layout ends
+with an ECO stage that adds a buffer on each wire that the router detours at the
+mouth of the middle channel (11 buffers from the same placement). The figures
+here predate it. Every figure that rests on the typical-only SRAM models is an
+estimate (see Estimates).
 
 Outline and orientation
 =======================
