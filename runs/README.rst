@@ -30,4 +30,6 @@ fb371bb    ``cahow_dmc``   routed       +42.8 ps  0        n/a      n/a      0  
 893dd89    ``cahow_dmc``   routed       -16.2 ps  n/a      n/a      n/a      0     79.9% of core 2026-12-21-closure.rst
 8979e31    ``cahow_dmc``   routed       -29.4 ps  n/a      n/a      n/a      0     n/a           2026-12-21-closure.rst
 81f8bbf    ``cahow_dmc``   routed       +0.7 ps   0        n/a      n/a      0     79.5% of core 2026-12-21-closure.rst
+06ee62d    ``dmc_channel`` routed       +35.7 ps  0        +8.0 ps  n/a      0     5,614 um2     2026-12-22-release.rst
+06ee62d    ``cahow_dmc``   routed       +4.8 ps   0        +9.6 ps  n/a      0     79.5% of core 2026-12-22-release.rst
 ========== =============== ============ ========= ======== ======== ======== ===== ============= ===================================
