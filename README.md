@@ -18,28 +18,22 @@ pictured in [doc/images/dmc_channel_routed.png](doc/images/dmc_channel_routed.pn
 
 ## Status
 
-`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit 41ed627 (empty `build/`)
-built both levels to GDS and ran the sign-off command on each and `make checks`
-([partition excerpt](runs/excerpts/dmc_channel_signoff_clean.txt),
-[top excerpt](runs/excerpts/cahow_dmc_signoff_clean.txt)):
+Both levels are signed off. `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit
+06ee62d (empty `build/`) built both levels to GDS, the top with its ECO stage, ran the sign-off
+command with its release bars on each and ran `make checks`, in 1 h 35 min
+([record](runs/2026-12-22-release.rst), [partition excerpt](runs/excerpts/dmc_channel_signoff_release.txt),
+[top excerpt](runs/excerpts/cahow_dmc_signoff_release.txt)):
 
-- `dmc_channel` gives SIGNOFF PASS (27 checks) and is signed off.
-- `cahow_dmc` gives SIGNOFF FAIL: 27 checks passed and electrical failed, on 8 pins over the 0.32 ns
-  slew limit at SS (worst 0.468 ns). The wires behind them are detoured by the router at the mouth
-  of the middle channel. A scripted ECO stage on the routed database (commit c984e26) mends them: on
-  a top rebuilt with it from the same placement, `signoff run --only electrical,slack,routing`
-  passes with no slew miss, +45.1 ps of setup and +9.0 ps of hold, and its structure, equiv, rtl,
-  crossings, placement, grid, power, ir, drc and lvs pass in `--only` runs as well
-  ([excerpt](runs/excerpts/cahow_dmc_eco_only.txt)). No whole run has been made with the ECO stage
-  yet, so the top is not signed off. The miss is taken off [signoff/pending](signoff/pending),
-  since on the layout with the ECO stage nothing fails under it, and the next whole run decides it.
-- `make checks` passes on the clean build.
+- `dmc_channel` gives SIGNOFF PASS (29 checks).
+- `cahow_dmc` gives SIGNOFF PASS (30 checks).
+- `make checks` passes.
+- Nothing stands in [signoff/pending](signoff/pending).
 
-Figures come from that clean build unless the last column names another run.
+Figures come from that build unless the last column names another run.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup | 1.25 ns at SS | partition +53.7 ps, top +41.1 ps in all modes; flat across the hierarchy +1 ps in func and mbist, +906 ps in shift and capture | whole runs, `checks-timing` |
+| core clock, setup | 1.25 ns at SS | partition +53.7 ps, top +45.1 ps in all modes; flat across the hierarchy +4.9 ps in func and mbist, +906 ps in shift and capture | whole runs, `checks-timing` |
 | hold | FF, every mode | partition +8.2 ps, top +9.0 ps; flat +10 ps in every mode | whole runs, `checks-timing` |
 | all four modes at SS and FF (and TT) | closed | slack passes at both levels: 72 items in the partition, 90 at the top | whole runs |
 | core skew across the hierarchy | 100 ps | 36 ps at SS, 29 ps at FF over all core registers of both levels | `checks-timing` |
@@ -50,9 +44,9 @@ Figures come from that clean build unless the last column names another run.
 | shift through all chains | passes on routed netlists | 40 of 40 chains shift, reading the handed-off chain definitions | `checks-scan` |
 | MBIST through the TAP | March C- on 19 SRAMs, routed netlists | the handed-off BIST sequence passes clean; a planted fault in each of the 19 SRAMs fails exactly its own flag | `checks-netsim` |
 | no control output unknown after reset | four-state simulation | 0 unknown bits on the RTL and on the routed netlists | `checks-netsim` |
-| static IR drop | 0.7% partition, 1.7% top | partition 0.377%; top 1.20% on VDD and 1.27% on VSS, from one 50 um bump array with VDD and VSS alternating | whole runs |
+| static IR drop | 0.7% partition, 1.7% top | partition 0.377%; top 1.20% on VDD and 1.275% on VSS, from one 50 um bump array with VDD and VSS alternating | whole runs |
 | sign-off load | heavier of MBIST and commanding | sign-off's run is the commanding workload with 2.5 mW added to every SRAM's Liberty power (155.3 mW), which bounds both loads: with each SRAM at 2.5 mW in place of its Liberty power the workload takes 112.4 mW and MBIST 112.3 mW | top run, `checks-timing` |
-| electrical | slew, capacitance, fanout | partition passes; top fails on 8 pins (see above), passes with the ECO stage | whole runs, `--only` run |
+| electrical | slew, capacitance, fanout | pass at both levels; the top's worst slew is 0.230 ns at SS against 0.32 ns | whole runs |
 | DRC, LVS, equivalence | clean | pass at both levels; the top's drc finds no marker outside the deck's stock classes on 135 of 672 windows | whole runs |
 | idle latency | at most 8 cycles | 6 | `FIGURE idle_latency_cycles`, test=latency |
 | throughput | at least 1000 per 1000 cycles | 1000 | `FIGURE accept_per_kcycle`, test=workload |
@@ -72,13 +66,11 @@ after it only for the findings of the second reading of the design, each with it
 
 ### Open items
 
-- The top has no whole sign-off run with its ECO stage, so it is not signed off (see Status).
-  `signoff run --release` has not been run at either level, and release 1.0 is not made.
 - The wires from the spine to the west-edge ports are detoured around the middle channel's mouth,
-  which has no horizontal track left. The ECO stage splits each with a buffer, but the floorplan
-  or pin plan should give that corner more capacity. A path of the same kind, from a flop of
-  `u_ch3` across the die to `scan_out[32]` on the west edge, sets the flat timing's +1 ps in func
-  and mbist.
+  which has no horizontal track left. The ECO stage splits each with a buffer (11 on the release
+  build), but the floorplan or pin plan should give that corner more capacity. A path of the same
+  kind, from a completion register of `u_ch3` across the die to `scan_out[32]` on the west edge,
+  sets the flat timing's +4.9 ps in func and mbist.
 - The owner's first command, when stage two loads it directly at the start of a window, passes a
   fit test that is one cycle stricter than the rule: at the minimum window it must reach DFI by
   window cycle 7, where the specification's intake allows 8. The RTL's intake reaches DFI by cycle
@@ -86,17 +78,33 @@ after it only for the findings of the second reading of the design, each with it
 - A client that keeps its port busy with its own column completions on all four channels holds
   back its own dropped requests for as long as it does so (43 cycles in test=credits). The
   specification gives the rule and no bound, and the bench checks the rule.
-- Partition mutant survivors 4 (a SEC-DED refill decode bit, which needs a read-side fault hook in
-  the queue SRAM model) and 15 (argued equivalent by hand, not proved) have no killing test.
-- `make handoff` on the clean build of commit 41ed627 built every view and passed its checks: the
-  LEF's 2,210 signal pins match the routed pins, the 12 SDC files read cleanly on the layout, and
-  the Liberty models at SS, TT and FF give the routed block's port timing within 3.7 ps (tolerance
-  10 ps). It has not been run on a build with the ECO stage, and the SPEF is one file for every
-  corner, because the kit has one set of extraction rules.
+- The mutant checks pass their bars, and 12 survivors of the release runs have no killing test:
+  partition 4 (a SEC-DED refill decode bit) and 15 (argued equivalent by hand, not proved) and
+  control 102, 103, 108 and 110; top 2 and 4 and control 90, 99, 101 and 104 (the lines are in
+  sign-off's mutants notes of each run).
 - The hold margins are thin: +8.2 ps in the partition and +9.0 ps at the top.
-- The drc check of the sign-off command samples windows of the die (135 of 672 at the top).
+- The drc check of the sign-off command samples windows of the die (36 of 130 in the partition,
+  135 of 672 at the top).
+- The SPEF hand-off view is one file for every corner, because the kit has one set of extraction
+  rules.
+- runs/signoff.csv holds the figures recorded at commit 41ed627, before the ECO stage. The
+  release run's record check found each of its figures within 2% of them.
 - The 12 bench runs take 36 to 43 s in all, over the 40 s at which the sign-off command notes that
   gatesim and mutants slow down.
+
+## Release 1.0
+
+Release 1.0 is commit 06ee62d. From a clean checkout of it:
+
+| run | result |
+|---|---|
+| `make signoff SIGNOFF_FLAGS=--release` | SIGNOFF PASS for `dmc_channel` and `cahow_dmc` with the release bars and nothing pending, and `make checks` passes; 1 h 35 min ([record](runs/2026-12-22-release.rst)) |
+| `make handoff` on that build | every view built and every hand-off check passes: the LEF's 2,210 signal pins match the routed pins, the 12 SDC files read cleanly, and the Liberty models give the routed block's port timing within 3.7 ps at SS, 3.4 ps at TT and 3.3 ps at FF (tolerance 10 ps); 7 minutes |
+
+Closed at the release are every limit of the specification at both levels, the review findings
+F1 to F6 ([doc/design_review.rst](doc/design_review.rst)) and the hand-off views with the
+integration notes. What stays open is listed above. The commits after 06ee62d change documents
+and records only, unless this section says otherwise.
 
 ## Building
 
@@ -112,7 +120,7 @@ Debian's `rumur`. `build/` is a plain folder or a link to a cache folder.
 | `make route-dmc_channel`, `make route-cahow_dmc` | a level from placement to GDS, with the partition's timing views and the top's ECO stage |
 | `make checks` | the project's own checks on the routed levels: chains, shift simulation, netlist MBIST with a planted fault in each SRAM, the four-state reset check, flat timing and skew, utilisation, SLVT share and the power comparison |
 | `make checks-selftest` | each of those checks on its bad inputs, passing only where the check fails |
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off command on each and `make checks` (1 h 45 min from an empty build at commit 41ed627); `SIGNOFF_FLAGS=--record` after a change that moves the main figures |
+| `make signoff` | every level from a clean checkout to GDS, then the sign-off command on each and `make checks` (1 h 35 min from an empty build at commit 06ee62d); `SIGNOFF_FLAGS=--record` after a change that moves the main figures |
 | `make handoff` | the hand-off views of the routed build in `build/handoff/`: merged GDS, LEF, Liberty at three corners, netlists with and without supply pins, SPEF, SDC by mode and corner, chain definitions and the BIST access sequence, with their checks (`make handoff-selftest` for the checks' bad inputs) |
 | `make unit-counts` | the specification's table of instances by unit, from the synthesized netlists |
 | `make model` | the two Murphi models (outside CI) |
