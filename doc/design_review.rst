@@ -120,8 +120,8 @@ F6 The power comparison is reported as a tie.     minor    The specification and
 Results
 =======
 
-The testbench runs below pass on the RTL and bench of commit 41ed627, in the
-whole sign-off runs of the clean build of that commit, where all twelve runs
+The testbench runs below pass on the RTL and bench of commit 06ee62d, in the
+whole sign-off runs of the release build of that commit, where all twelve runs
 pass at both levels. Layout figures are from the runs recorded in ``runs/``.
 
 == ==========================================================================
@@ -146,7 +146,7 @@ C3 test=core_reset passes
 C4 test=refresh passes
 C5 test=tracker passes
 C6 test=credits passes
-F1 top ir at 1.20% on VDD and 1.27% on VSS with 15 bumps a supply, against
+F1 top ir at 1.20% on VDD and 1.275% on VSS with 15 bumps a supply, against
    1.7% (the first mesh on the new array was estimated at 2.07%)
 F2 slack passes in shift mode with ``scan_en`` timed, at both levels (partition
    hold in shift +8.2 ps at FF)
