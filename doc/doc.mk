@@ -6,3 +6,34 @@ UNIT_COUNT_DOC ?= doc/specification.rst
 # the table of instances by unit in the specification, rewritten in place from the synthesized netlists
 unit-counts: $(UNIT_COUNT_NETLISTS)
 	python3 doc/unit_counts.py $(UNIT_COUNT_NETLISTS) --update $(UNIT_COUNT_DOC)
+
+# insertion delay tables of the integration notes (Clocks), one flat session a corner
+# CLOCK_FIGURES_EXTRA_SDC is read over the func constraints, so that a bad input can be tried.
+CLOCK_FIGURES_PNR ?= build/pnr
+CLOCK_FIGURES_OUT ?= build/docs
+CLOCK_FIGURES_THREADS ?= 4
+CLOCK_FIGURES_EXTRA_SDC ?=
+
+clock_figures_results = $(abspath $(CLOCK_FIGURES_PNR))/$(1)/results/asap7/$(1)/base
+
+.PHONY: clock-figures clock-figures-force
+
+clock-figures-force:
+
+$(CLOCK_FIGURES_OUT)/clock-%.txt: clock-figures-force
+	@mkdir -p $(@D)
+	@rm -f $@
+	@echo "clock figures $*"
+	@PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME) MODE=func CORNER=$* \
+	  TOP_NETLIST=$(call clock_figures_results,cahow_dmc)/6_final.v \
+	  TOP_SPEF=$(call clock_figures_results,cahow_dmc)/6_final.spef \
+	  PARTITION_NETLIST=$(call clock_figures_results,dmc_channel)/6_final.v \
+	  PARTITION_SPEF=$(call clock_figures_results,dmc_channel)/6_final.spef \
+	  EXTRA_SDC=$(if $(CLOCK_FIGURES_EXTRA_SDC),$(abspath $(CLOCK_FIGURES_EXTRA_SDC))) \
+	  LIB_COPY_DIR=$(abspath $(@D))/lib/$* FIGURES=$(abspath $@) \
+	  sta -no_splash -threads $(CLOCK_FIGURES_THREADS) -exit doc/clock_figures.tcl > $(@D)/clock-$*.log 2>&1 \
+	  || { grep -v 'Warning 1212' $(@D)/clock-$*.log | tail -5; rm -f $@; exit 1; }
+
+clock-figures: $(CLOCK_FIGURES_OUT)/clock-slow.txt $(CLOCK_FIGURES_OUT)/clock-fast.txt
+	@tclsh doc/clock_figures.tcl tables $^ > $(CLOCK_FIGURES_OUT)/clock-tables.rst
+	@cat $(CLOCK_FIGURES_OUT)/clock-tables.rst

@@ -10,13 +10,12 @@ west edge. The ports and registers are specified in the interface
 specification and the design in the specification. These notes give what the
 SoC needs to place, supply, clock, constrain and test the block.
 
-The design is not signed off, and the README lists what is open. Layout
-figures below come from the clean build of commit 893dd89, unless a table or
-paragraph names another run. From commit c984e26 on, the top's layout ends
-with an ECO stage that adds a buffer on each wire that the router detours at the
-mouth of the middle channel (11 buffers from the same placement). The figures
-here predate it. Every figure that rests on the typical-only SRAM models is an
-estimate (see Estimates).
+Release 1.0 is commit 06ee62d, signed off at both levels, and the README
+lists what stays open. Figures below come from the clean build of that commit
+unless a table or paragraph names another run. Its top ends with an ECO stage
+that adds a buffer on each wire that the router detours at the mouth of the
+middle channel (11 buffers). Every figure that rests on the typical-only SRAM
+models is an estimate (see Estimates).
 
 Outline and orientation
 =======================
@@ -72,8 +71,9 @@ pair sit under its column of partitions, with the north partition's on M7,
 because its wires pass over the south partition. The west pins lie on the
 middle channel between the north and south partitions. The spans are set by
 ``flow/cahow_dmc/pins.tcl`` from the partition outline. The pin count, the
-layers and the range of pin positions in each group (all in um) were read from
-the DEF.
+layers and the range of pin centres in each group (all in um) were read from
+the DEF of commit 893dd89, and read again, unchanged, from the routed database
+of the clean build of commit 06ee62d.
 
 Power
 =====
@@ -129,8 +129,8 @@ sign-off load, shared between the partitions and the top as derived in the
 specification (Routing layers and power), and the SoC's own budget ends at the
 bumps. The currents below are power / 0.7 V, at the typical corner, from the
 whole sign-off runs and the power comparison of ``make checks`` on the clean
-build of commit 41ed627 (``runs/excerpts/cahow_dmc_signoff_clean.txt`` and
-``runs/excerpts/dmc_channel_signoff_clean.txt``).
+build of commit 06ee62d (``runs/excerpts/cahow_dmc_signoff_release.txt`` and
+``runs/excerpts/dmc_channel_signoff_release.txt``).
 
 ==================================================== ======== ========
 load                                                 power    current
@@ -151,7 +151,7 @@ for every SRAM while the workload enables the queue SRAMs in only 2 to 4% of its
 cycles.
 
 The sign-off command measured a static drop of 0.377% in the partition and of
-1.20% on ``VDD`` and 1.27% on ``VSS`` in the top, against 0.7% and 1.7%, on the
+1.20% on ``VDD`` and 1.275% on ``VSS`` in the top, against 0.7% and 1.7%, on the
 same build.
 
 Clocks
@@ -177,39 +177,46 @@ delay below.
 ======== ================================= ========= ================= ========= =================
 clock    registers                         SS mean   SS range          FF mean   FF range
 ======== ================================= ========= ================= ========= =================
-``clk``  all 22,135, top and partitions    385.2 ps  365.1 to 408.1 ps 213.0 ps  200.9 to 227.6 ps
-``clk``  7,551 of the top                  392.9 ps  379.8 to 408.1 ps 214.0 ps  206.3 to 226.0 ps
-``pclk`` all 86                            141.4 ps  139.4 to 142.9 ps 78.3 ps   76.3 to 79.9 ps
-``tck``  all 50 on the rising edge         144.0 ps  143.6 to 144.6 ps 83.1 ps   82.7 to 83.7 ps
+``clk``  all 22,135, top and partitions    387.4 ps  367.1 to 403.5 ps 213.9 ps  201.4 to 230.3 ps
+``clk``  7,551 of the top                  393.4 ps  381.7 to 402.6 ps 213.5 ps  206.6 to 222.8 ps
+``pclk`` all 86                            142.7 ps  141.3 to 143.6 ps 78.8 ps   77.4 to 79.9 ps
+``tck``  all 50 on the rising edge         143.3 ps  143.0 to 143.9 ps 82.9 ps   82.4 to 83.4 ps
 ======== ================================= ========= ================= ========= =================
 
 =================== =============== ========= ================= =================
 ports               clock           registers SS range          FF range
 =================== =============== ========= ================= =================
-``cliN_*``          ``clk``         881       381.3 to 396.8 ps 207.3 to 219.4 ps
-``dfiC_*``          ``clk``         132       376.0 to 390.0 ps 205.6 to 216.2 ps
-``rdbus_in_*``      ``clk``         513       387.6 to 393.1 ps 210.2 to 214.0 ps
-``rdbus_out_*``     ``clk``         513       381.1 to 394.4 ps 207.1 to 216.9 ps
-``alarm_*``         ``clk``         3         392.7 to 395.6 ps 212.6 to 213.4 ps
-``scan_in``         ``clk``         40        383.7 to 407.6 ps 208.7 to 225.4 ps
-``scan_out``        ``clk``         40        377.0 to 393.7 ps 207.4 to 221.4 ps
-``apb_*``           ``pclk``        80        139.4 to 142.9 ps 76.3 to 79.9 ps
-``tms``, ``tdi``    ``tck``         9         143.6 to 144.4 ps 82.8 to 83.5 ps
-``tdo``, ``tdo_en`` ``tck`` falling 2         162.3 to 162.4 ps 88.4 to 88.5 ps
+``cliN_*``          ``clk``         881       381.7 to 401.7 ps 206.6 to 221.5 ps
+``dfiC_*``          ``clk``         132       378.0 to 394.4 ps 206.1 to 218.9 ps
+``rdbus_in_*``      ``clk``         513       390.2 to 393.5 ps 210.9 to 214.4 ps
+``rdbus_out_*``     ``clk``         513       383.6 to 396.1 ps 208.0 to 215.8 ps
+``alarm_*``         ``clk``         3         393.6 to 396.4 ps 214.4 to 215.4 ps
+``scan_in``         ``clk``         40        383.6 to 401.6 ps 207.4 to 221.6 ps
+``scan_out``        ``clk``         40        379.0 to 398.1 ps 207.9 to 224.0 ps
+``apb_*``           ``pclk``        80        141.3 to 143.6 ps 77.4 to 79.9 ps
+``tms``, ``tdi``    ``tck``         9         143.0 to 143.5 ps 82.5 to 82.9 ps
+``tdo``, ``tdo_en`` ``tck`` falling 2         161.8 to 161.9 ps 88.2 to 88.2 ps
 =================== =============== ========= ================= =================
 
 The insertion delay is the clock arrival at the register clock pins, from the
 clock port, taken midway between its early and late value under the derates of
-the constraints. The second table gives it at the registers next to each group
-of ports, the first registers reached from a port through its buffers and
-logic, inside the partitions as well (the timing fan-out of an input and the
-fan-in of an output). ``tdo`` and ``tdo_en`` are launched on the falling edge
-of ``tck``, so their figure counts from that edge. The figures were measured
-on the routed netlists in OpenSTA runs of their own, one per corner, flat with
-the routed partition netlist in all four places, the extracted parasitics of
-both levels and the func constraints. The spread of ``clk`` over all its
-registers is the core skew across the hierarchy, 43.0 ps at SS and 26.7 ps at
-FF against a limit of 100 ps.
+the constraints. Registers are the flops, without the SRAMs and clock gates.
+The second table gives it at the registers next to each group of ports, the
+first registers reached from a port through its buffers and logic, inside the
+partitions as well (the timing fan-out of an input and the fan-in of an
+output). ``tdo`` and ``tdo_en`` are launched on the falling edge of ``tck``,
+so their figure counts from that edge. The figures come from
+``make clock-figures`` (``doc/clock_figures.tcl``) on the clean build of commit
+06ee62d, which runs one OpenSTA session per corner on the routed netlists,
+flat with the routed partition netlist in all four places, the extracted
+parasitics of both levels and the func constraints, loaded as the flat timing
+check of ``make checks`` loads them.
+
+The core skew across the hierarchy is the spread of ``clk`` over all its
+registers, the range of the first row. It is 36.4 ps at SS and 28.9 ps at FF,
+against the specification's limit of 100 ps. The flat timing check of
+``make checks`` measures the same spread on the same build and reports it in
+ns, as 0.036 at SS and 0.029 at FF.
 
 Resets
 ======

@@ -123,6 +123,7 @@ Debian's `rumur`. `build/` is a plain folder or a link to a cache folder.
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command on each and `make checks` (1 h 35 min from an empty build at commit 06ee62d); `SIGNOFF_FLAGS=--record` after a change that moves the main figures |
 | `make handoff` | the hand-off views of the routed build in `build/handoff/`: merged GDS, LEF, Liberty at three corners, netlists with and without supply pins, SPEF, SDC by mode and corner, chain definitions and the BIST access sequence, with their checks (`make handoff-selftest` for the checks' bad inputs) |
 | `make unit-counts` | the specification's table of instances by unit, from the synthesized netlists |
+| `make clock-figures` | the insertion delay tables of the integration notes, from the routed netlists of both levels, one flat timing session a corner (`CLOCK_FIGURES_PNR` names another build's `pnr` folder) |
 | `make model` | the two Murphi models (outside CI) |
 
 Only SIGNOFF PASS from the sign-off command is signed off. Misses that stand open are listed in
