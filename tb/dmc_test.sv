@@ -48,6 +48,7 @@ class dmc_test;
   localparam int FIGURE_CYCLES = 50;
   localparam int MBIST_CYCLES = 10 * 256 + 40;
   localparam int LATE_READ_OFFSETS[8] = '{18, 20, 21, 22, 23, 24, 26, 28};
+  localparam int LONE_REQUESTS = 192;
 
   virtual dmc_bench_if bench;
   dmc_apb_master apb;
@@ -724,6 +725,45 @@ class dmc_test;
     traffic_on = '0;
     wait_drained(40000, "latency flood");
     expect_alarms(32'd0, ALARM_BITS, "latency");
+
+    // Short tRP and tRAS leave a window 65 cycles longer than the cost of a read to a closed
+    // bank. An owner read to a closed bank waiting at its window start fits, so its ACT-1 is on
+    // DFI at window cycle 0 on every channel. The phase comes from a row miss on channel 0, which
+    // starts with PRE, and the table stays as it is.
+    stop_schedule();
+    begin
+      dram_timing_t t;
+      longint start;
+      int tags[NUM_CHANNELS];
+      t = RESET_TIMING;
+      t.t_rp = 6'd11;
+      t.t_ras = 6'd23;
+      build_table(t, '1);
+      configure(t, "latency table with short tRP and tRAS");
+      start_schedule();
+      serve(2, 0, NUM_BANKS - 1, 3999, 0, 1'b0, 1'b1, bench.cycle + 1, "open the phase probe bank", retired, ok);
+      anchor_phase(0, 2);
+      start = next_window(0, 0, bench.cycle + 40);
+      for (int c = 0; c < NUM_CHANNELS; c++) begin
+        if (next_window(c, c, bench.cycle + 40) != start)
+          fail($sformatf("closed bank at the window start: client %0d does not own slot %0d on channel %0d", c,
+                         slot_of(start), c));
+        tags[c] = next_tag[c] % 256;
+        retired_by_tag[c].delete(tags[c]);
+        request(c, c, 11, 500 + c, 0, 1'b0, 1'b0, start - 12);
+      end
+      wait_drained(4000, "closed bank at the window start");
+      for (int c = 0; c < NUM_CHANNELS; c++) begin
+        longint first;
+        if (!retired_by_tag[c].exists(tags[c]))
+          continue;
+        first = first_command_after(c, start);
+        if (first != start)
+          fail($sformatf("closed bank at the window start: channel %0d's owner read waiting for slot %0d reached DFI at window cycle %0d, expected 0",
+                         c, slot_of(start), first - start));
+      end
+    end
+    expect_alarms(32'd0, ALARM_BITS, "closed bank at the window start");
   endtask
 
   // requests placed around one window, each sampled at a given offset from the window start
@@ -989,6 +1029,16 @@ class dmc_test;
           || results[1].column - last_read > longint'(t.t_rtw) + 2)
         fail($sformatf("long tRTW: the write (row hit %0b) at cycle %0d came %0d cycles after the last read at %0d, so tRTW %0d did not hold it",
                        hit, results[1].column, results[1].column - last_read, last_read, t.t_rtw));
+
+      // the same window on channel 1
+      start = next_window(1, 1, bench.cycle + 3 * window);
+      while (slot_refresh(slot_of(start + window), 1))
+        start = next_window(1, 1, start + 1);
+      scripted_window("write after a long turnaround on channel 1", 1, start,
+                      '{'{1, 3, 12, 1, 0, 0, 10}, '{3, 3, 12, 2, 1, 1, 11}}, results);
+      if (results[1].slot == slot_of(start))
+        fail($sformatf("long tRTW on channel 1: client 3's write hit was backfilled in slot %0d at cycle %0d, %0d cycles after the owner's read",
+                       results[1].slot, results[1].column, results[1].column - results[0].column));
     end
 
     // The same turnaround after an owner read at the window start. The write hit cannot fit
@@ -2026,6 +2076,45 @@ class dmc_test;
     wait_drained(20000, "one owner on every channel");
     expect_alarms(32'(1) << ALARM_ADDRESS_ERROR, ALARM_BITS, "one owner on every channel");
     clear_alarms();
+
+    // Lone requests of client 0 to channel 0, each granted at once, so every credit returns the
+    // same number of cycles after its request. Gaps of 11 to 13 cycles move the arrivals against
+    // the 6-bit queue-space count in the top, which wraps if credits come back unearned.
+    begin
+      longint sent_at[$];
+      longint returned_at[$];
+      longint at;
+      int reported;
+      clear_credit_log();
+      log_credits = 1'b1;
+      at = bench.cycle + 20;
+      for (int i = 0; i < LONE_REQUESTS; i++) begin
+        sent_at.push_back(at);
+        request(0, 0, i % NUM_BANKS, 1, i % 64, 1'b0, 1'b0, at);
+        at += 11 + i % 3;
+      end
+      wait_until_cycle(at + 16);
+      log_credits = 1'b0;
+      foreach (credit_log[0][j])
+        if (credit_log[0][j].channel == 0)
+          returned_at.push_back(credit_log[0][j].cycle);
+      if (returned_at.size() != LONE_REQUESTS) begin
+        fail($sformatf("lone requests: %0d channel 0 credits returned for %0d requests", returned_at.size(),
+                       LONE_REQUESTS));
+      end else begin
+        reported = 0;
+        foreach (sent_at[i])
+          if (returned_at[i] - sent_at[i] != returned_at[0] - sent_at[0]) begin
+            if (reported < 4)
+              fail($sformatf("lone requests: request %0d returned its credit %0d cycles after it was sent, the first after %0d",
+                             i, returned_at[i] - sent_at[i], returned_at[0] - sent_at[0]));
+            reported++;
+          end
+        if (reported == 0)
+          note($sformatf("lone requests: every credit returned %0d cycles after its request", returned_at[0] - sent_at[0]));
+      end
+      wait_drained(20000, "lone requests");
+    end
   endtask
 
   function dram_timing_t random_timing();
