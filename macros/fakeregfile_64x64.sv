@@ -10,6 +10,8 @@ module fakeregfile_64x64 (
   output logic [63:0] rdata_out
 );
 
+  import dmc_macro_fault_pkg::*;
+
   logic [63:0] memory [64];
 
   // a read and a write to one address on one edge return the old data
@@ -19,9 +21,10 @@ module fakeregfile_64x64 (
     end
   end
 
+  // planted read error, off unless the testbench turns it on
   always_ff @(posedge rclk) begin
     if (ren_in) begin
-      rdata_out <= memory[raddr_in];
+      rdata_out <= memory[raddr_in] ^ (read_flip_enable ? 64'd1 << read_flip_bit : 64'd0);
     end
   end
 

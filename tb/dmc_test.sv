@@ -1334,6 +1334,43 @@ class dmc_test;
       fail($sformatf("CONTROL reads 0x%08h after the injection was made", control));
   endtask
 
+  // stored descriptors of clients 0 and 1 on every channel, read back from queue SRAM 0 with one bit inverted
+  task descriptor_read_flip(input int flip_bit);
+    logic [7:0] tag;
+    logic [31:0] count;
+    string what;
+    what = $sformatf("descriptors read with bit %0d inverted", flip_bit);
+
+    for (int channel = 0; channel < NUM_CHANNELS; channel++) begin
+      for (int client = 0; client < 2; client++) begin
+        for (int i = 0; i <= HEAD_ENTRIES; i++) begin
+          tag = take_tag(client);
+          if (i == HEAD_ENTRIES)
+            status_override[client * 256 + int'(tag)] = STATUS_DONE_CORRECTED_DESCRIPTOR;
+          send(client, request_word(make_address(channel, 4 + client, 'hD0 + i, i), 1'b0, 1'b0, tag, '0));
+        end
+      end
+    end
+    wait_cycles(100);
+
+    dmc_macro_fault_pkg::read_flip_bit = 6'(flip_bit);
+    dmc_macro_fault_pkg::read_flip_enable = 1'b1;
+    start_schedule();
+    wait_drained(20000, what);
+    stop_schedule();
+    dmc_macro_fault_pkg::read_flip_enable = 1'b0;
+
+    expect_alarms(32'(1) << ALARM_DESCRIPTOR_CORRECTED, ALARM_BITS, what);
+    if (!bench.alarm_info || bench.alarm_warning || bench.alarm_error)
+      fail({what, ": expected alarm_info alone"});
+    apb.expect_read(ADDRESS_ERROR_COUNT, 32'd0, 32'h0000_FFFF, {what, ": error count"});
+    apb.expect_read(ADDRESS_WARNING_COUNT, 32'd0, 32'h0000_FFFF, {what, ": warning count"});
+    apb.read(ADDRESS_INFO_COUNT, count);
+    if (count[15:0] == 0 || count[15:0] > 2 * NUM_CHANNELS)
+      fail($sformatf("%s: info count %0d, expected 1 to %0d", what, count[15:0], 2 * NUM_CHANNELS));
+    clear_alarms();
+  endtask
+
   task pulse_checks(input longint from, input int cycles, input string what);
     for (int i = 0; i < cycles; i++) begin
       wait_cycles(1);
@@ -1837,6 +1874,12 @@ class dmc_test;
     expect_counts(1, 0, 0, "uncorrectable descriptor");
     stop_schedule();
     clear_alarms();
+
+    // single errors read from the queue SRAMs: row bits 2 and 17, check bit 0 and the overall parity
+    descriptor_read_flip(12);
+    descriptor_read_flip(27);
+    descriptor_read_flip(57);
+    descriptor_read_flip(63);
 
     // slot table
     apb.write(ADDRESS_SLOT_ADDR, 32'd5);
