@@ -112,11 +112,14 @@ per channel while its link is up.
   most one request per cycle (``cliN_req_valid`` = 1 for one cycle).
 * A one-cycle pulse on ``cliN_req_credit[C]`` returns one channel-C credit.
   Several bits can pulse in one cycle.
-* When the request sampled at edge n leaves its entry at edge n + 1 (granted or
-  dropped), its credit bit is high in the cycle after edge n + 1, and a request
-  sent with that credit can be sampled at edge n + 2. A client with two
-  credits for a channel can therefore send to it in every cycle while its
-  requests are granted at once.
+* When a request leaves its entry at edge m (granted, or dropped once its
+  completion has been taken), its credit bit is high in the cycle after edge
+  m + 1. A request sampled at edge n and granted at once leaves at edge n + 1,
+  so its credit is high in the cycle after edge n + 2, and the next request sent
+  with that credit is sampled at edge n + 4 at the earliest. With its two
+  credits a client can therefore send to one channel in two cycles of every
+  four, and a channel takes a request in every cycle when two clients send to
+  it, as the throughput goal assumes (specification, Pipeline and latency).
 * ``cliN_link_ready`` is low while the core is in reset or recovering. While it
   is low the client clears its credit count and its outstanding requests, and
   the block accepts nothing on the link.

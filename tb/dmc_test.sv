@@ -49,6 +49,7 @@ class dmc_test;
   localparam int MBIST_CYCLES = 10 * 256 + 40;
   localparam int LATE_READ_OFFSETS[8] = '{18, 20, 21, 22, 23, 24, 26, 28};
   localparam int LONE_REQUESTS = 192;
+  localparam int LONE_CREDIT_DELAY = 4;
 
   virtual dmc_bench_if bench;
   dmc_apb_master apb;
@@ -764,6 +765,42 @@ class dmc_test;
       end
     end
     expect_alarms(32'd0, ALARM_BITS, "closed bank at the window start");
+
+    // A tRP of 40 sets bit 5 of the activate counter that a PRE loads. The owners of three
+    // consecutive windows on channel 0 take rows 200 to 202 of bank 0, so the bank closes and
+    // opens again twice, and each ACT must keep tRP after its PRE.
+    stop_schedule();
+    begin
+      dram_timing_t t;
+      longint start;
+      int reopened;
+      t = RESET_TIMING;
+      t.t_rp = 6'd40;
+      t.t_rc = 7'd80;
+      t.window_length = 8'(minimum_window(t));
+      build_table(t, '1);
+      configure(t, "latency table with long tRP");
+      start_schedule();
+      anchor_phase(0, 2);
+      start = next_window(0, 0, bench.cycle + 40);
+      for (int i = 0; i < SLOT_ENTRIES; i++) begin
+        if (!slot_refresh(slot_of(start + longint'(timing.window_length)), 0)
+            && !slot_refresh(slot_of(start + 2 * longint'(timing.window_length)), 0))
+          break;
+        start = next_window(0, 0, start + 1);
+      end
+      for (int n = 0; n < 3; n++)
+        request(slot_owner(slot_of(start + n * longint'(timing.window_length)), 0), 0, 0, 200 + n, n, 1'b0, 1'b0,
+                start + n * longint'(timing.window_length) - 12);
+      wait_drained(8000, "long tRP");
+      reopened = 0;
+      foreach (command_log[0][i])
+        if (command_log[0][i].kind == COMMAND_PRECHARGE && command_log[0][i].bank == 0 && command_log[0][i].cycle >= start)
+          reopened++;
+      if (reopened < 2)
+        fail($sformatf("long tRP: bank 0 of channel 0 was precharged %0d times, expected 2", reopened));
+    end
+    expect_alarms(32'd0, ALARM_BITS, "long tRP");
   endtask
 
   // requests placed around one window, each sampled at a given offset from the window start
@@ -1804,6 +1841,16 @@ class dmc_test;
     if (bench.alarm_info)
       fail("alarm_info still high after its status was cleared");
 
+    // six corrected requests to channel 1 at once fill its four corrected-record entries
+    for (int i = 0; i < 6; i++) begin
+      word = request_word(make_address(1, i, 5, i), 1'b0, 1'b1, take_tag(3 + i % 3), '0);
+      word[3 * i + 1] ^= 1'b1;
+      send(3 + i % 3, word);
+    end
+    wait_drained(20000, "corrected requests on channel 1");
+    expect_alarms(32'(1) << ALARM_REQUEST_CORRECTED, ALARM_BITS, "corrected requests on channel 1");
+    clear_alarms();
+
     // dropped requests, one per cycle from one client, then two in one cycle
     send(3, request_word(make_address(1, 2, 3, 4), 1'b0, 1'b0, take_tag(3), '0) ^ 80'h3);
     send(3, request_word(make_address(2, 2, 3, 4), 1'b1, 1'b0, take_tag(3), '0) ^ (80'h1 << 79 | 80'h1 << 30));
@@ -2120,9 +2167,10 @@ class dmc_test;
     expect_alarms(32'(1) << ALARM_ADDRESS_ERROR, ALARM_BITS, "one owner on every channel");
     clear_alarms();
 
-    // Lone requests of client 0 to channel 0, each granted at once, so every credit returns the
-    // same number of cycles after its request. Gaps of 11 to 13 cycles move the arrivals against
-    // the 6-bit queue-space count in the top, which wraps if credits come back unearned.
+    // Lone requests of client 0 to channel 0, each granted at once. A request released at cycle
+    // c is driven after the next edge and sampled at edge c + 2, and its credit must be high in
+    // the cycle after edge c + 4 (interface specification, Credits and link ready). Gaps of 11 to 13 cycles move the arrivals against the 6-bit
+    // queue-space count in the top, which wraps if credits come back unearned.
     begin
       longint sent_at[$];
       longint returned_at[$];
@@ -2147,14 +2195,16 @@ class dmc_test;
       end else begin
         reported = 0;
         foreach (sent_at[i])
-          if (returned_at[i] - sent_at[i] != returned_at[0] - sent_at[0]) begin
+          if (returned_at[i] - sent_at[i] != LONE_CREDIT_DELAY) begin
             if (reported < 4)
-              fail($sformatf("lone requests: request %0d returned its credit %0d cycles after it was sent, the first after %0d",
-                             i, returned_at[i] - sent_at[i], returned_at[0] - sent_at[0]));
+              fail($sformatf("lone requests: request %0d sampled at edge %0d returned its credit in cycle %0d, expected %0d",
+                             i, sent_at[i] + 2, returned_at[i], sent_at[i] + LONE_CREDIT_DELAY));
             reported++;
           end
         if (reported == 0)
-          note($sformatf("lone requests: every credit returned %0d cycles after its request", returned_at[0] - sent_at[0]));
+          note($sformatf("lone requests: every credit returned %0d cycles after its request", LONE_CREDIT_DELAY));
+        else
+          note($sformatf("lone requests: %0d of %0d credits returned off that cycle", reported, LONE_REQUESTS));
       end
       wait_drained(20000, "lone requests");
     end
