@@ -1,0 +1,69 @@
+Tests after the release
+=======================
+
+The commits after the release (06ee62d) change the testbench, the queue SRAM's
+simulation model and the interface specification, and leave the RTL,
+constraints and flow unchanged. They were judged by ``signoff run --only``
+runs at both levels and by the netlist checks on the release layout. No whole
+run was made.
+
+Mutant survivors
+----------------
+
+Each new case fails on its mutant, planted by the patch in tests/cases/tb/, and
+passes on the RTL.
+
+========= ===================================== =================================================
+survivor  change                                 case
+========= ===================================== =================================================
+top 2     window activate slack, bit 6 stuck     an owner read to a closed bank at the start of a
+                                                 window 65 cycles longer than its cost (latency)
+top 4     owed count ``total != 0`` stuck at 0   192 lone requests whose credits return in the
+                                                 cycle the interface gives (credits)
+top 90    rank write wait, bit 5 stuck           the tRTW 40 window repeated on channel 1 (reclaim)
+top 99    corrected record insert stuck at 0     four corrected requests held at once on channel 1
+                                                 (ecc)
+part. 4   refill decoder, syndrome bit 0         stored descriptors read with one bit inverted
+                                                 through the SRAM model's fault hook (ecc)
+part. 108 bank activate wait, bit 5 stuck        tRP 40 with three owners on one bank (latency)
+========= ===================================== =================================================
+
+The case of partition survivor 4 first planted the bit with a ``bind`` into the
+SRAM model, which the sign-off command's design check refused, so the model
+takes the error from the macro fault package as the slot table SRAM does.
+
+========================================== ========================== ==========================
+``--only lock,design,bench,coverage,mutants`` ``dmc_channel``          ``cahow_dmc``
+========================================== ========================== ==========================
+release build (06ee62d, whole runs)        28 of 30, 16 of 20         28 of 30, 16 of 20
+commit 381ed2c                             29 of 30, 17 of 20         30 of 30, 18 of 20
+coverage, lines and branches at 381ed2c    pass                       pass
+========================================== ========================== ==========================
+
+The partition's figure at 381ed2c comes from a run alone on the machine. Two
+runs beside other work read 28 of 30, with mutant 1 a survivor: the sign-off
+command sets it aside by its own rule only when that analysis finishes.
+
+Credit timing
+-------------
+
+The exact check of test=credits first compared the RTL with the interface
+text, which put a granted request's credit high in the cycle after edge n + 1.
+It failed on every one of its 192 requests, each credit arriving one cycle
+later::
+
+    error: lone requests: request 0 sampled at edge ... returned its credit in cycle c + 4, expected c + 3
+
+The RTL agrees with the specification's pipeline (grant and credit in the
+steering register at edge 2, then the credit count register) and with the
+throughput goal, which offers each channel requests from two clients. The
+interface text was corrected, and the check now holds the corrected cycle.
+With ``queue_credit_stuck.patch`` applied, test=credits still fails
+(``request 122 ... returned its credit in cycle 38509, expected 38508``).
+
+Netlist checks on the release layout
+------------------------------------
+
+With the SRAM model's fault hook off, sign-off's gatesim passed at both levels
+(24 of 24 items each) on the release build's netlists at commit 381ed2c, and
+``make checks-netsim`` passed its 26 keys there.

@@ -51,7 +51,7 @@ Figures come from that build unless the last column names another run.
 | idle latency | at most 8 cycles | 6 | `FIGURE idle_latency_cycles`, test=latency |
 | throughput | at least 1000 per 1000 cycles | 1000 | `FIGURE accept_per_kcycle`, test=workload |
 | coverage | 90% of lines and branches | partition 100% and 99.0%; top 99.0% and 98.2% | whole runs |
-| mutants | 26 of 30 and 14 of 20 | partition 28 and 16; top 28 and 16 | whole runs |
+| mutants | 26 of 30 and 14 of 20 | partition 28 and 16; top 28 and 16; with the tests added after the release, partition 29 and 17, top 30 and 18 | whole runs; `--only` runs at commit 381ed2c ([record](runs/2026-12-22-after-release.rst)) |
 | outline | 66,165 um2 top, 10,888 um2 partition | 239.544 x 276.21 um (66,164 um2); 90.612 x 120.15 um (10,887 um2) | whole runs (goals) |
 | partition instances | about 25,000 | 29,126 after synthesis, `HEAD_ENTRIES` = 3 | sign-off figures |
 | top's own instances | about 17,000 | 28,609 after synthesis (per-channel ingress entries and tracker valid flops) | sign-off figures |
@@ -78,10 +78,13 @@ after it only for the findings of the second reading of the design, each with it
 - A client that keeps its port busy with its own column completions on all four channels holds
   back its own dropped requests for as long as it does so (43 cycles in test=credits). The
   specification gives the rule and no bound, and the bench checks the rule.
-- The mutant checks pass their bars, and 12 survivors of the release runs have no killing test:
-  partition 4 (a SEC-DED refill decode bit) and 15 (argued equivalent by hand, not proved) and
-  control 102, 103, 108 and 110; top 2 and 4 and control 90, 99, 101 and 104 (the lines are in
-  sign-off's mutants notes of each run).
+- Mutant survivors without a killing test, after the tests added since the release: partition 15,
+  102, 103 and 110, each with a written argument that no port can see it (not a proof, in
+  [tests/cases/tb/README.rst](tests/cases/tb/README.rst)), and top 101 (a drop's completion one
+  cycle later, which the bench does not time) and 104 (the WCK start after refresh, whose exact
+  cycle the specification does not fix). Partition mutant 1 is set aside by the sign-off command's
+  own rule when its analysis finishes; on a loaded machine it does not finish, and the partition
+  then reads 28 of 30.
 - The hold margins are thin: +8.2 ps in the partition and +9.0 ps at the top.
 - The drc check of the sign-off command samples windows of the die (36 of 130 in the partition,
   135 of 672 at the top).
@@ -103,8 +106,21 @@ Release 1.0 is commit 06ee62d. From a clean checkout of it:
 
 Closed at the release are every limit of the specification at both levels, the review findings
 F1 to F6 ([doc/design_review.rst](doc/design_review.rst)) and the hand-off views with the
-integration notes. What stays open is listed above. The commits after 06ee62d change documents
-and records only, unless this section says otherwise.
+integration notes. What stays open is listed above.
+
+### After the release
+
+The commits after 06ee62d leave the RTL, constraints and flow as they are, so the layout is the
+release build's. They add testbench cases that kill seven more mutant survivors, a read-side fault
+hook in the queue SRAM's simulation model (off unless the testbench sets it), the clock figures
+generator, and a correction of the credit timing in
+[doc/interface.rst](doc/interface.rst) (Credits and link ready). That text had put a granted
+request's credit one cycle sooner than the RTL and the specification's pipeline, and let one
+client use every cycle of a channel with its two credits. The new exact check of test=credits
+failed on every request against it, and now holds the corrected cycle. At commit 381ed2c the
+sign-off command's lock, design, bench, coverage and mutants checks pass at both levels, its
+gatesim passes at both levels on the release layout, and `make checks-netsim` passes there
+([record](runs/2026-12-22-after-release.rst)). No whole `make signoff` has been run after 06ee62d.
 
 ## Building
 
