@@ -32,13 +32,13 @@ The case of partition survivor 4 first planted the bit with a ``bind`` into the
 SRAM model, which the sign-off command's design check refused, so the model
 takes the error from the macro fault package as the slot table SRAM does.
 
-========================================== ========================== ==========================
-``--only lock,design,bench,coverage,mutants`` ``dmc_channel``          ``cahow_dmc``
-========================================== ========================== ==========================
-release build (06ee62d, whole runs)        28 of 30, 16 of 20         28 of 30, 16 of 20
-commit 381ed2c                             29 of 30, 17 of 20         30 of 30, 18 of 20
-coverage, lines and branches at 381ed2c    pass                       pass
-========================================== ========================== ==========================
+=================================== ================== ==================
+mutants caught, all and control     ``dmc_channel``    ``cahow_dmc``
+=================================== ================== ==================
+release build (06ee62d, whole runs) 28 of 30, 16 of 20 28 of 30, 16 of 20
+commit 381ed2c (``--only`` runs)    29 of 30, 17 of 20 30 of 30, 18 of 20
+coverage at 381ed2c                 pass               pass
+=================================== ================== ==================
 
 The partition's figure at 381ed2c comes from a run alone on the machine. Two
 runs beside other work read 28 of 30, with mutant 1 a survivor: the sign-off

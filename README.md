@@ -111,7 +111,7 @@ integration notes. What stays open is listed above.
 ### After the release
 
 The commits after 06ee62d leave the RTL, constraints and flow as they are, so the layout is the
-release build's. They add testbench cases that kill seven more mutant survivors, a read-side fault
+release build's. They add testbench cases that kill six more mutant survivors, a read-side fault
 hook in the queue SRAM's simulation model (off unless the testbench sets it), the clock figures
 generator, and a correction of the credit timing in
 [doc/interface.rst](doc/interface.rst) (Credits and link ready). That text had put a granted
