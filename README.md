@@ -131,7 +131,7 @@ Debian's `rumur`. `build/` is a plain folder or a link to a cache folder.
 
 | command | what it does |
 |---|---|
-| `make test` | the checks that run on every landing (CI, `.ci/run`), side by side: testbench, coverage and mutants at both levels, the partition's flow through global placement with its floorplan check, equivalence of the partition's netlist to the RTL, and the early constraint checks of both levels; 13 minutes from an empty build with an empty HOME at commit c984e26 (a dry run of `.ci/run`) |
+| `make test` | the checks that run on every landing (CI, `.ci/run`), side by side: testbench, coverage and mutants at both levels, the partition's flow through global placement with its floorplan check, equivalence of the partition's netlist to the RTL, and the early constraint checks of both levels; a dry run of `.ci/run` from an empty build with an empty HOME took 13 minutes alone at commit c984e26 and 19 minutes at commit f15105b beside a whole sign-off build |
 | `make place-dmc_channel`, `make place-cahow_dmc` | synthesis, floorplan and global placement of a level |
 | `make route-dmc_channel`, `make route-cahow_dmc` | a level from placement to GDS, with the partition's timing views and the top's ECO stage |
 | `make checks` | the project's own checks on the routed levels: chains, shift simulation, netlist MBIST with a planted fault in each SRAM, the four-state reset check, flat timing and skew, utilisation, SLVT share and the power comparison |
