@@ -3,9 +3,9 @@ Tests after the release
 
 The commits after the release (06ee62d) change the testbench, the queue SRAM's
 simulation model and the interface specification, and leave the RTL,
-constraints and flow unchanged. They were judged by ``signoff run --only``
-runs at both levels and by the netlist checks on the release layout. No whole
-run was made.
+constraints and flow unchanged. They were judged first by ``signoff run
+--only`` runs at both levels and by the netlist checks on the release layout,
+and then by a whole run (last section).
 
 Mutant survivors
 ----------------
@@ -67,3 +67,15 @@ Netlist checks on the release layout
 With the SRAM model's fault hook off, sign-off's gatesim passed at both levels
 (24 of 24 items each) on the release build's netlists at commit 381ed2c, and
 ``make checks-netsim`` passed its 26 keys there.
+
+Whole run at commit f15105b
+---------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit
+f15105b took 1 h 28 min, beside a CI dry run. Both levels give SIGNOFF PASS
+(29 and 30 checks) and ``make checks`` passes. The routed DEF and netlists of
+both levels are byte for byte those of the release build, and the sign-off
+figures equal the release run's. Mutants read 28 of 30 and 17 of 20 in the
+partition, with mutant 1 a survivor under that load, and 30 of 30 and 18 of 20
+at the top. Excerpts: runs/excerpts/dmc_channel_signoff_f15105b.txt and
+runs/excerpts/cahow_dmc_signoff_f15105b.txt.

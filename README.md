@@ -120,7 +120,9 @@ client use every cycle of a channel with its two credits. The new exact check of
 failed on every request against it, and now holds the corrected cycle. At commit 381ed2c the
 sign-off command's lock, design, bench, coverage and mutants checks pass at both levels, its
 gatesim passes at both levels on the release layout, and `make checks-netsim` passes there
-([record](runs/2026-12-22-after-release.rst)). No whole `make signoff` has been run after 06ee62d.
+([record](runs/2026-12-22-after-release.rst)). `make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout of commit f15105b then gave SIGNOFF PASS at both levels with `make checks` passing, in
+1 h 28 min, on a layout whose DEF and netlists equal the release build's.
 
 ## Building
 
