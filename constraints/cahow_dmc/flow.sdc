@@ -22,9 +22,13 @@ set_case_analysis 0 [get_ports test_mode]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# the slot table and tracker SRAMs have a typical view only, so they take 10% in place of 5%
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_256x32 */fakeregfile_128x64}]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x32 */fakeregfile_128x64}]
+# The slot table and tracker SRAMs have a typical view only, so their delays and checks take the kit's own scaling
+# from TT to SS (late) and FF (early), as constraints/sram_derates.py derives it. The hold check
+# takes the SS scaling at every corner, where it is the larger.
+set_timing_derate -early 0.70 -cell_delay [get_lib_cells {*/fakeram7_256x32 */fakeregfile_128x64}]
+set_timing_derate -late 1.50 -cell_delay [get_lib_cells {*/fakeram7_256x32 */fakeregfile_128x64}]
+set_timing_derate -late 1.50 -cell_check [get_lib_cells {*/fakeram7_256x32 */fakeregfile_128x64}]
+set_timing_derate -early 1.50 -cell_check [get_lib_cells {*/fakeram7_256x32 */fakeregfile_128x64}]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

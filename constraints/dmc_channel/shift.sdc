@@ -10,9 +10,13 @@ set_case_analysis 1 [get_ports test_mode]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# the queue SRAMs have a typical view only, so they take 10% in place of 5%
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+# The queue SRAMs have a typical view only, so their delays and checks take the kit's own scaling
+# from TT to SS (late) and FF (early), as constraints/sram_derates.py derives it. The hold check
+# takes the SS scaling at every corner, where it is the larger.
+set_timing_derate -early 0.70 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late 1.50 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late 1.50 -cell_check [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -early 1.50 -cell_check [get_lib_cells */fakeregfile_64x64]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
