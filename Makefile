@@ -26,7 +26,7 @@ bench-dmc_channel bench-cahow_dmc: bench-%:
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-$*
 
 early: place-dmc_channel synth-cahow_dmc
-	constraints/sram_derates.py --check constraints/*/*.sdc
+	constraints/sram_derates.py --check constraints/*/*.sdc checks/timing/flat.tcl
 	! constraints/sram_derates.py --check tests/cases/constraints/typical_sram_derates.sdc > /dev/null
 	signoff run signoff/dmc_channel.toml --early build/pnr/dmc_channel/placed.def --out build/signoff/early-dmc_channel
 	signoff run signoff/cahow_dmc.toml --early build/syn/cahow_dmc/synth.v --out build/signoff/early-cahow_dmc

@@ -60,9 +60,11 @@ read_sdc $::env(PROJECT_DIR)/constraints/cahow_dmc/$mode.sdc
 set_propagated_clock [all_clocks]
 
 # The top's constraints do not reach inside the partitions, so the partition's own settings on its
-# queue SRAMs are repeated here: the 10% derate of a typical-only view, and the BIST select.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+# queue SRAMs are repeated here: the corner derates of a typical-only view, and the BIST select.
+set_timing_derate -early 0.70 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late 1.50 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late 1.50 -cell_check [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -early 1.50 -cell_check [get_lib_cells */fakeregfile_64x64]
 if {$mode eq "mbist"} {
   foreach channel {u_ch0 u_ch1 u_ch2 u_ch3} {
     set_case_analysis 0 [get_pins $channel/*u_collar.bus\[0\]*/QN]
