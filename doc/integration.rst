@@ -61,19 +61,33 @@ south ``dfi0_*``, ``dfi1_*`` (2 x 30)                   60      ``dfi0`` M5,    
 south ``rdbus_in_valid``, ``rdbus_in_data``             513     M5, M7               x 92.772 to 146.772   x 99.984 to 136.572
 south ``dfi2_*``, ``dfi3_*`` (2 x 30)                   60      ``dfi2`` M5,         x 148.772 to 235.384  x 148.86 to 223.952
                                                                 ``dfi3`` M7
-west  ``clk``, ``rst_n``, APB (83 with ``pclk`` and     176     M4, M6               y 132.15 to 144.06    y 132.156 to 144.06
-      ``presetn``), test (82), TAP (6), alarms (3)
+west  ``scan_out[20]`` to ``[29]`` (``u_ch2``)          10      M4, M6               y 1.08 to 3.81        y 3.564 to 3.804
+west  ``scan_in[20]`` to ``[29]`` (``u_ch2``)           10      M4, M6               y 3.81 to 6.54        y 6.288 to 6.54
+west  ``scan_in[0]`` to ``[9]`` (``u_ch0``)             10      M4, M6               y 6.54 to 9.27        y 8.988 to 9.232
+west  ``scan_out[0]`` to ``[9]`` (``u_ch0``)            10      M4, M6               y 9.27 to 12.0        y 11.728 to 11.984
+west  ``clk``, ``rst_n``, APB (83 with ``pclk`` and     96      M4, M6               y 132.15 to 144.096   y 132.156 to 144.08
+      ``presetn``), TAP (6), alarms (3), ``scan_en``,
+      ``test_mode``
+west  ``scan_out[10]`` to ``[19]`` (``u_ch1``)          10      M4, M6               y 264.246 to 266.97   y 264.252 to 264.492
+west  ``scan_in[10]`` to ``[19]`` (``u_ch1``)           10      M4, M6               y 266.97 to 269.69    y 266.988 to 267.228
+west  ``scan_in[30]`` to ``[39]`` (``u_ch3``)           10      M4, M6               y 269.69 to 272.41    y 269.712 to 269.964
+west  ``scan_out[30]`` to ``[39]`` (``u_ch3``)          10      M4, M6               y 272.41 to 275.13    y 272.412 to 272.656
 ===== ================================================= ======= ==================== ===================== =====================
 
 The north groups lie over the spine, so the client links and the bus output
 leave the block between x 86.772 and 152.772. The DFI pins of each channel
 pair sit under its column of partitions, with the north partition's on M7,
-because its wires pass over the south partition. The west pins lie on the
-middle channel between the north and south partitions. The spans are set by
-``flow/cahow_dmc/pins.tcl`` from the partition outline. The pin count, the
-layers and the range of pin centres in each group (all in um) were read from
-the DEF of commit 893dd89, and read again, unchanged, from the routed database
-of the clean build of commit 06ee62d.
+because its wires pass over the south partition. On the west edge, the clocks,
+resets, APB, TAP, alarms, ``scan_en`` and ``test_mode`` lie on the middle
+channel, beside the control logic at the centre of the spine. The scan ports of
+each partition's chains lie on the outer channel on that partition's side, south
+of the south partitions and north of the north ones. The spans are set by
+``flow/cahow_dmc/pins.tcl`` from the partition outline and, on the west edge,
+from the placed partitions. The pin count, the layers and the range of pin
+centres in each group (all in um) were read from the DEF of commit 893dd89, and
+read again, unchanged, from the routed database of the clean build of commit
+06ee62d. The west rows were read from the routed database of the run in the
+West pin plan record.
 
 Power
 =====

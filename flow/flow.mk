@@ -167,6 +167,15 @@ $(foreach level,$(PNR_LEVELS),$(eval $(call route_rules,$(level))))
 
 route-dmc_channel: $(PARTITION_VIEWS)
 
+# the top's west edge: free tracks and crossing wires of each entry, and the west ports whose wires
+# leave their box, at global route or, with WEST_ENTRY_STAGE=6_final, on the routed layout
+WEST_ENTRY_STAGE ?= 5_1_grt
+
+.PHONY: west-entry
+west-entry: $(cahow_dmc_RESULTS)/$(WEST_ENTRY_STAGE).odb
+	$(call orfs,cahow_dmc,route) run WEST_ENTRY_STAGE=$(WEST_ENTRY_STAGE) \
+	  RUN_SCRIPT=$(CURDIR)/flow/west_entry.tcl RUN_LOG_NAME_STEM=west_entry_$(WEST_ENTRY_STAGE)
+
 # partition views from the routed layout, one session a corner, so that no view takes another corner's delays
 build/pnr/dmc_channel/stamps/views: build/pnr/dmc_channel/stamps/final flow/abstract.tcl FORCE
 	$(stamp)

@@ -32,4 +32,5 @@ fb371bb    ``cahow_dmc``   routed       +42.8 ps  0        n/a      n/a      0  
 81f8bbf    ``cahow_dmc``   routed       +0.7 ps   0        n/a      n/a      0     79.5% of core 2026-12-21-closure.rst
 06ee62d    ``dmc_channel`` routed       +35.7 ps  0        +8.0 ps  n/a      0     5,614 um2     2026-12-22-release.rst
 06ee62d    ``cahow_dmc``   routed       +4.8 ps   0        +9.6 ps  n/a      0     79.5% of core 2026-12-22-release.rst
+827ed15    ``cahow_dmc``   routed       +54.7 ps  0        +8.8 ps  137 free 0     79.4% of core 2026-12-22-west-pins.rst
 ========== =============== ============ ========= ======== ======== ======== ===== ============= ===================================

@@ -30,7 +30,9 @@ export CORE_AREA = 1.08 1.08 238.464 275.13
 export PARTITION_EDGE_CHANNEL = 2.16
 export PARTITION_CHANNEL = 12
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
-export IO_CONSTRAINTS = $(FLOW_DIR)/cahow_dmc/pins.tcl
+# The pins are constrained just before they are placed, once the partitions stand, so that the
+# west edge's entries are read from them.
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/cahow_dmc/pins.tcl
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
