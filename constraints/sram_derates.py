@@ -108,8 +108,7 @@ def main():
 
     if args.check is None:
         return 0
-    wanted = {("late", "cell_delay"): late, ("early", "cell_delay"): early,
-              ("late", "cell_check"): late, ("early", "cell_check"): late}
+    wanted = {("late", "cell_delay"): late, ("early", "cell_delay"): early, ("late", "cell_check"): late}
     failures = 0
     for path in args.check:
         found = derates_in(path)

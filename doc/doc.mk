@@ -37,3 +37,33 @@ $(CLOCK_FIGURES_OUT)/clock-%.txt: clock-figures-force
 clock-figures: $(CLOCK_FIGURES_OUT)/clock-slow.txt $(CLOCK_FIGURES_OUT)/clock-fast.txt
 	@tclsh doc/clock_figures.tcl tables $^ > $(CLOCK_FIGURES_OUT)/clock-tables.rst
 	@cat $(CLOCK_FIGURES_OUT)/clock-tables.rst
+
+# worst paths into and out of each SRAM type, setup at SS and hold at FF in func and mbist, on the
+# flat design; SRAM_PATHS_DERATES = typical puts the release's 10% on the SRAMs in place of the
+# constraints' corner derates
+SRAM_PATHS_PNR ?= build/pnr
+SRAM_PATHS_OUT ?= build/docs/sram-paths
+SRAM_PATHS_DERATES ?= constraints
+SRAM_PATHS_THREADS ?= 4
+SRAM_PATHS_RUNS = func-slow func-fast mbist-slow mbist-fast
+
+sram_paths_results = $(abspath $(SRAM_PATHS_PNR))/$(1)/results/asap7/$(1)/base
+
+.PHONY: sram-paths
+
+$(SRAM_PATHS_OUT)/%.txt: clock-figures-force
+	@mkdir -p $(@D)
+	@rm -f $@
+	@echo "sram paths $*"
+	@PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME) MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) \
+	  TOP_NETLIST=$(call sram_paths_results,cahow_dmc)/6_final.v \
+	  TOP_SPEF=$(call sram_paths_results,cahow_dmc)/6_final.spef \
+	  PARTITION_NETLIST=$(call sram_paths_results,dmc_channel)/6_final.v \
+	  PARTITION_SPEF=$(call sram_paths_results,dmc_channel)/6_final.spef \
+	  DERATES=$(SRAM_PATHS_DERATES) LIB_COPY_DIR=$(abspath $(@D))/lib/$* FIGURES=$(abspath $@) \
+	  sta -no_splash -threads $(SRAM_PATHS_THREADS) -exit doc/sram_paths.tcl > $(@D)/$*.log 2>&1 \
+	  || { grep -v 'Warning 1212' $(@D)/$*.log | tail -5; rm -f $@; exit 1; }
+
+sram-paths: $(addprefix $(SRAM_PATHS_OUT)/,$(addsuffix .txt,$(SRAM_PATHS_RUNS)))
+	@tclsh doc/sram_paths.tcl table $^ > $(SRAM_PATHS_OUT)/table.rst
+	@cat $(SRAM_PATHS_OUT)/table.rst

@@ -480,7 +480,7 @@ Estimates
 
 The SRAM macros have Liberty views at the typical corner only, so their arcs
 take the kit's own scaling between corners (1.50 late, 0.70 early, and 1.50 on
-their setup and hold checks), in place of the 5% of the other cells. The
+their setup check), in place of the 5% of the other cells. The
 specification derives the values (SRAM timing). These figures are estimates:
 
 * the setup and hold slack of every path that starts or ends at an SRAM, in

@@ -64,7 +64,6 @@ set_propagated_clock [all_clocks]
 set_timing_derate -early 0.70 -cell_delay [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late 1.50 -cell_delay [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late 1.50 -cell_check [get_lib_cells */fakeregfile_64x64]
-set_timing_derate -early 1.50 -cell_check [get_lib_cells */fakeregfile_64x64]
 if {$mode eq "mbist"} {
   foreach channel {u_ch0 u_ch1 u_ch2 u_ch3} {
     set_case_analysis 0 [get_pins $channel/*u_collar.bus\[0\]*/QN]

@@ -20,12 +20,11 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # The slot table and tracker SRAMs have a typical view only, so their delays and checks take the kit's own scaling
-# from TT to SS (late) and FF (early), as constraints/sram_derates.py derives it. The hold check
-# takes the SS scaling at every corner, where it is the larger.
+# from TT to SS (late) and FF (early), as constraints/sram_derates.py derives it. Their hold check
+# keeps the view's 50 ps, which is above the FF scaling, since hold closes at FF.
 set_timing_derate -early 0.70 -cell_delay [get_lib_cells {*/fakeram7_256x32 */fakeregfile_128x64}]
 set_timing_derate -late 1.50 -cell_delay [get_lib_cells {*/fakeram7_256x32 */fakeregfile_128x64}]
 set_timing_derate -late 1.50 -cell_check [get_lib_cells {*/fakeram7_256x32 */fakeregfile_128x64}]
-set_timing_derate -early 1.50 -cell_check [get_lib_cells {*/fakeram7_256x32 */fakeregfile_128x64}]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
