@@ -17,7 +17,7 @@ include doc/doc.mk
 
 # checks that run on every landing, side by side
 test:
-	$(MAKE) -j5 bench place-dmc_channel eq-dmc_channel early
+	$(MAKE) -j5 bench place-dmc_channel eq-dmc_channel eq-cahow_dmc early
 
 # the testbench with coverage and mutants at both levels; mutants take most of each run
 bench: bench-dmc_channel bench-cahow_dmc
@@ -32,9 +32,10 @@ early: place-dmc_channel synth-cahow_dmc
 	signoff run signoff/cahow_dmc.toml --early build/syn/cahow_dmc/synth.v --out build/signoff/early-cahow_dmc
 
 # Every level from a clean build to GDS, then the sign-off command on each and the project's own
-# checks. The partition's run goes beside the top's layout, and the own checks beside the top's
-# run. A failing run does not stop the others, and any failure fails the target. The layout flow's
-# own make runs with one job, since its stage goals must not run side by side.
+# checks. Each level's synthesized netlist is first proved equal to its RTL. The partition's run
+# goes beside the top's layout, and the own checks beside the top's run. A failing run does not
+# stop the others, and any failure fails the target. The layout flow's own make runs with one job,
+# since its stage goals must not run side by side.
 SIGNOFF_STATUS = build/signoff/status
 
 # --record after a change that moves the main figures, whose file runs/signoff.csv is then committed
@@ -42,6 +43,10 @@ SIGNOFF_FLAGS ?=
 
 signoff:
 	rm -rf $(SIGNOFF_STATUS) && mkdir -p $(SIGNOFF_STATUS)
+	for level in $(PNR_LEVELS); do \
+	  $(MAKE) eq-$$level > $(SIGNOFF_STATUS)/eq-$$level.log 2>&1; echo $$? > $(SIGNOFF_STATUS)/eq-$$level; \
+	  cat $(SYNTH_DIR)/$$level/eq/verdict.txt 2> /dev/null || tail -5 $(SIGNOFF_STATUS)/eq-$$level.log; \
+	done
 	$(MAKE) route-dmc_channel
 	{ signoff run signoff/dmc_channel.toml $(SIGNOFF_FLAGS) > $(SIGNOFF_STATUS)/dmc_channel.log 2>&1; \
 	  echo $$? > $(SIGNOFF_STATUS)/dmc_channel; } & \
@@ -51,7 +56,11 @@ signoff:
 	{ $(MAKE) -k checks > $(SIGNOFF_STATUS)/checks.log 2>&1; echo $$? > $(SIGNOFF_STATUS)/checks; } & \
 	signoff run signoff/cahow_dmc.toml $(SIGNOFF_FLAGS); echo $$? > $(SIGNOFF_STATUS)/cahow_dmc; wait
 	tail -3 $(SIGNOFF_STATUS)/checks.log
-	! grep -L '^0$$' $(addprefix $(SIGNOFF_STATUS)/,dmc_channel cahow_dmc checks) | grep .
+	failed=0; \
+	for status in $(addprefix $(SIGNOFF_STATUS)/,$(addprefix eq-,$(PNR_LEVELS)) dmc_channel cahow_dmc checks); do \
+	  test "$$(cat $$status 2> /dev/null)" = 0 || { echo "failed: $$status"; failed=1; }; \
+	done; \
+	exit $$failed
 
 # the project's own checks on the routed levels, and each of them on its bad inputs
 checks: checks-scan checks-netsim checks-timing

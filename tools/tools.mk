@@ -43,6 +43,8 @@ EQ_CLOCKS_cahow_dmc := clk, pclk, tck
 EQ_CONTROL_RULE_dmc_channel := on
 EQ_CONTROL_RULE_cahow_dmc := off
 
+EQ_THREADS ?= 8
+
 $(SYNTH_DIR)/%/eq.sha256: $(SYNTH_DIR)/%/synth.v .content-check
 	$(call content_stamp,eqcheck --version; sha256sum $(SYNTH_RTL) $(EQ_NETLIST_$*) tools/tools.mk)
 
@@ -74,7 +76,7 @@ $(SYNTH_DIR)/%/eq/verdict.txt: $(SYNTH_DIR)/%/eq.sha256
 	  echo "control_rule: $(EQ_CONTROL_RULE_$*)"; \
 	  echo "constants: {scan_en: 0}"; \
 	  echo "hints: ['in/stages']"; \
-	  echo "threads: 8"; \
+	  echo "threads: $(EQ_THREADS)"; \
 	  echo "budget_wall_s: 3600"; \
 	  echo "report_json: 'report.json'"; \
 	} > $(@D)/job.yaml
