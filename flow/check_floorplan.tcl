@@ -127,11 +127,14 @@ proc check_pin_edges {edges} {
 # utilisation of the placed design, and what it foresees after routing
 set cell_area 0.0
 set fixed_area 0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
   if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
     set fixed_area [expr {$fixed_area + $area}]
+  } elseif {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
   } else {
     set cell_area [expr {$cell_area + $area}]
   }
@@ -140,6 +143,7 @@ lassign $::env(CORE_AREA) core_x0 core_y0 core_x1 core_y1
 set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 puts [format "cells %.1f um2, taps and macros %.1f um2, core %.1f um2, utilisation at placement %.1f%%" \
   $cell_area $fixed_area $core_area [expr {100 * ($cell_area + $fixed_area) / $core_area}]]
+puts [format "spare cells %.1f um2, %.2f%% of the core on top" $spare_area [expr {100 * $spare_area / $core_area}]]
 
 # layers of signals and supplies
 set max_signal [layer_number $::env(MAX_ROUTING_LAYER)]
@@ -172,11 +176,12 @@ foreach net [$block getNets] {
 }
 set supply_layers [dict keys $supply_layers]
 
-# no plain flop left outside the test access port
+# no plain flop left outside the test access port and the spare groups
 set plain {}
 foreach inst [$block getInsts] {
-  if {[regexp {^DFF[HL]Q} [[$inst getMaster] getName]] && ![string match *u_tap* [$inst getName]]} {
-    lappend plain [$inst getName]
+  set name [$inst getName]
+  if {[regexp {^DFF[HL]Q} [[$inst getMaster] getName]] && ![string match *u_tap* $name] && ![string match spare_* $name]} {
+    lappend plain $name
   }
 }
 check [expr {![llength $plain]}] "every core flop is a scan flop [lrange $plain 0 4]"

@@ -54,7 +54,7 @@ $$($(1)_STAMPS)/tapcell: $$($(1)_STAMPS)/macro flow/tapcell.tcl FORCE
 $$($(1)_STAMPS)/pdn: $$($(1)_STAMPS)/tapcell flow/$(1)/pdn.tcl FORCE
 	$$(stamp)
 
-$$($(1)_STAMPS)/place: $$($(1)_STAMPS)/pdn $(wildcard flow/$(1)/release_regions.tcl) FORCE
+$$($(1)_STAMPS)/place: $$($(1)_STAMPS)/pdn $(wildcard flow/$(1)/release_regions.tcl) flow/spares.tcl FORCE
 	$$(stamp)
 
 $$($(1)_STAMPS)/report: $$($(1)_STAMPS)/place flow/place_report.tcl FORCE

@@ -8,8 +8,10 @@ write_def $::env(WORK_HOME)/placed.def
 set cell_area 0.0
 set tap_area 0.0
 set macro_area 0.0
+set spare_area 0.0
 set cells 0
 set slvt 0
+set spares 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
@@ -17,6 +19,9 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
   } elseif {[$master getType] eq "CORE_WELLTAP"} {
     set tap_area [expr {$tap_area + $area}]
+  } elseif {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+    incr spares
   } else {
     set cell_area [expr {$cell_area + $area}]
     incr cells
@@ -30,6 +35,7 @@ set placed [expr {($cell_area + $tap_area + $macro_area) / $core_area}]
 puts [format "cells %d, cell area %.1f um2, taps %.1f um2, macros %.1f um2, core %.1f um2" \
   $cells $cell_area $tap_area $macro_area $core_area]
 puts [format "utilisation at placement %.1f%%" [expr {100 * $placed}]]
+puts [format "spare cells %d, %.1f um2, %.2f%% of the core on top" $spares $spare_area [expr {100 * $spare_area / $core_area}]]
 if {[info exists ::env(ROUTED_AREA_GROWTH)]} {
   set routed [expr {($::env(ROUTED_AREA_GROWTH) * $cell_area + $tap_area + $macro_area) / $core_area}]
   puts [format "utilisation foreseen after routing %.1f%% (cells x%s)" [expr {100 * $routed}] $::env(ROUTED_AREA_GROWTH)]

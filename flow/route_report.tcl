@@ -15,14 +15,19 @@ report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -corner fast -fields {slew cap fanout} -digits 1
 report_clock_skew
 
-# utilisation without fill, as sign-off counts it
+# utilisation without fill, and the spare groups apart, which sign-off counts as cells
 set used 0.0
+set spare_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
-  if {[$master getType] ne "CORE_SPACER"} {
-    set used [expr {$used + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+  } elseif {[$master getType] ne "CORE_SPACER"} {
+    set used [expr {$used + $area}]
   }
 }
 set core [[ord::get_db_block] getCoreArea]
 set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
 puts [format "cells, taps and macros %.1f um2 of %.1f um2, utilisation %.1f%%" $used $core_area [expr {100 * $used / $core_area}]]
+puts [format "spare cells %.1f um2, %.2f%% of the core on top" $spare_area [expr {100 * $spare_area / $core_area}]]

@@ -75,13 +75,14 @@ proc annotate {pin toggles high} {
   set_power_activity -pins $pin -density [expr {double($toggles) / $::window_ps}] -duty $high
 }
 
-# register outputs take the simulated activity of their RTL bit
+# register outputs take the simulated activity of their RTL bit; spare flops have a tied clock
+# and no RTL bit, and stay at no activity
 set registers 0
 set matched 0
 set unmatched {}
 foreach cell [all_registers -cells] {
   set master [get_property $cell ref_name]
-  if {[string match ICG* $master] || [string match fake* $master]} {
+  if {[string match ICG* $master] || [string match fake* $master] || [string match spare_* [get_name $cell]]} {
     continue
   }
   incr registers

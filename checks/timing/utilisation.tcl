@@ -22,17 +22,25 @@ if {$block eq "NULL" || [$block getName] ne $level} {
   finish util/$level
 }
 
-# cells, taps and macros count, fillers and decaps do not
+# cells, taps and macros count, fillers and decaps do not, and the spare groups are counted apart
 set used 0.0
 set counted 0
 set spacers 0
+set spare_area 0.0
+set spares 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] eq "CORE_SPACER"} {
     incr spacers
     continue
   }
-  set used [expr {$used + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+    incr spares
+    continue
+  }
+  set used [expr {$used + $area}]
   incr counted
 }
 
@@ -60,6 +68,8 @@ if {$counted == 0 || $core_area <= 0} {
 set utilisation [expr {100.0 * $used / $core_area}]
 puts [format "%s: %d cells, taps and macros in %.1f um2 of a %.1f um2 core, %d fillers left out" \
   $level $counted $used $core_area $spacers]
+puts [format "%s: %d spare cells in %.1f um2, %.2f%% of the core, %.2f%% with the cells above" \
+  $level $spares $spare_area [expr {100.0 * $spare_area / $core_area}] [expr {100.0 * ($used + $spare_area) / $core_area}]]
 set side [expr {$utilisation <= $limit ? "below" : "above"}]
 puts [format "%s: utilisation %.2f%%, %.2f points %s the %.1f%% that the outline is set for" \
   $level $utilisation [expr {abs($limit - $utilisation)}] $side $limit]

@@ -20,13 +20,14 @@ foreach macro {fakeregfile_64x64 fakeregfile_128x64 fakeram7_256x32} {
 read_verilog $::env(PARTITION_NETLIST)
 read_verilog $::env(TOP_NETLIST)
 
-# Standard cells are counted by their Vt suffix. Taps, fillers and decaps carry no logic and are
-# left out, as are the SRAMs and the partitions, so the share is SLVT cells over logic cells.
+# Standard cells are counted by their Vt suffix. Taps, fillers, decaps and the spare groups carry
+# no logic and are left out, as are the SRAMs and the partitions, so the share is SLVT cells over
+# logic cells.
 proc count_cells {cells} {
   set counts {logic 0 slvt 0 physical 0 macro 0 partition 0 unknown {}}
   foreach cell $cells {
     set master [get_property $cell ref_name]
-    if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} $master] || [string match spare_* [get_name $cell]]} {
       dict incr counts physical
     } elseif {[regexp {_ASAP7_75t_(R|L|SL|SRAM)$} $master -> vt]} {
       dict incr counts logic
@@ -50,7 +51,7 @@ proc share {counts} {
 }
 
 proc report_level {key counts} {
-  puts [format "%s: %d SLVT of %d logic cells, %d physical cells and %d macros left out" $key \
+  puts [format "%s: %d SLVT of %d logic cells, %d physical and spare cells and %d macros left out" $key \
     [dict get $counts slvt] [dict get $counts logic] [dict get $counts physical] [dict get $counts macro]]
   if {[llength [dict get $counts unknown]]} {
     missing $key $::limit "cells of no known kind: [lrange [dict get $counts unknown] 0 4]"

@@ -61,3 +61,5 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.55
 export DONT_BUFFER_PORTS = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/cahow_dmc/release_regions.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
+export SPARE_GROUPS = 51

@@ -52,5 +52,7 @@ export PDN_TCL = $(FLOW_DIR)/dmc_channel/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
-# placement
+# placement, with spare groups in free sites after detailed placement
 export PLACE_DENSITY = 0.62
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
+export SPARE_GROUPS = 33
