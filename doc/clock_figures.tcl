@@ -140,10 +140,14 @@ foreach clock [all_clocks] {
 }
 
 # A register that no clock reaches is missing from every clock's list above, so it would drop out
-# of the figures unseen. Such a register stops the session.
+# of the figures unseen. Such a register stops the session. The spare flops (flow/spares.tcl) are
+# physical cells with their clock pins tied, like the taps, and are left out.
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set instance [$pin instance]
   set cell [get_property $instance ref_name]
+  if {[string match spare_* [get_name $instance]]} {
+    continue
+  }
   if {![string match fake* $cell] && ![string match ICG* $cell] &&
       ![dict exists $insertion [get_full_name $instance]]} {
     fail "no clock reaches [get_full_name $pin]"

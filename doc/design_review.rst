@@ -117,6 +117,46 @@ F6 The power comparison is reported as a tie.     minor    The specification and
                                                            2.5 mW bounds both loads.
 == ============================================== ======== ============================================ ========================================
 
+Review of release 1.0
+=====================
+
+Release 1.0 (commit 06ee62d) was read as a production block: constraints by
+mode, floorplan, pin and power scripts, the ECO stage, run records, routed
+pictures, worst paths and open items, with the SRAM and standard-cell Liberty
+of the kit. G1 to G4 are its findings, for the next base-layer revision; each
+has a run before and after its fix.
+
+== ============================================== ======== ============================================ ========================================
+id failing case                                   severity fix                                          covered by
+== ============================================== ======== ============================================ ========================================
+G1 The SRAM views are typical only (218 ps clock  major    SRAM derates from the kit's own scaling      ``make sram-paths`` on the release 1.0
+   to output, 50 ps setup and hold in every                (``constraints/sram_derates.py``): late 1.50 and release 1.1 layouts, record
+   corner), derated by 10%. The kit's cells are            on delay and setup check, early 0.70 on      runs/2026-12-22-sram-derates.rst; the
+   1.42 to 1.49 times their typical delay at SS            delay, in every mode's sign-off and flow     sign-off slack check of every mode at
+   and 0.71 to 0.75 times at FF, so a path out             constraints at both levels and in the flat   both levels; ``make early`` fails on a
+   of an SRAM is timed about 80 ps early at SS             timing; the hold check stays at the view's   constraint file with the 10% alone
+   and 40 ps late at FF.                                   50 ps, which lies above the FF scaling.
+G2 All 176 west pins enter through the middle     major    Each west entry's tracks counted against     ``make west-entry`` before and after,
+   channel's 11.9 um mouth, which has no track             each interface's wires                       record runs/2026-12-22-west-pins.rst;
+   left: 11 scan wires detour and are split by             (``flow/west_entry.tcl``); clocks, resets,   the ECO stage's log and the flat timing
+   the ECO stage, and the flat timing's worst              APB, TAP, alarms and test controls stay on   of ``make checks``
+   path (+4.9 ps) is one of them.                          the middle channel beside their logic, each
+                                                           partition's scan ports move to the outer
+                                                           channel on its side.
+G3 Neither level holds spare cells, so any        major    ``flow/spares.tcl`` after detailed           the release 1.1 build (utilisation, SLVT
+   functional fix needs new base layers.                   placement: 11-cell RVT groups (two flops,    and power checks count spares apart);
+                                                           XNOR2, AO22, OA21, NAND2, AND2, NOR2, INV,   specification, "Spare cells"
+                                                           tie-high, tie-low), 33 in the partition and
+                                                           51 at the top, 1% of each level's cell
+                                                           area, more where placement is dense.
+G4 The top's RTL-to-netlist proof runs in no      major    ``make signoff`` proves both levels'         ``make signoff`` (status files
+   target, and the README does not say what                synthesized netlists equal to the RTL        ``eq-dmc_channel``, ``eq-cahow_dmc``),
+   rests on random cycles.                                 before the layout, ``make test`` the top's   ``make test``, record
+                                                           too; the README says how each level is       runs/2026-12-22-equivalence.rst
+                                                           proved and why sign-off's rtl check leaves
+                                                           points undecided.
+== ============================================== ======== ============================================ ========================================
+
 Results
 =======
 

@@ -31,6 +31,29 @@ command with its release bars on each and ran `make checks`, in 1 h 35 min
 
 Figures come from that build unless the last column names another run.
 
+### Release 1.1 (not yet signed off)
+
+Commit 6b3b8f4 carries the fixes of the review of release 1.0 (G1 to G4 in
+[doc/design_review.rst](doc/design_review.rst)): SRAM derates from the kit's corner scaling, the
+west pin plan over three channels, spare cell groups at both levels and the equivalence proofs of
+both levels in `make signoff`. `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of it,
+with an empty `build/` and 8 layout threads, gave:
+
+- both equivalence proofs EQUIVALENT;
+- `dmc_channel`: SIGNOFF FAIL on the record check alone (28 checks pass): its setup slack is
+  +92.8 ps against the +53.7 ps of runs/signoff.csv, further than 2% of the period. The record
+  must be renewed by a `--record` run and committed before the release run is repeated;
+- `make checks`: every check passes but the power comparison (`power/heavier`, below);
+- the top's sign-off run had not ended when this text was written.
+
+Release 1.1 figures from that build: partition setup +92.8 ps and hold +8.4 ps in sign-off, routed
+function utilisation 53.67% (spares apart), cell area 4,666.4 um2 with the spares; flat timing
++74 ps setup in func and mbist (from `trst_n` to the TAP's instruction register, no detoured
+wire), +894 ps in shift and capture, +9 ps hold in every mode; core skew 45 ps at SS and 27 ps at
+FF; SLVT 1.96% partition, 8.11% top, 3.71% whole; 40 chains of 554 to 556 with 45 lockup
+latches, scan wires 5.20% of the top's wirelength; the ECO stage mends no net. The status table
+below still gives release 1.0's figures.
+
 | target | limit | measured | source |
 |---|---|---|---|
 | core clock, setup | 1.25 ns at SS | partition +53.7 ps, top +45.1 ps in all modes; flat across the hierarchy +4.9 ps in func and mbist, +906 ps in shift and capture | whole runs, `checks-timing` |
@@ -56,6 +79,28 @@ Figures come from that build unless the last column names another run.
 | partition instances | about 25,000 | 29,126 after synthesis, `HEAD_ENTRIES` = 3 | sign-off figures |
 | top's own instances | about 17,000 | 28,609 after synthesis (per-channel ingress entries and tracker valid flops) | sign-off figures |
 
+### Equivalence
+
+Each level's RTL is proved equal to its final netlist in two steps, both part of `make signoff`:
+
+1. The equivalence checker proves the synthesized netlist equal to the RTL (`make eq-dmc_channel`,
+   `make eq-cahow_dmc`), with scan enable held low, registers free (not paired one to one) and an x
+   of the RTL free to take any value. Both levels are EQUIVALENT in the release 1.1 build, each in
+   under a minute, and the final gate of `make signoff` fails on a missing or failing verdict.
+   `make test` runs both proofs too.
+2. The sign-off command's equiv check proves the final netlist equal to the synthesized one.
+
+The sign-off command's rtl check compares the final netlist with the RTL in one step and leaves to
+random cycles the points that its solver does not decide: 1,455 of 11,594 in the partition and
+2,903 of 25,110 at the top. All but 20 lie behind the SEC-DED encoders and decoders, whose check
+bits synthesis builds from XOR and full-adder trees that are grouped otherwise than in the RTL and
+shared between check bits; the rest are an 8 x 4 product and two three-term sums. Two synthesis
+settings (no full adders, and no hard-to-prove rewrites) did not reduce them, and synthesis stays as
+it is ([record](runs/2026-12-22-equivalence.rst)). Step 1 proves every one of those points, so
+nothing of the RTL-to-netlist equality rests on random cycles alone. With scan enable held low, the
+proofs say nothing of shift; the chains are exercised by the shift simulation of `make checks` on
+the routed netlists.
+
 ### RTL freeze
 
 RTL freeze was declared at commit d2dc1f0. The die outline is 239.544 x 276.21 um (66,164 um2),
@@ -66,11 +111,25 @@ after it only for the findings of the second reading of the design, each with it
 
 ### Open items
 
-- The wires from the spine to the west-edge ports are detoured around the middle channel's mouth,
-  which has no horizontal track left. The ECO stage splits each with a buffer (11 on the release
-  build), but the floorplan or pin plan should give that corner more capacity. A path of the same
-  kind, from a completion register of `u_ch3` across the die to `scan_out[32]` on the west edge,
-  sets the flat timing's +4.9 ps in func and mbist.
+- Release 1.1 is not signed off: the record check (above) and the top's release run.
+- `power/heavier` of `make checks` fails on the release 1.1 layout: with every SRAM at 2.5 mW the
+  commanding workload takes 111.4 mW and MBIST 112.3 mW, where release 1.0 gave 112.4 and 112.3.
+  The workload's cells fell by 1.0 mW; the cause was not traced. Sign-off prices the workload with
+  2.5 mW added to each SRAM's Liberty power (155.3 mW at release 1.0), which still lies above both
+  loads, but the architecture asks for the heavier load and the check stays failing.
+- On the release 1.1 layout 18 of the 176 west ports' wires leave their box by 16 to 29 um
+  (`make west-entry WEST_ENTRY_STAGE=6_final`): scan inputs of `u_ch0`, `u_ch2` and `u_ch3`
+  through the south and north entries. The run of the pin plan on the release 1.0 netlist gave
+  none, and the cause on the new layout was not traced. The ECO stage mends no west net, and the
+  middle entry's congestion markers at global route are 6 (223 at release 1.0).
+- The SRAM hold check stays at the view's 50 ps. At SS the scaled 75 ps is reported by
+  `make sram-paths` (worst +117.8 ps on release 1.1) and is not constrained.
+- CI's equivalence proof covers the synthesized netlist, not the last netlist of CI's flow
+  (placement).
+- The top's floorplan check item for `u_tracker.g_ram*valid*` (in the spine, south) fails (333 to
+  343 of 516 on the new runs); `make signoff` and CI do not run that check.
+- Spare groups: at the top, cells along the south spine edge lie up to 174 um from a group, and
+  one group sits in the middle channel near the west entry.
 - The owner's first command, when stage two loads it directly at the start of a window, passes a
   fit test that is one cycle stricter than the rule: at the minimum window it must reach DFI by
   window cycle 7, where the specification's intake allows 8. The RTL's intake reaches DFI by cycle
@@ -133,7 +192,7 @@ Debian's `rumur`. `build/` is a plain folder or a link to a cache folder.
 
 | command | what it does |
 |---|---|
-| `make test` | the checks that run on every landing (CI, `.ci/run`), side by side: testbench, coverage and mutants at both levels, the partition's flow through global placement with its floorplan check, equivalence of the partition's netlist to the RTL, and the early constraint checks of both levels; a dry run of `.ci/run` from an empty build with an empty HOME took 13 minutes alone at commit c984e26 and 19 minutes at commit f15105b beside a whole sign-off build |
+| `make test` | the checks that run on every landing (CI, `.ci/run`), side by side: testbench, coverage and mutants at both levels, the partition's flow through global placement with its floorplan check, equivalence of both levels' synthesized netlists to the RTL, and the early constraint checks of both levels; a dry run of `.ci/run` from an empty build with an empty HOME took 13 minutes alone at commit c984e26 and 19 minutes at commit f15105b beside a whole sign-off build |
 | `make place-dmc_channel`, `make place-cahow_dmc` | synthesis, floorplan and global placement of a level |
 | `make route-dmc_channel`, `make route-cahow_dmc` | a level from placement to GDS, with the partition's timing views and the top's ECO stage |
 | `make checks` | the project's own checks on the routed levels: chains, shift simulation, netlist MBIST with a planted fault in each SRAM, the four-state reset check, flat timing and skew, utilisation, SLVT share and the power comparison |
@@ -142,6 +201,9 @@ Debian's `rumur`. `build/` is a plain folder or a link to a cache folder.
 | `make handoff` | the hand-off views of the routed build in `build/handoff/`: merged GDS, LEF, Liberty at three corners, netlists with and without supply pins, SPEF, SDC by mode and corner, chain definitions and the BIST access sequence, with their checks (`make handoff-selftest` for the checks' bad inputs) |
 | `make unit-counts` | the specification's table of instances by unit, from the synthesized netlists |
 | `make clock-figures` | the insertion delay tables of the integration notes, from the routed netlists of both levels, one flat timing session a corner (`CLOCK_FIGURES_PNR` names another build's `pnr` folder) |
+| `make sram-paths` | the worst setup into and out of each SRAM type at SS and hold at FF on the flat routed design, with the SS hold margin against the scaled 75 ps (`SRAM_PATHS_PNR` names another build's `pnr` folder, `SRAM_PATHS_DERATES=typical` puts the 10% of release 1.0 in place of the derates) |
+| `make west-entry` | the top's west entries: free tracks, crossing wires, congestion and the west ports whose wires leave their box, at global route or with `WEST_ENTRY_STAGE=6_final` on the routed layout |
+| `make eq-dmc_channel`, `make eq-cahow_dmc` | a level's synthesized netlist proved equal to its RTL by the equivalence checker (`EQ_THREADS`, 8 by default) |
 | `make model` | the two Murphi models (outside CI) |
 
 Only SIGNOFF PASS from the sign-off command is signed off. Misses that stand open are listed in
