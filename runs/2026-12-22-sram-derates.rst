@@ -56,49 +56,44 @@ After: the release 1.1 layout (commit 6b3b8f4, 8 threads) with the
 constraints' derates. Its DEF and netlists equal those of the release 1.1
 build.
 
-After, from ``make sram-paths SRAM_PATHS_PNR=<release 1.1 build>/pnr``::
+The func mode's worst paths, with the release 1.0 layout and derates (1.0) and
+the release 1.1 layout and derates (1.1); the mbist mode's figures are in
+the same runs' ``table.rst``:
 
-    ==================== ====== ====== ============== ========= =================================================================
-    macro                mode   corner check          slack     endpoint
-    ==================== ====== ====== ============== ========= =================================================================
-    fakeregfile_64x64    func   SS     setup in       +132.0 ps u_ch1/g_queue[0].u_queue_ram.u_ram/wdata_in[63]
-    fakeregfile_64x64    func   SS     setup out      +106.6 ps u_ch0/u_heads.g_head[7].desc[0][44]$_DFFE_PP_/D
-    fakeregfile_128x64   func   SS     setup in       +191.6 ps u_tracker.g_ram[0].u_track_ram.u_ram/wdata_in[4]
-    fakeregfile_128x64   func   SS     setup out      +373.2 ps u_tracker.g_ram[0].u_track_ram.u_collar.mbist_fail$_SDFFE_PP0P_/D
-    fakeram7_256x32      func   SS     setup in       +455.5 ps u_slot_table.u_slot_ram.u_ram/addr_in[0]
-    fakeram7_256x32      func   SS     setup out      +363.0 ps u_slot_table.result_fields[5]$_DFFE_PP_/D
-    fakeregfile_64x64    func   SS     hold in, 75 ps +123.7 ps u_ch0/g_queue[2].u_queue_ram.u_ram/wdata_in[42]
-    fakeregfile_128x64   func   SS     hold in, 75 ps +136.0 ps u_tracker.g_ram[0].u_track_ram.u_ram/wdata_in[3]
-    fakeram7_256x32      func   SS     hold in, 75 ps +117.8 ps u_slot_table.u_slot_ram.u_ram/wd_in[18]
-    fakeregfile_64x64    func   FF     hold in        +45.8 ps  u_ch0/g_queue[2].u_queue_ram.u_ram/waddr_in[1]
-    fakeregfile_64x64    func   FF     hold out       +187.1 ps u_ch0/u_heads.g_head[2].desc[0][36]$_DFFE_PP_/D
-    fakeregfile_128x64   func   FF     hold in        +47.0 ps  u_tracker.g_ram[0].u_track_ram.u_ram/wdata_in[3]
-    fakeregfile_128x64   func   FF     hold out       +160.3 ps u_tracker.g_ram[1].compare_cycle[15]$_DFF_P_/D
-    fakeram7_256x32      func   FF     hold in        +38.1 ps  u_slot_table.u_slot_ram.u_ram/addr_in[3]
-    fakeram7_256x32      func   FF     hold out       +152.8 ps u_slot_table.result_fields[9]$_DFFE_PP_/D
-    fakeregfile_64x64    mbist  SS     setup in       +671.9 ps u_ch0/g_queue[0].u_queue_ram.u_ram/wen_in
-    fakeregfile_64x64    mbist  SS     setup out      +106.6 ps u_ch0/u_heads.g_head[7].desc[0][44]$_DFFE_PP_/D
-    fakeregfile_128x64   mbist  SS     setup in       +453.0 ps u_tracker.g_ram[0].u_track_ram.u_ram/wdata_in[4]
-    fakeregfile_128x64   mbist  SS     setup out      +373.2 ps u_tracker.g_ram[0].u_track_ram.u_collar.mbist_fail$_SDFFE_PP0P_/D
-    fakeram7_256x32      mbist  SS     setup in       +677.5 ps u_slot_table.u_slot_ram.u_ram/wd_in[24]
-    fakeram7_256x32      mbist  SS     setup out      +363.0 ps u_slot_table.result_fields[5]$_DFFE_PP_/D
-    fakeregfile_64x64    mbist  SS     hold in, 75 ps +137.4 ps u_ch0/g_queue[2].u_queue_ram.u_ram/waddr_in[4]
-    fakeregfile_128x64   mbist  SS     hold in, 75 ps +136.0 ps u_tracker.g_ram[0].u_track_ram.u_ram/wdata_in[3]
-    fakeram7_256x32      mbist  SS     hold in, 75 ps +118.1 ps u_slot_table.u_slot_ram.u_ram/addr_in[3]
-    fakeregfile_64x64    mbist  FF     hold in        +46.2 ps  u_ch0/g_queue[2].u_queue_ram.u_ram/waddr_in[1]
-    fakeregfile_64x64    mbist  FF     hold out       +187.1 ps u_ch0/u_heads.g_head[2].desc[0][36]$_DFFE_PP_/D
-    fakeregfile_128x64   mbist  FF     hold in        +47.0 ps  u_tracker.g_ram[0].u_track_ram.u_ram/wdata_in[3]
-    fakeregfile_128x64   mbist  FF     hold out       +160.3 ps u_tracker.g_ram[1].compare_cycle[15]$_DFF_P_/D
-    fakeram7_256x32      mbist  FF     hold in        +38.1 ps  u_slot_table.u_slot_ram.u_ram/addr_in[3]
-    fakeram7_256x32      mbist  FF     hold out       +152.8 ps u_slot_table.result_fields[9]$_DFFE_PP_/D
-    ==================== ====== ====== ============== ========= =================================================================
+================== ====== ============== ========== ==========
+macro              corner check          1.0        1.1
+================== ====== ============== ========== ==========
+fakeregfile_64x64  SS     setup in       +144.3 ps  +132.0 ps
+fakeregfile_64x64  SS     setup out      +220.2 ps  +106.6 ps
+fakeregfile_128x64 SS     setup in       +291.8 ps  +191.6 ps
+fakeregfile_128x64 SS     setup out      +349.1 ps  +373.2 ps
+fakeram7_256x32    SS     setup in       +409.5 ps  +455.5 ps
+fakeram7_256x32    SS     setup out      +480.6 ps  +363.0 ps
+fakeregfile_64x64  SS     hold in, 75 ps +129.0 ps  +123.7 ps
+fakeregfile_128x64 SS     hold in, 75 ps +138.4 ps  +136.0 ps
+fakeram7_256x32    SS     hold in, 75 ps +122.8 ps  +117.8 ps
+fakeregfile_64x64  FF     hold in        +43.9 ps   +45.8 ps
+fakeregfile_64x64  FF     hold out       +218.0 ps  +187.1 ps
+fakeregfile_128x64 FF     hold in        +50.8 ps   +47.0 ps
+fakeregfile_128x64 FF     hold out       +208.1 ps  +160.3 ps
+fakeram7_256x32    FF     hold in        +42.2 ps   +38.1 ps
+fakeram7_256x32    FF     hold out       +196.8 ps  +152.8 ps
+================== ====== ============== ========== ==========
 
-Every SRAM path closes with the derates: setup at SS at least +106.6 ps
-(out of the queue SRAMs), hold at FF at least +38.1 ps (into the slot table
-SRAM), and the SS hold margin against 75 ps at least +117.8 ps. The before
-table (release 1.0 layout, typical derates) is produced by the same target
-with ``SRAM_PATHS_DERATES=typical`` and is not yet entered here.
+Every SRAM path closes with the derates. Setup at SS out of the queue SRAMs
+fell from +220.2 to +106.6 ps, with the clock to output now timed at 1.50
+times the view's against 1.10; it stays the SRAMs' worst. Hold
+at FF into the SRAMs moved by a few ps either way (+38.1 ps at the slot table
+SRAM, the worst), since the hold check is unchanged, and hold out of them fell
+by 31 to 48 ps to at least +152.8 ps. The SS hold margin against 75 ps is at
+least +117.8 ps. No path needed a change of macro orientation, register
+placement or RTL.
 
+Runs: ``make sram-paths SRAM_PATHS_PNR=<build>/pnr SRAM_PATHS_THREADS=2``, with
+``SRAM_PATHS_DERATES=typical`` for 1.0, on the layout of commit 06ee62d rebuilt
+with 8 threads, and on the layout
+of commit 6b3b8f4 with 8 threads, whose partition DEF and netlist equal those
+of the release 1.1 build.
 
 What was not run
 ----------------
