@@ -21,10 +21,10 @@ dmc_channel,core_area_um2,9213.13
 dmc_channel,die_area_um2,10887
 dmc_channel,excepted_endpoints,0
 dmc_channel,exceptions,8
-dmc_channel,hold_slack_ns,0.008188
+dmc_channel,hold_slack_ns,0.008412
 dmc_channel,period_ns,1.25
 dmc_channel,power_mw,30.2149
-dmc_channel,setup_slack_ns,0.053712
+dmc_channel,setup_slack_ns,0.092833
 dmc_channel,synth_cells,29126
 dmc_channel,timed_endpoints,34582
 dmc_channel,wire_length_um,253197

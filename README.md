@@ -44,7 +44,15 @@ with an empty `build/` and 8 layout threads, gave:
   +92.8 ps against the +53.7 ps of runs/signoff.csv, further than 2% of the period. The record
   must be renewed by a `--record` run and committed before the release run is repeated;
 - `make checks`: every check passes but the power comparison (`power/heavier`, below);
-- the top's sign-off run had not ended when this text was written.
+- `cahow_dmc`: SIGNOFF FAIL on two checks (28 pass): levels, since the partition's run failed, and
+  record, where setup slack (+94.1 ps against +41.1 ps) and excepted endpoints (1,000 against 984)
+  lie beyond the record's bounds. Every other check passes, among them slack (90 items), ir,
+  electrical, drc, lvs, equiv, rtl, mutants and power (154.9 mW).
+
+The partition's record rows (setup and hold slack) were renewed by `signoff run
+signoff/dmc_channel.toml --only slack --record` on that build; the top's rows still hold the
+figures recorded at commit 41ed627. The top's rows need the same renewal (slack and exceptions),
+and then `make signoff SIGNOFF_FLAGS=--release` must run again from a clean checkout.
 
 Release 1.1 figures from that build: partition setup +92.8 ps and hold +8.4 ps in sign-off, routed
 function utilisation 53.67% (spares apart), cell area 4,666.4 um2 with the spares; flat timing
@@ -111,7 +119,8 @@ after it only for the findings of the second reading of the design, each with it
 
 ### Open items
 
-- Release 1.1 is not signed off: the record check (above) and the top's release run.
+- Release 1.1 is not signed off: the record check fails at both levels (above), and the top's
+  record rows and a clean release run are still to be done.
 - `power/heavier` of `make checks` fails on the release 1.1 layout: with every SRAM at 2.5 mW the
   commanding workload takes 111.4 mW and MBIST 112.3 mW, where release 1.0 gave 112.4 and 112.3.
   The workload's cells fell by 1.0 mW; the cause was not traced. Sign-off prices the workload with
@@ -149,8 +158,9 @@ after it only for the findings of the second reading of the design, each with it
   135 of 672 at the top).
 - The SPEF hand-off view is one file for every corner, because the kit has one set of extraction
   rules.
-- runs/signoff.csv holds the figures recorded at commit 41ed627, before the ECO stage. The
-  release run's record check found each of its figures within 2% of them.
+- runs/signoff.csv holds the top's figures recorded at commit 41ed627, before the ECO stage, and
+  the partition's slack figures of the release 1.1 layout (commit 6b3b8f4). Release 1.0's record
+  check found each of its figures within 2% of the first.
 - The 12 bench runs take 36 to 43 s in all, over the 40 s at which the sign-off command notes that
   gatesim and mutants slow down.
 
