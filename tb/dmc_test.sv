@@ -1991,9 +1991,15 @@ class dmc_test;
       table_known[slot] = 1'b0;
   endtask
 
-  task run_mbist(output logic [20:0] status);
+  // With window set, the run's span from the start instruction to the first status read is printed
+  // as the figures mbist_from_ns and mbist_to_ns: the window over which sign-off prices the MBIST load.
+  task run_mbist(output logic [20:0] status, input bit window);
     start_mbist();
+    if (window)
+      $display("FIGURE mbist_from_ns %0d", $time);
     wait_cycles(MBIST_CYCLES);
+    if (window)
+      $display("FIGURE mbist_to_ns %0d", $time);
     status = '0;
     for (int i = 0; i < 40 && !status[0]; i++)
       read_mbist_status(status);
@@ -2045,7 +2051,7 @@ class dmc_test;
     expect_idcode("tap");
 
     // clean run on every SRAM
-    run_mbist(status);
+    run_mbist(status, 1'b1);
     if (status != 21'b11)
       fail($sformatf("mbist: clean run ended with status 0x%06h", status));
     expect_alarms(32'd0, ALARM_BITS, "clean mbist");
@@ -2084,7 +2090,7 @@ class dmc_test;
     dmc_macro_fault_pkg::fault_bit = 5'd13;
     dmc_macro_fault_pkg::fault_value = 1'b1;
     dmc_macro_fault_pkg::fault_enable = 1'b1;
-    run_mbist(status);
+    run_mbist(status, 1'b0);
     if (status != {19'(1) << 16, 2'b01})
       fail($sformatf("mbist: run with a stuck slot table bit ended with status 0x%06h", status));
     wait_cycles(20);
