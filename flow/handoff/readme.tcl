@@ -34,8 +34,19 @@ puts "========================"
 puts ""
 puts "cahow_dmc is the four-channel LPDDR5 time-division scheduler, one hard block of"
 puts "239.544 x 276.21 um in ASAP7 with four copies of the channel partition dmc_channel"
+# the checkout that the views come from; the README names the commits that are signed off
+if {[catch {exec git rev-parse --short=7 HEAD} commit]} {
+  set origin "a checkout whose commit git could not read"
+} elseif {[catch {exec git status --porcelain --untracked-files=no} changes]} {
+  set origin "commit $commit, whose working tree git could not read"
+} elseif {$changes ne ""} {
+  set origin "commit $commit with uncommitted changes"
+} else {
+  set origin "commit $commit"
+}
 puts "and 19 SRAM macros. These views were written by make handoff from the routed"
-puts "build in build/pnr. The design is not signed off, as the repository's README says."
+puts "build in build/pnr, at $origin. The repository's README names the commits"
+puts "that are signed off; views of any other build are not."
 puts ""
 puts "Files"
 puts "-----"
