@@ -199,3 +199,44 @@ F5 make checks-netsim: each of the 19 planted-fault runs reads exactly its
    own fail flag
 F6 the specification gives the bound with the sign-off and comparison figures
 == ==========================================================================
+
+Results of the review of release 1.0
+------------------------------------
+
+The figures below come from the release 1.1 builds recorded in
+runs/2026-12-22-release-1.1.rst (the release build of commit 3262927, whose
+routed DEF of each level equals that of the first build of commit 6b3b8f4) and
+from the scripts named in each row, run on that layout. Release 1.1 gives
+SIGNOFF PASS at both levels with ``make checks`` passing.
+
+== ==========================================================================
+id result
+== ==========================================================================
+G1 ``make sram-paths`` on the release 1.0 layout with its 10% and on the
+   release 1.1 layout with the corner derates: every SRAM path closes on both.
+   On release 1.1 the worst setup at SS is +106.6 ps (out of the queue SRAMs,
+   +220.2 ps with the 10%) and the worst hold at FF +38.1 ps; sign-off's slack
+   check passes in every mode at both levels (72 items in the partition, 90 at
+   the top). Open: the SRAM hold check stays at the view's 50 ps, and the
+   scaled 75 ps at SS is reported (worst +117.8 ps), not constrained.
+G2 ``make west-entry``: congestion markers over the middle entry at global
+   route fell from 223 to 6; the ECO stage mends no net (11 on release 1.0);
+   the flat worst path in func and mbist is +74 ps, from ``trst_n`` to the
+   TAP's instruction register, no detoured wire (+4.9 ps to ``scan_out[32]``
+   on release 1.0). Open: 18 of the 176 west wires still leave their box on
+   the routed layout, by 16 to 29 um (scan inputs of ``u_ch0``, ``u_ch2`` and
+   ``u_ch3`` through the outer entries), where the pin plan's run on the
+   release 1.0 netlist gave none; the cause was not traced.
+G3 33 spare groups in the partition and 51 at the top, 1.00% of each level's
+   routed cell area; partition utilisation 53.67% with the function alone
+   (the spares add 0.44 points), SLVT 1.96%, 8.11% and 3.71%, and every
+   sign-off check passes at both levels in the release build. Open:
+   at the top, cells along the south spine edge lie up to 174 um from a group.
+G4 ``make signoff`` ran both proofs in the release 1.1 build, both
+   EQUIVALENT, and fails on a missing or failing verdict; ``make test`` runs
+   both. The README's Equivalence subsection says how each level is proved
+   and why sign-off's rtl check leaves points to random cycles (the SEC-DED
+   XOR trees, which two synthesis settings did not reduce,
+   runs/2026-12-22-equivalence.rst); the synthesized-netlist proof covers
+   them.
+== ==========================================================================

@@ -10,12 +10,13 @@ west edge. The ports and registers are specified in the interface
 specification and the design in the specification. These notes give what the
 SoC needs to place, supply, clock, constrain and test the block.
 
-Release 1.0 is commit 06ee62d, signed off at both levels, and the README
-lists what stays open. Figures below come from the clean build of that commit
-unless a table or paragraph names another run. Its top ends with an ECO stage
-that adds a buffer on each wire that the router detours at the mouth of the
-middle channel (11 buffers). Every figure that rests on the typical-only SRAM
-models is an estimate (see Estimates).
+Release 1.1 is commit 3262927 (tag v1.1), signed off at both levels, and the
+README lists what stays open. Figures below come from the clean build of that
+commit unless a table or paragraph names another run. Its top ends with an ECO
+stage that puts a buffer on each routed net whose extracted slew comes within
+20% of the limit; on release 1.1 it finds none (release 1.0, commit 06ee62d,
+took 11 such buffers at the mouth of the middle channel). Every figure that rests on the
+typical-only SRAM models is an estimate (see Estimates).
 
 Outline and orientation
 =======================
@@ -58,7 +59,7 @@ north ``rdbus_out_valid``, ``rdbus_out_data``           513     M5, M7          
 north ``cli4_*`` to ``cli7_*`` (4 x 111)                444     M5, M7               x 128.772 to 152.772  x 128.784 to 152.748
 south ``dfi0_*``, ``dfi1_*`` (2 x 30)                   60      ``dfi0`` M5,         x 4.16 to 90.772      x 15.612 to 90.704
                                                                 ``dfi1`` M7
-south ``rdbus_in_valid``, ``rdbus_in_data``             513     M5, M7               x 92.772 to 146.772   x 99.984 to 136.572
+south ``rdbus_in_valid``, ``rdbus_in_data``             513     M5, M7               x 92.772 to 146.772   x 93.136 to 145.808
 south ``dfi2_*``, ``dfi3_*`` (2 x 30)                   60      ``dfi2`` M5,         x 148.772 to 235.384  x 148.86 to 223.952
                                                                 ``dfi3`` M7
 west  ``scan_out[20]`` to ``[29]`` (``u_ch2``)          10      M4, M6               y 1.08 to 3.81        y 3.564 to 3.804
@@ -84,10 +85,10 @@ each partition's chains lie on the outer channel on that partition's side, south
 of the south partitions and north of the north ones. The spans are set by
 ``flow/cahow_dmc/pins.tcl`` from the partition outline and, on the west edge,
 from the placed partitions. The pin count, the layers and the range of pin
-centres in each group (all in um) were read from the DEF of commit 893dd89, and
-read again, unchanged, from the routed database of the clean build of commit
-06ee62d. The west rows were read from the routed database of the run in the
-West pin plan record.
+centres in each group (all in um) were read from the routed DEF of the clean
+build of commit 3262927; only the ``rdbus_in`` group's centres differ from
+release 1.0 (x 99.984 to 136.572 there), and the west rows are those of the run
+in the West pin plan record.
 
 Power
 =====
@@ -143,29 +144,30 @@ sign-off load, shared between the partitions and the top as derived in the
 specification (Routing layers and power), and the SoC's own budget ends at the
 bumps. The currents below are power / 0.7 V, at the typical corner, from the
 whole sign-off runs and the power comparison of ``make checks`` on the clean
-build of commit 06ee62d (``runs/excerpts/cahow_dmc_signoff_release.txt`` and
-``runs/excerpts/dmc_channel_signoff_release.txt``).
+build of commit 3262927 (``runs/excerpts/cahow_dmc_signoff_1.1_release.txt``
+and ``runs/excerpts/dmc_channel_signoff_1.1_release.txt``).
 
-==================================================== ======== ========
-load                                                 power    current
-==================================================== ======== ========
-the whole block, sign-off power of ``test=workload`` 155.3 mW 221.8 mA
-one partition, within the above                      30.21 mW 43.2 mA
-the top's own cells, within the above                15.8 mW  22.5 mA
-the top's three SRAMs, within the above              18.7 mW  26.6 mA
-four channels commanding every cycle                 112.4 mW 160.6 mA
-all 19 SRAMs in MBIST                                112.3 mW 160.4 mA
-==================================================== ======== ========
+=================================================== ======== ========
+load                                                power    current
+=================================================== ======== ========
+the whole block, sign-off power of ``test=mbist``   157.3 mW 224.6 mA
+one partition, within the above                     30.60 mW 43.7 mA
+the top's own cells, within the above               16.2 mW  23.1 mA
+the top's three SRAMs, within the above             18.7 mW  26.7 mA
+four channels commanding every cycle                111.4 mW 159.1 mA
+all 19 SRAMs in MBIST                               112.3 mW 160.4 mA
+=================================================== ======== ========
 
-The sign-off power counts each SRAM at its Liberty power in the workload plus
-2.5 mW, where the power comparison of the two loads counts exactly 2.5 mW for
-each of the 19 SRAMs. The sign-off figure is therefore the larger, and bounds
-both loads. The two loads differ by 0.1 mW, because both count the same 2.5 mW
-for every SRAM while the workload enables the queue SRAMs in only 2 to 4% of its
-cycles.
+Sign-off prices the heavier of the two loads, which on release 1.1 is MBIST
+(the specification, Routing layers and power): the first, clean MBIST run of
+``test=mbist``, over 2,599 cycles of ``clk``. It counts each SRAM at its Liberty
+power in that run plus 2.5 mW, where the power comparison of the two loads
+counts exactly 2.5 mW for each of the 19 SRAMs. The sign-off figure is therefore
+the larger, and bounds both loads. Release 1.0 priced the commanding workload,
+at 155.3 mW, when it was the heavier by 0.1 mW.
 
 The sign-off command measured a static drop of 0.377% in the partition and of
-1.20% on ``VDD`` and 1.275% on ``VSS`` in the top, against 0.7% and 1.7%, on the
+1.22% on ``VDD`` and 1.29% on ``VSS`` in the top, against 0.7% and 1.7%, on the
 same build.
 
 Clocks
@@ -191,25 +193,25 @@ delay below.
 ======== ================================= ========= ================= ========= =================
 clock    registers                         SS mean   SS range          FF mean   FF range
 ======== ================================= ========= ================= ========= =================
-``clk``  all 22,135, top and partitions    387.4 ps  367.1 to 403.5 ps 213.9 ps  201.4 to 230.3 ps
-``clk``  7,551 of the top                  393.4 ps  381.7 to 402.6 ps 213.5 ps  206.6 to 222.8 ps
-``pclk`` all 86                            142.7 ps  141.3 to 143.6 ps 78.8 ps   77.4 to 79.9 ps
-``tck``  all 50 on the rising edge         143.3 ps  143.0 to 143.9 ps 82.9 ps   82.4 to 83.4 ps
+``clk``  all 22,135, top and partitions    389.9 ps  372.3 to 417.1 ps 215.6 ps  204.9 to 232.2 ps
+``clk``  7,551 of the top                  396.6 ps  384.5 to 417.1 ps 216.7 ps  209.2 to 232.2 ps
+``pclk`` all 86                            137.4 ps  136.4 to 138.5 ps 71.1 ps   70.0 to 72.5 ps
+``tck``  all 50 on the rising edge         173.9 ps  173.5 to 174.5 ps 97.3 ps   96.8 to 97.7 ps
 ======== ================================= ========= ================= ========= =================
 
 =================== =============== ========= ================= =================
 ports               clock           registers SS range          FF range
 =================== =============== ========= ================= =================
-``cliN_*``          ``clk``         881       381.7 to 401.7 ps 206.6 to 221.5 ps
-``dfiC_*``          ``clk``         132       378.0 to 394.4 ps 206.1 to 218.9 ps
-``rdbus_in_*``      ``clk``         513       390.2 to 393.5 ps 210.9 to 214.4 ps
-``rdbus_out_*``     ``clk``         513       383.6 to 396.1 ps 208.0 to 215.8 ps
-``alarm_*``         ``clk``         3         393.6 to 396.4 ps 214.4 to 215.4 ps
-``scan_in``         ``clk``         40        383.6 to 401.6 ps 207.4 to 221.6 ps
-``scan_out``        ``clk``         40        379.0 to 398.1 ps 207.9 to 224.0 ps
-``apb_*``           ``pclk``        80        141.3 to 143.6 ps 77.4 to 79.9 ps
-``tms``, ``tdi``    ``tck``         9         143.0 to 143.5 ps 82.5 to 82.9 ps
-``tdo``, ``tdo_en`` ``tck`` falling 2         161.8 to 161.9 ps 88.2 to 88.2 ps
+``cliN_*``          ``clk``         881       384.5 to 402.0 ps 210.2 to 224.8 ps
+``dfiC_*``          ``clk``         132       379.3 to 395.7 ps 206.4 to 220.7 ps
+``rdbus_in_*``      ``clk``         513       391.4 to 402.1 ps 212.2 to 223.7 ps
+``rdbus_out_*``     ``clk``         513       389.7 to 396.8 ps 209.2 to 214.1 ps
+``alarm_*``         ``clk``         3         396.7 to 396.7 ps 217.4 to 217.4 ps
+``scan_in``         ``clk``         40        385.9 to 416.3 ps 211.8 to 227.6 ps
+``scan_out``        ``clk``         40        373.6 to 388.9 ps 205.8 to 217.6 ps
+``apb_*``           ``pclk``        80        136.4 to 138.5 ps 70.0 to 72.5 ps
+``tms``, ``tdi``    ``tck``         9         173.6 to 174.5 ps 96.9 to 97.7 ps
+``tdo``, ``tdo_en`` ``tck`` falling 2         190.9 to 191.1 ps 98.3 to 98.4 ps
 =================== =============== ========= ================= =================
 
 The insertion delay is the clock arrival at the register clock pins, from the
@@ -220,17 +222,18 @@ first registers reached from a port through its buffers and logic, inside the
 partitions as well (the timing fan-out of an input and the fan-in of an
 output). ``tdo`` and ``tdo_en`` are launched on the falling edge of ``tck``,
 so their figure counts from that edge. The figures come from
-``make clock-figures`` (``doc/clock_figures.tcl``) on the clean build of commit
-06ee62d, which runs one OpenSTA session per corner on the routed netlists,
+``make clock-figures`` (``doc/clock_figures.tcl``) on the record build of
+commit 6baee26, whose routed DEF of each level equals that of the release
+build of commit 3262927. It runs one OpenSTA session per corner on the routed netlists,
 flat with the routed partition netlist in all four places, the extracted
 parasitics of both levels and the func constraints, loaded as the flat timing
 check of ``make checks`` loads them.
 
 The core skew across the hierarchy is the spread of ``clk`` over all its
-registers, the range of the first row. It is 36.4 ps at SS and 28.9 ps at FF,
+registers, the range of the first row. It is 44.8 ps at SS and 27.3 ps at FF,
 against the specification's limit of 100 ps. The flat timing check of
 ``make checks`` measures the same spread on the same build and reports it in
-ns, as 0.036 at SS and 0.029 at FF.
+ns, as 0.045 at SS and 0.027 at FF.
 
 Resets
 ======
@@ -433,10 +436,9 @@ bit 2 + 4 c + k being ``u_ch``\ c/``g_queue[k].u_queue_ram.u_ram``, bit 18 the
 slot table and bits 19 and 20 the two tracker SRAMs. The generator reads the
 instruction codes and register lengths from the RTL and fails when any SRAM
 behind a flag is missing from the routed netlists. The netlist MBIST check of
-``make checks`` replays this file on the routed netlists. Its last run, on the
-routed netlists of an earlier top built on commit 49dde0f with uncommitted RTL
-changes, passed the clean run and showed each of the 19 fail flags failing
-with a fault planted in its SRAM. It has not been run on the clean build.
+``make checks`` replays this file on the routed netlists. On the clean build
+of commit 3262927 the clean run passed and each of the 19 fail flags failed,
+alone, with a fault planted in its SRAM.
 
 Views
 =====
