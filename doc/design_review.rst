@@ -225,8 +225,10 @@ G2 ``make west-entry``: congestion markers over the middle entry at global
    TAP's instruction register, no detoured wire (+4.9 ps to ``scan_out[32]``
    on release 1.0). Open: 18 of the 176 west wires still leave their box on
    the routed layout, by 16 to 29 um (scan inputs of ``u_ch0``, ``u_ch2`` and
-   ``u_ch3`` through the outer entries), where the pin plan's run on the
-   release 1.0 netlist gave none; the cause was not traced.
+   ``u_ch3``). Each still drives a chain of repair buffers, put in ahead of
+   scan stitching toward the partition's scan input, whose last buffer now
+   drives nothing (45 at the top); the wire to it is the detour. Stitching
+   should remove such chains.
 G3 33 spare groups in the partition and 51 at the top, 1.00% of each level's
    routed cell area; partition utilisation 53.67% with the function alone
    (the spares add 0.44 points), SLVT 1.96%, 8.11% and 3.71%, and every
