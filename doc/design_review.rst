@@ -204,8 +204,8 @@ Results of the review of release 1.0
 ------------------------------------
 
 The figures below come from the release 1.1 builds recorded in
-runs/2026-12-22-release-1.1.rst (the release build of commit 3262927, whose
-routed DEF of each level equals that of the first build of commit 6b3b8f4) and
+runs/2026-12-22-release-1.1.rst (the release build of commit d8615d7, whose routed
+pictures and flow figures equal those of the first build of commit 6b3b8f4) and
 from the scripts named in each row, run on that layout. Release 1.1 gives
 SIGNOFF PASS at both levels with ``make checks`` passing.
 

@@ -10,7 +10,7 @@ west edge. The ports and registers are specified in the interface
 specification and the design in the specification. These notes give what the
 SoC needs to place, supply, clock, constrain and test the block.
 
-Release 1.1 is commit 3262927 (tag v1.1), signed off at both levels, and the
+Release 1.1 is commit d8615d7 (tag v1.1), signed off at both levels, and the
 README lists what stays open. Figures below come from the clean build of that
 commit unless a table or paragraph names another run. Its top ends with an ECO
 stage that puts a buffer on each routed net whose extracted slew comes within
@@ -86,7 +86,7 @@ of the south partitions and north of the north ones. The spans are set by
 ``flow/cahow_dmc/pins.tcl`` from the partition outline and, on the west edge,
 from the placed partitions. The pin count, the layers and the range of pin
 centres in each group (all in um) were read from the routed DEF of the clean
-build of commit 3262927; only the ``rdbus_in`` group's centres differ from
+build of commit d8615d7; only the ``rdbus_in`` group's centres differ from
 release 1.0 (x 99.984 to 136.572 there), and the west rows are those of the run
 in the West pin plan record.
 
@@ -144,7 +144,7 @@ sign-off load, shared between the partitions and the top as derived in the
 specification (Routing layers and power), and the SoC's own budget ends at the
 bumps. The currents below are power / 0.7 V, at the typical corner, from the
 whole sign-off runs and the power comparison of ``make checks`` on the clean
-build of commit 3262927 (``runs/excerpts/cahow_dmc_signoff_1.1_release.txt``
+build of commit d8615d7 (``runs/excerpts/cahow_dmc_signoff_1.1_release.txt``
 and ``runs/excerpts/dmc_channel_signoff_1.1_release.txt``).
 
 =================================================== ======== ========
@@ -224,7 +224,7 @@ output). ``tdo`` and ``tdo_en`` are launched on the falling edge of ``tck``,
 so their figure counts from that edge. The figures come from
 ``make clock-figures`` (``doc/clock_figures.tcl``) on the record build of
 commit 6baee26, whose routed DEF of each level equals that of the release
-build of commit 3262927. It runs one OpenSTA session per corner on the routed netlists,
+build of commit d8615d7. It runs one OpenSTA session per corner on the routed netlists,
 flat with the routed partition netlist in all four places, the extracted
 parasitics of both levels and the func constraints, loaded as the flat timing
 check of ``make checks`` loads them.
@@ -437,7 +437,7 @@ slot table and bits 19 and 20 the two tracker SRAMs. The generator reads the
 instruction codes and register lengths from the RTL and fails when any SRAM
 behind a flag is missing from the routed netlists. The netlist MBIST check of
 ``make checks`` replays this file on the routed netlists. On the clean build
-of commit 3262927 the clean run passed and each of the 19 fail flags failed,
+of commit d8615d7 the clean run passed and each of the 19 fail flags failed,
 alone, with a fault planted in its SRAM.
 
 Views

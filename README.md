@@ -9,83 +9,74 @@ top `cahow_dmc`, whose spine holds client ingress and steering, the slot table, 
 tracking, APB registers, graded alarms, the MBIST controller, the TAP and the 512-bit read-return
 bus.
 
-![Routed top level](doc/images/cahow_dmc_routed.png)
+![Routed top level, release 1.1](doc/images/cahow_dmc_routed_1.1.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), the hand-off in [doc/integration.rst](doc/integration.rst)
 and the review table in [doc/design_review.rst](doc/design_review.rst). The routed partition is
-pictured in [doc/images/dmc_channel_routed.png](doc/images/dmc_channel_routed.png).
+pictured in [doc/images/dmc_channel_routed_1.1.png](doc/images/dmc_channel_routed_1.1.png).
 
 ## Status
 
-Both levels are signed off. `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit
-06ee62d (empty `build/`) built both levels to GDS, the top with its ECO stage, ran the sign-off
-command with its release bars on each and ran `make checks`, in 1 h 35 min
-([record](runs/2026-12-22-release.rst), [partition excerpt](runs/excerpts/dmc_channel_signoff_release.txt),
-[top excerpt](runs/excerpts/cahow_dmc_signoff_release.txt)):
+Release 1.1 is signed off at both levels. `make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout of commit d8615d7 (tag v1.1), with an empty `build/` and 8 layout threads, proved both
+levels' synthesized netlists equal to the RTL, built both levels to GDS, the top with its ECO
+stage, ran the sign-off command with its release bars on each and ran `make checks`, in 1 h 26 min
+([record](runs/2026-12-22-release-1.1.rst),
+[partition excerpt](runs/excerpts/dmc_channel_signoff_1.1_release.txt),
+[top excerpt](runs/excerpts/cahow_dmc_signoff_1.1_release.txt),
+[own checks](runs/excerpts/checks_1.1_release.txt)):
 
-- `dmc_channel` gives SIGNOFF PASS (29 checks).
-- `cahow_dmc` gives SIGNOFF PASS (30 checks).
-- `make checks` passes.
-- Nothing stands in [signoff/pending](signoff/pending).
+- both equivalence proofs are EQUIVALENT;
+- `dmc_channel` gives SIGNOFF PASS (29 checks);
+- `cahow_dmc` gives SIGNOFF PASS (30 checks);
+- `make checks` passes;
+- nothing stands in [signoff/pending](signoff/pending);
+- `make handoff` on that build built every view and passed every hand-off check in 8 minutes:
+  the LEF's 2,210 signal pins match the routed layout, the 12 SDC files read cleanly, and the
+  Liberty models give the routed block's port timing within 4.9 ps at SS, 5.1 ps at TT and 4.2 ps
+  at FF (tolerance 10 ps) ([excerpt](runs/excerpts/handoff_1.1_release.txt)).
 
-Figures come from that build unless the last column names another run.
+The same release run on commit 3262927 had passed in the same way, with the same layout and
+figures, but the README of its hand-off views still called the design not signed off; commit
+d8615d7 changes only that generator.
 
-### Release 1.1 (not yet signed off)
-
-Commit 6b3b8f4 carries the fixes of the review of release 1.0 (G1 to G4 in
+Release 1.1 carries the fixes of the review of release 1.0 (G1 to G4 in
 [doc/design_review.rst](doc/design_review.rst)): SRAM derates from the kit's corner scaling, the
 west pin plan over three channels, spare cell groups at both levels and the equivalence proofs of
-both levels in `make signoff`. `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of it,
-with an empty `build/` and 8 layout threads, gave:
-
-- both equivalence proofs EQUIVALENT;
-- `dmc_channel`: SIGNOFF FAIL on the record check alone (28 checks pass): its setup slack is
-  +92.8 ps against the +53.7 ps of runs/signoff.csv, further than 2% of the period. The record
-  must be renewed by a `--record` run and committed before the release run is repeated;
-- `make checks`: every check passes but the power comparison (`power/heavier`, below);
-- `cahow_dmc`: SIGNOFF FAIL on two checks (28 pass): levels, since the partition's run failed, and
-  record, where setup slack (+94.1 ps against +41.1 ps) and excepted endpoints (1,000 against 984)
-  lie beyond the record's bounds. Every other check passes, among them slack (90 items), ir,
-  electrical, drc, lvs, equiv, rtl, mutants and power (154.9 mW).
-
-The partition's record rows (setup and hold slack) were renewed by `signoff run
-signoff/dmc_channel.toml --only slack --record` on that build; the top's rows still hold the
-figures recorded at commit 41ed627. The top's rows need the same renewal (slack and exceptions),
-and then `make signoff SIGNOFF_FLAGS=--release` must run again from a clean checkout.
-
-Release 1.1 figures from that build: partition setup +92.8 ps and hold +8.4 ps in sign-off, routed
-function utilisation 53.67% (spares apart), cell area 4,666.4 um2 with the spares; flat timing
-+74 ps setup in func and mbist (from `trst_n` to the TAP's instruction register, no detoured
-wire), +894 ps in shift and capture, +9 ps hold in every mode; core skew 45 ps at SS and 27 ps at
-FF; SLVT 1.96% partition, 8.11% top, 3.71% whole; 40 chains of 554 to 556 with 45 lockup
-latches, scan wires 5.20% of the top's wirelength; the ECO stage mends no net. The status table
-below still gives release 1.0's figures.
+both levels in `make signoff`. Its sign-off power is priced at the MBIST load, which the power
+comparison now finds the heavier (below). Figures come from the release 1.1 build unless the last
+column names another run; [runs/2026-12-22-release-1.1.rst](runs/2026-12-22-release-1.1.rst)
+sets them beside release 1.0's, and the routed pictures are
+[doc/images/cahow_dmc_routed_1.1.png](doc/images/cahow_dmc_routed_1.1.png) and
+[doc/images/dmc_channel_routed_1.1.png](doc/images/dmc_channel_routed_1.1.png).
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup | 1.25 ns at SS | partition +53.7 ps, top +45.1 ps in all modes; flat across the hierarchy +4.9 ps in func and mbist, +906 ps in shift and capture | whole runs, `checks-timing` |
-| hold | FF, every mode | partition +8.2 ps, top +9.0 ps; flat +10 ps in every mode | whole runs, `checks-timing` |
+| core clock, setup | 1.25 ns at SS | partition +92.8 ps, top +94.1 ps in all modes; flat across the hierarchy +74 ps in func and mbist (from `trst_n` to the TAP's instruction register), +894 ps in shift and capture | whole runs, `checks-timing` |
+| hold | FF, every mode | partition +8.4 ps, top +8.1 ps; flat +9 ps in every mode | whole runs, `checks-timing` |
 | all four modes at SS and FF (and TT) | closed | slack passes at both levels: 72 items in the partition, 90 at the top | whole runs |
-| core skew across the hierarchy | 100 ps | 36 ps at SS, 29 ps at FF over all core registers of both levels | `checks-timing` |
-| partition utilisation | 54% | 53.79% routed | `checks-timing` |
-| channels | at most 12 um | 12.0 um | floorplan check |
-| SLVT share | at most 35% | partition 2.52%, top 7.95%, whole design 4.06% of logic instances | `checks-timing` |
-| scan | 40 chains within 2%, lockups at every crossing, scan wires at most 6% | 40 chains of 554 to 556 (0.36%), 43 lockup latches, scan wires 5.71% of the top's and 2.71% of the partition's wirelength | `checks-scan` |
+| SRAM paths with the corner derates | closed | every path into and out of an SRAM closes: setup at SS +106.6 ps or more, hold at FF +38.1 ps or more | `make sram-paths` on the layout of commit 6b3b8f4 ([record](runs/2026-12-22-sram-derates.rst)) |
+| core skew across the hierarchy | 100 ps | 45 ps at SS, 27 ps at FF over all core registers of both levels | `checks-timing` |
+| partition utilisation | 54% | 53.67% routed, the function's cells alone; the spare cells add 0.44 points | `checks-timing` |
+| channels | at most 12 um | 11.95 um, the middle channel; the outer ones 10.9 um | the routed DEF's partition placements |
+| SLVT share | at most 35% | partition 1.96%, top 8.11%, whole design 3.71% of logic instances | `checks-timing` |
+| scan | 40 chains within 2%, lockups at every crossing, scan wires at most 6% | 40 chains of 554 to 556 (0.36%), 45 lockup latches, scan wires 5.20% of the top's and 2.84% of the partition's wirelength | `checks-scan` |
 | shift through all chains | passes on routed netlists | 40 of 40 chains shift, reading the handed-off chain definitions | `checks-scan` |
 | MBIST through the TAP | March C- on 19 SRAMs, routed netlists | the handed-off BIST sequence passes clean; a planted fault in each of the 19 SRAMs fails exactly its own flag | `checks-netsim` |
 | no control output unknown after reset | four-state simulation | 0 unknown bits on the RTL and on the routed netlists | `checks-netsim` |
-| static IR drop | 0.7% partition, 1.7% top | partition 0.377%; top 1.20% on VDD and 1.275% on VSS, from one 50 um bump array with VDD and VSS alternating | whole runs |
-| sign-off load | heavier of MBIST and commanding | sign-off's run is the commanding workload with 2.5 mW added to every SRAM's Liberty power (155.3 mW), which bounds both loads: with each SRAM at 2.5 mW in place of its Liberty power the workload takes 112.4 mW and MBIST 112.3 mW | top run, `checks-timing` |
-| electrical | slew, capacitance, fanout | pass at both levels; the top's worst slew is 0.230 ns at SS against 0.32 ns | whole runs |
-| DRC, LVS, equivalence | clean | pass at both levels; the top's drc finds no marker outside the deck's stock classes on 135 of 672 windows | whole runs |
+| static IR drop | 0.7% partition, 1.7% top | partition 0.377%; top 1.22% on VDD and 1.29% on VSS, from one 50 um bump array with VDD and VSS alternating | whole runs |
+| sign-off load | heavier of MBIST and commanding | with each SRAM at 2.5 mW in place of its Liberty power, MBIST takes 112.3 mW and the commanding workload 111.4 mW, so sign-off prices the first clean MBIST run of test=mbist, with 2.5 mW added to every SRAM's Liberty power (157.3 mW at the top, 30.60 mW in a partition) | whole runs, `checks-timing` |
+| electrical | slew, capacitance, fanout | pass at both levels; the worst slew at SS is 0.253 ns in the partition and 0.104 ns at the top, against 0.32 ns | whole runs |
+| DRC, LVS, equivalence | clean | pass at both levels; the top's drc finds no marker outside the deck's stock classes on 135 of 672 windows; both synthesized netlists EQUIVALENT to the RTL | whole runs, `make signoff` |
+| spare cells | about 1% of the standard-cell area | 33 groups in the partition and 51 at the top, 1.00% of each level's routed cell area | specification, "Spare cells" |
 | idle latency | at most 8 cycles | 6 | `FIGURE idle_latency_cycles`, test=latency |
 | throughput | at least 1000 per 1000 cycles | 1000 | `FIGURE accept_per_kcycle`, test=workload |
 | coverage | 90% of lines and branches | partition 100% and 99.0%; top 99.0% and 98.2% | whole runs |
-| mutants | 26 of 30 and 14 of 20 | partition 28 and 16; top 28 and 16; with the tests added after the release, partition 29 and 17, top 30 and 18 | whole runs; `--only` runs at commit 381ed2c ([record](runs/2026-12-22-after-release.rst)) |
+| mutants | 26 of 30 and 14 of 20 | partition 28 and 17 (2 and 2 more proved equivalent); top 30 and 18 | whole runs |
 | outline | 66,165 um2 top, 10,888 um2 partition | 239.544 x 276.21 um (66,164 um2); 90.612 x 120.15 um (10,887 um2) | whole runs (goals) |
-| partition instances | about 25,000 | 29,126 after synthesis, `HEAD_ENTRIES` = 3 | sign-off figures |
-| top's own instances | about 17,000 | 28,609 after synthesis (per-channel ingress entries and tracker valid flops) | sign-off figures |
+| partition instances | about 25,000 | 29,010 after synthesis, `HEAD_ENTRIES` = 3 | sign-off figures |
+| top's own instances | about 17,000 | 28,543 after synthesis (per-channel ingress entries and tracker valid flops) | sign-off figures |
 
 ### Equivalence
 
@@ -119,18 +110,20 @@ after it only for the findings of the second reading of the design, each with it
 
 ### Open items
 
-- Release 1.1 is not signed off: the record check fails at both levels (above), and the top's
-  record rows and a clean release run are still to be done.
-- `power/heavier` of `make checks` fails on the release 1.1 layout: with every SRAM at 2.5 mW the
-  commanding workload takes 111.4 mW and MBIST 112.3 mW, where release 1.0 gave 112.4 and 112.3.
-  The workload's cells fell by 1.0 mW; the cause was not traced. Sign-off prices the workload with
-  2.5 mW added to each SRAM's Liberty power (155.3 mW at release 1.0), which still lies above both
-  loads, but the architecture asks for the heavier load and the check stays failing.
+- The two power loads lie within 1% of each other (MBIST 112.3 mW, commanding workload 111.4 mW,
+  each SRAM at 2.5 mW). From release 1.0 to 1.1 the workload's cells fell by 1.0 mW and the loads
+  swapped; the cause of the fall was not traced. Sign-off now prices MBIST. A later layout may swap
+  them again, and `power/heavier` then fails until sign-off's `[power]` run follows.
 - On the release 1.1 layout 18 of the 176 west ports' wires leave their box by 16 to 29 um
-  (`make west-entry WEST_ENTRY_STAGE=6_final`): scan inputs of `u_ch0`, `u_ch2` and `u_ch3`
-  through the south and north entries. The run of the pin plan on the release 1.0 netlist gave
-  none, and the cause on the new layout was not traced. The ECO stage mends no west net, and the
-  middle entry's congestion markers at global route are 6 (223 at release 1.0).
+  (`make west-entry WEST_ENTRY_STAGE=6_final`): scan inputs of `u_ch0`, `u_ch2` and `u_ch3`. The
+  cause was traced on the routed database: each of them still drives a chain of buffers from the
+  flow's timing repair ahead of scan stitching, toward the partition's scan input that the port fed
+  before stitching took that input from the chain's top segment. The chain's last buffer drives
+  nothing (45 such buffers at the top, none in the partition), and the wire to it is the detour.
+  The logic is unaffected, but the dead buffers cost area, wire and load on the scan inputs;
+  stitching should remove them, which is a layout change for the next revision. The ECO stage
+  mends no west net, and the middle entry's congestion markers at global route are 6 (223 at
+  release 1.0).
 - The SRAM hold check stays at the view's 50 ps. At SS the scaled 75 ps is reported by
   `make sram-paths` (worst +117.8 ps on release 1.1) and is not constrained.
 - CI's equivalence proof covers the synthesized netlist, not the last netlist of CI's flow
@@ -153,20 +146,20 @@ after it only for the findings of the second reading of the design, each with it
   cycle the specification does not fix). Partition mutant 1 is set aside by the sign-off command's
   own rule when its analysis finishes; on a loaded machine it does not finish, and the partition
   then reads 28 of 30.
-- The hold margins are thin: +8.2 ps in the partition and +9.0 ps at the top.
+- The hold margins are thin: +8.4 ps in the partition and +8.1 ps at the top (release 1.1).
 - The drc check of the sign-off command samples windows of the die (36 of 130 in the partition,
   135 of 672 at the top).
 - The SPEF hand-off view is one file for every corner, because the kit has one set of extraction
   rules.
-- runs/signoff.csv holds the top's figures recorded at commit 41ed627, before the ECO stage, and
-  the partition's slack figures of the release 1.1 layout (commit 6b3b8f4). Release 1.0's record
-  check found each of its figures within 2% of the first.
+- runs/signoff.csv holds the figures that `make signoff SIGNOFF_FLAGS=--record` wrote at commit
+  6baee26 on the release 1.1 layout; the release run's record check found every figure within its
+  bounds at both levels.
 - The 12 bench runs take 36 to 43 s in all, over the 40 s at which the sign-off command notes that
   gatesim and mutants slow down.
 
 ## Release 1.0
 
-Release 1.0 is commit 06ee62d. From a clean checkout of it:
+Release 1.0 is commit 06ee62d (tag v1.0). From a clean checkout of it:
 
 | run | result |
 |---|---|
@@ -175,7 +168,14 @@ Release 1.0 is commit 06ee62d. From a clean checkout of it:
 
 Closed at the release are every limit of the specification at both levels, the review findings
 F1 to F6 ([doc/design_review.rst](doc/design_review.rst)) and the hand-off views with the
-integration notes. What stays open is listed above.
+integration notes. Release 1.1 keeps its targets and locked limits and changes the items of the
+review of release 1.0 (above).
+
+Release 1.0 stays buildable from its tag: `make all PNR_THREADS=8` from a clean checkout of v1.0
+with an empty `build/` built both levels to GDS in 12 minutes on the current tools, and the
+flow's routed reports gave release 1.0's figures (partition setup +35.7 ps and hold +8.0 ps, top
++4.8 ps and +9.6 ps, as in [runs/](runs/README.rst)). The sign-off command was not run again on
+that build.
 
 ### After the release
 
@@ -207,7 +207,7 @@ Debian's `rumur`. `build/` is a plain folder or a link to a cache folder.
 | `make route-dmc_channel`, `make route-cahow_dmc` | a level from placement to GDS, with the partition's timing views and the top's ECO stage |
 | `make checks` | the project's own checks on the routed levels: chains, shift simulation, netlist MBIST with a planted fault in each SRAM, the four-state reset check, flat timing and skew, utilisation, SLVT share and the power comparison |
 | `make checks-selftest` | each of those checks on its bad inputs, passing only where the check fails |
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off command on each and `make checks` (1 h 35 min from an empty build at commit 06ee62d); `SIGNOFF_FLAGS=--record` after a change that moves the main figures |
+| `make signoff` | every level from a clean checkout to GDS, then the sign-off command on each and `make checks` (1 h 26 min from an empty build at commit d8615d7); `SIGNOFF_FLAGS=--record` after a change that moves the main figures |
 | `make handoff` | the hand-off views of the routed build in `build/handoff/`: merged GDS, LEF, Liberty at three corners, netlists with and without supply pins, SPEF, SDC by mode and corner, chain definitions and the BIST access sequence, with their checks (`make handoff-selftest` for the checks' bad inputs) |
 | `make unit-counts` | the specification's table of instances by unit, from the synthesized netlists |
 | `make clock-figures` | the insertion delay tables of the integration notes, from the routed netlists of both levels, one flat timing session a corner (`CLOCK_FIGURES_PNR` names another build's `pnr` folder) |
