@@ -236,9 +236,8 @@ G3 33 spare groups in the partition and 51 at the top, 1.00% of each level's
    at the top, cells along the south spine edge lie up to 174 um from a group.
 G4 ``make signoff`` ran both proofs in the release 1.1 build, both
    EQUIVALENT, and fails on a missing or failing verdict; ``make test`` runs
-   both. The README's Equivalence subsection says how each level is proved
-   and why sign-off's rtl check leaves points to random cycles (the SEC-DED
-   XOR trees, which two synthesis settings did not reduce,
-   runs/2026-12-22-equivalence.rst); the synthesized-netlist proof covers
-   them.
+   both. The README says how each level is proved, and
+   runs/2026-12-22-equivalence.rst why sign-off's rtl check leaves points to
+   random cycles (the SEC-DED XOR trees, which two synthesis settings did not
+   reduce); the synthesized-netlist proof covers them.
 == ==========================================================================

@@ -2,10 +2,12 @@ Tests after the release
 =======================
 
 The commits after the release (06ee62d) change the testbench, the queue SRAM's
-simulation model and the interface specification, and leave the RTL,
-constraints and flow unchanged. They were judged first by ``signoff run
---only`` runs at both levels and by the netlist checks on the release layout,
-and then by a whole run (last section).
+simulation model (a read-side fault hook, off unless the testbench sets it)
+and the interface specification, and add the clock figures generator
+(``make clock-figures``). They leave the RTL, constraints and flow unchanged.
+They were judged first by ``signoff run --only`` runs at both levels and by
+the netlist checks on the release layout, and then by a whole run (last
+section).
 
 Mutant survivors
 ----------------
@@ -54,8 +56,9 @@ later::
 
     error: lone requests: request 0 sampled at edge ... returned its credit in cycle c + 4, expected c + 3
 
-The RTL agrees with the specification's pipeline (grant and credit in the
-steering register at edge 2, then the credit count register) and with the
+The text had also let one client use every cycle of a channel with its two
+credits. The RTL agrees with the specification's pipeline (grant and credit in
+the steering register at edge 2, then the credit count register) and with the
 throughput goal, which offers each channel requests from two clients. The
 interface text was corrected, and the check now holds the corrected cycle.
 With ``queue_credit_stuck.patch`` applied, test=credits still fails
@@ -72,10 +75,10 @@ Whole run at commit f15105b
 ---------------------------
 
 ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit
-f15105b took 1 h 28 min, beside a CI dry run. Both levels give SIGNOFF PASS
-(29 and 30 checks) and ``make checks`` passes. The routed DEF and netlists of
-both levels are byte for byte those of the release build, and the sign-off
-figures equal the release run's. Mutants read 28 of 30 and 17 of 20 in the
+f15105b took 1 h 28 min, beside a CI dry run that took 19 minutes. Both levels
+give SIGNOFF PASS (29 and 30 checks) and ``make checks`` passes. The routed DEF
+and netlists of both levels are byte for byte those of the release build, and
+the sign-off figures equal the release run's. Mutants read 28 of 30 and 17 of 20 in the
 partition, with mutant 1 a survivor under that load, and 30 of 30 and 18 of 20
 at the top. Excerpts: runs/excerpts/dmc_channel_signoff_f15105b.txt and
 runs/excerpts/cahow_dmc_signoff_f15105b.txt.

@@ -93,3 +93,18 @@ The rtl check was not run with either setting at the top, nor on routed
 netlists, and no whole ``make signoff`` or ``make test`` has run with the
 checker at both levels. The checker's time-out (one hour) was not reached in
 any run.
+
+In ``make signoff``
+-------------------
+
+Each level's RTL is proved equal to its final netlist in two steps, both part
+of ``make signoff``. The equivalence checker proves the synthesized netlist
+equal to the RTL (``make eq-dmc_channel``, ``make eq-cahow_dmc``), and the
+sign-off command's equiv check proves the final netlist equal to the
+synthesized one. The first step proves every point that the rtl check leaves
+to random cycles, so nothing of the RTL-to-netlist equality rests on random
+cycles alone. ``make test`` runs both proofs too. The release 1.1 build ran
+them at both levels (runs/2026-12-22-release-1.1.rst).
+
+With scan enable held low, the proofs say nothing of shift. The chains are
+exercised by the shift simulation of ``make checks`` on the routed netlists.

@@ -1,6 +1,16 @@
 Release 1.1 build
 =================
 
+Release 1.1 carries the fixes of the review of release 1.0 (G1 to G4 in
+doc/design_review.rst): SRAM derates from the kit's corner scaling, the west
+pin plan over three channels, spare cell groups at both levels and the
+equivalence proofs of both levels in ``make signoff``. It keeps the targets and
+locked limits of release 1.0. Its sign-off power is priced at the MBIST load,
+which the power comparison of ``make checks`` finds the heavier (112.3 mW
+against 111.4 mW for the commanding workload, each SRAM at 2.5 mW). From
+release 1.0 to 1.1 the workload's cells fell by 1.0 mW and the two loads
+swapped. The cause of the fall was not traced.
+
 Release builds (commits 3262927 and d8615d7, tag v1.1 on d8615d7)
 ------------------------------------------------------------------
 
@@ -53,6 +63,11 @@ routed DEF of each level equals that of the build of commit 3262927. v1.1 tags
 commit d8615d7. ``make handoff`` on that build took 8 minutes and passed every
 check with the figures above, and its README.txt names commit d8615d7
 (runs/excerpts/handoff_1.1_release.txt).
+
+``make signoff`` proves both levels' synthesized netlists equal to the RTL
+ahead of the layout (runs/2026-12-22-equivalence.rst). In the release 1.1
+build both proofs gave EQUIVALENT, each in under a minute, and the final gate
+of ``make signoff`` fails on a missing or failing verdict.
 
 Release 1.0 (clean build of commit 06ee62d, runs/2026-12-22-release.rst)
 against release 1.1 (this build), for every target figure:
@@ -114,6 +129,22 @@ partition, 135 of 672 at the top), the SRAM models are typical only, so paths
 and power through them are estimates, and the mutant survivors named in the
 excerpts (partition 1, 15, 102, 103 and 110; top 101 and 104) have no killing
 test.
+
+West scan inputs
+----------------
+
+On the release 1.1 layout 18 of the 176 west ports' wires leave their box by
+16 to 29 um (``make west-entry WEST_ENTRY_STAGE=6_final``). They are scan
+inputs of ``u_ch0``, ``u_ch2`` and ``u_ch3``. The cause was traced on the
+routed database. Each of them still drives a chain of buffers from the flow's
+timing repair ahead of scan stitching, toward the partition's scan input that
+the port fed before stitching took that input from the chain's top segment.
+The chain's last buffer drives nothing (45 such buffers at the top, none in
+the partition), and the wire to it is the detour. The logic is unaffected, but
+the dead buffers cost area, wire and load on the scan inputs. Stitching should
+remove them, which is a layout change for the next revision. The ECO stage
+mends no west net, and the middle entry's congestion markers at global route
+are 6 (223 at release 1.0).
 
 First build (commit 6b3b8f4)
 ----------------------------

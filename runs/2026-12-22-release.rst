@@ -51,3 +51,31 @@ What the run does not cover: drc reads a sample of windows (above), the SRAM
 models are typical only, so paths and power through them are estimates, and
 the partition mutant survivors 4 and 15 and the top's survivors 2 and 4 have
 no killing test.
+
+Release contents
+----------------
+
+Release 1.0 is commit 06ee62d (tag v1.0). It closes every limit of the
+specification at both levels, the review findings F1 to F6
+(doc/design_review.rst) and the hand-off views with the integration notes.
+Release 1.1 keeps its targets and locked limits and changes the items of the
+review of release 1.0 (runs/2026-12-22-release-1.1.rst). The commits that
+followed 06ee62d up to commit f15105b leave the RTL, constraints and flow as
+they are, so their layout is the release build's
+(runs/2026-12-22-after-release.rst).
+
+RTL freeze was declared at commit d2dc1f0, with a die outline of 239.544 x
+276.21 um (66,164 um2), four partitions of 90.612 x 120.15 um routed at 54% and
+a spine 54 um wide. The RTL changed after it only for the findings of the
+second reading of the design, each with its failing test: F3 (``tdo_en``,
+commit 185f1e2) and F4 (the fit test, window rule, commit check and completion
+queues, commit 0b689d4).
+
+Rebuild from the tag
+--------------------
+
+``make all PNR_THREADS=8`` from a clean checkout of v1.0 with an empty
+``build/`` built both levels to GDS in 12 minutes on the tools installed at
+release 1.1. The flow's routed reports gave release 1.0's figures: partition
+setup +35.7 ps and hold +8.0 ps, top +4.8 ps and +9.6 ps, as in the run table
+of runs/README.rst. The sign-off command was not run again on that build.
