@@ -13,7 +13,11 @@ set failures 0
 
 # misses that stand open in signoff/pending, one row each, keyed floorplan/LEVEL/ITEM
 set open_items {}
-set pending [open $::env(PROJECT_DIR)/signoff/pending]
+set pending_file $::env(PROJECT_DIR)/signoff/pending
+if {[info exists ::env(CHECK_PENDING)]} {
+  set pending_file $::env(CHECK_PENDING)
+}
+set pending [open $pending_file]
 foreach line [split [read $pending] "\n"] {
   if {[regexp {^floorplan/(\S+)/(\S+)} $line -> pending_level item] && $pending_level eq $level} {
     lappend open_items $item
@@ -275,13 +279,30 @@ if {$level eq "cahow_dmc"} {
       }
     }
 
+    # completion pins of the four partitions
+    set completion_heights {}
+    foreach name {u_ch0 u_ch1 u_ch2 u_ch3} {
+      foreach iterm [[$block findInst $name] getITerms] {
+        if {[string match cpl_* [[$iterm getMTerm] getName]]} {
+          lappend completion_heights [microns [[$iterm getBBox] yCenter]]
+        }
+      }
+    }
+    set completion_heights [lsort -real $completion_heights]
+    check [llength $completion_heights] "completion pins on the partitions ([llength $completion_heights])"
+    set completion_low [lindex $completion_heights 0]
+    set completion_high [lindex $completion_heights end]
+
     # spine units by instance name: each in its part of the spine
+    # The tracker's record valid flops are set by steering's request registers and cleared by the
+    # completion ports of all four partitions, and no SRAM pin reaches them, so they are held to the
+    # spine between the partitions' completion pins rather than to either half.
     set first_stage [expr {$die_height / 3}]
     set second_stage [expr {2 * $die_height / 3}]
     foreach {pattern low high part} [list \
       u_ingress* $middle $die_height north \
       u_steering* $middle $die_height north \
-      u_tracker.g_ram*valid* 0 $middle south \
+      u_tracker.g_ram*valid* $completion_low $completion_high "between the completion pins" \
       u_read_stage1* [expr {$second_stage - 12}] [expr {$second_stage + 2}] "two thirds up" \
       u_read_stage0* [expr {$first_stage - 2}] [expr {$first_stage + 12}] "a third up" \
       u_slot_table* 0 $middle south \

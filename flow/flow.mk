@@ -99,6 +99,29 @@ endef
 
 $(foreach level,$(PNR_LEVELS),$(eval $(call level_rules,$(level))))
 
+# The top's floorplan check on its placement with the tracker's valid flops moved, once into the
+# middle channel, where their item must fail, and once into the spine, where it must pass. The
+# pending list is left out, so that an item listed as open still fails.
+FLOORPLAN_SELFTEST_DIR = build/pnr/cahow_dmc/selftest
+
+.PHONY: floorplan-selftest
+floorplan-selftest: build/pnr/cahow_dmc/placed.def
+	@rm -rf $(FLOORPLAN_SELFTEST_DIR) && mkdir -p $(FLOORPLAN_SELFTEST_DIR)
+	@for case in valid_channel valid_spine; do \
+	  tclsh tests/cases/floorplan/$$case.tcl $< $(FLOORPLAN_SELFTEST_DIR)/$$case.def || exit 1; \
+	  $(call orfs,cahow_dmc) run CHECK_DEF=$(CURDIR)/$(FLOORPLAN_SELFTEST_DIR)/$$case.def CHECK_PENDING=/dev/null \
+	    RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_$$case \
+	    > $(FLOORPLAN_SELFTEST_DIR)/$$case.log 2>&1; \
+	done; \
+	status=0; \
+	for expected in "valid_channel FAIL" "valid_spine pass"; do \
+	  set -- $$expected; \
+	  line=$$(grep -E '^(pass|FAIL|OPEN)  u_tracker\.g_ram\*valid\* ' $(FLOORPLAN_SELFTEST_DIR)/$$1.log); \
+	  echo "$$1: $${line:-no line for the item}"; \
+	  case "$$line" in "$$2  "*) ;; *) echo "$$1: expected $$2"; status=1;; esac; \
+	done; \
+	exit $$status
+
 # partition outline from the synthesized area
 .PHONY: outline-dmc_channel
 outline-dmc_channel: build/pnr/dmc_channel/results/asap7/dmc_channel/base/1_synth.odb
