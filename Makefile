@@ -32,7 +32,8 @@ early: place-dmc_channel synth-cahow_dmc
 	signoff run signoff/cahow_dmc.toml --early build/syn/cahow_dmc/synth.v --out build/signoff/early-cahow_dmc
 
 # Every level from a clean build to GDS, then the sign-off command on each and the project's own
-# checks. Each level's synthesized netlist is first proved equal to its RTL. The partition's run
+# checks. Each level's synthesized netlist is first proved equal to its RTL, and the top's floorplan
+# check runs on the placement that its layout was built from. The partition's run
 # goes beside the top's layout, and the own checks beside the top's run. A failing run does not
 # stop the others, and any failure fails the target. The layout flow's own make runs with one job,
 # since its stage goals must not run side by side.
@@ -51,13 +52,16 @@ signoff:
 	{ signoff run signoff/dmc_channel.toml $(SIGNOFF_FLAGS) > $(SIGNOFF_STATUS)/dmc_channel.log 2>&1; \
 	  echo $$? > $(SIGNOFF_STATUS)/dmc_channel; } & \
 	$(MAKE) route-cahow_dmc; echo $$? > $(SIGNOFF_STATUS)/route; wait
+	$(MAKE) build/pnr/cahow_dmc/floorplan.passed > $(SIGNOFF_STATUS)/floorplan-cahow_dmc.log 2>&1; \
+	echo $$? > $(SIGNOFF_STATUS)/floorplan-cahow_dmc
+	grep -E '^(FAIL|OPEN)  |^floorplan check' $(SIGNOFF_STATUS)/floorplan-cahow_dmc.log || tail -5 $(SIGNOFF_STATUS)/floorplan-cahow_dmc.log
 	tail -1 $(SIGNOFF_STATUS)/dmc_channel.log
 	test "$$(cat $(SIGNOFF_STATUS)/route)" = 0
 	{ $(MAKE) -k checks > $(SIGNOFF_STATUS)/checks.log 2>&1; echo $$? > $(SIGNOFF_STATUS)/checks; } & \
 	signoff run signoff/cahow_dmc.toml $(SIGNOFF_FLAGS); echo $$? > $(SIGNOFF_STATUS)/cahow_dmc; wait
 	tail -3 $(SIGNOFF_STATUS)/checks.log
 	failed=0; \
-	for status in $(addprefix $(SIGNOFF_STATUS)/,$(addprefix eq-,$(PNR_LEVELS)) dmc_channel cahow_dmc checks); do \
+	for status in $(addprefix $(SIGNOFF_STATUS)/,$(addprefix eq-,$(PNR_LEVELS)) floorplan-cahow_dmc dmc_channel cahow_dmc checks); do \
 	  test "$$(cat $$status 2> /dev/null)" = 0 || { echo "failed: $$status"; failed=1; }; \
 	done; \
 	exit $$failed
