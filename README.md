@@ -128,8 +128,15 @@ after it only for the findings of the second reading of the design, each with it
   `make sram-paths` (worst +117.8 ps on release 1.1) and is not constrained.
 - CI's equivalence proof covers the synthesized netlist, not the last netlist of CI's flow
   (placement).
-- The top's floorplan check item for `u_tracker.g_ram*valid*` (in the spine, south) fails (333 to
-  343 of 516 on the new runs); `make signoff` and CI do not run that check.
+- The top's floorplan check holds the tracker's record valid flops to the spine between the
+  partitions' completion pins, because steering's request registers set them and the completions of
+  all four partitions clear them (the south half, which it asked for before, had no reason in the
+  data flow). On the placement of the build of commit c072e46, 457 of 516 stand there against 90%.
+  The other 59, all of `g_ram[0]`, lie 12 to 23 um west of the spine in the middle channel, beside
+  the control fence. On that build's routed top with its SPEF, every path through the 512 record
+  valid flops keeps at least +155.4 ps of func setup at SS, against the top's +74.5 ps, so the miss
+  costs wire and not timing. The item is listed in signoff/pending. `make signoff` runs the check,
+  and CI does not.
 - Spare groups: at the top, cells along the south spine edge lie up to 174 um from a group, and
   one group sits in the middle channel near the west entry.
 - The owner's first command, when stage two loads it directly at the start of a window, passes a
@@ -204,10 +211,11 @@ Debian's `rumur`. `build/` is a plain folder or a link to a cache folder.
 |---|---|
 | `make test` | the checks that run on every landing (CI, `.ci/run`), side by side: testbench, coverage and mutants at both levels, the partition's flow through global placement with its floorplan check, equivalence of both levels' synthesized netlists to the RTL, and the early constraint checks of both levels; a dry run of `.ci/run` from an empty build with an empty HOME took 13 minutes alone at commit c984e26 and 19 minutes at commit f15105b beside a whole sign-off build |
 | `make place-dmc_channel`, `make place-cahow_dmc` | synthesis, floorplan and global placement of a level |
+| `make floorplan-selftest` | the top's floorplan check on its placement with the tracker's valid flops moved into the middle channel, where their item must fail, and into the spine, where it must pass |
 | `make route-dmc_channel`, `make route-cahow_dmc` | a level from placement to GDS, with the partition's timing views and the top's ECO stage |
 | `make checks` | the project's own checks on the routed levels: chains, shift simulation, netlist MBIST with a planted fault in each SRAM, the four-state reset check, flat timing and skew, utilisation, SLVT share and the power comparison |
 | `make checks-selftest` | each of those checks on its bad inputs, passing only where the check fails |
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off command on each and `make checks` (1 h 26 min from an empty build at commit d8615d7); `SIGNOFF_FLAGS=--record` after a change that moves the main figures |
+| `make signoff` | every level from a clean checkout to GDS, then the top's floorplan check, the sign-off command on each and `make checks` (1 h 26 min from an empty build at commit d8615d7); `SIGNOFF_FLAGS=--record` after a change that moves the main figures |
 | `make handoff` | the hand-off views of the routed build in `build/handoff/`: merged GDS, LEF, Liberty at three corners, netlists with and without supply pins, SPEF, SDC by mode and corner, chain definitions and the BIST access sequence, with their checks (`make handoff-selftest` for the checks' bad inputs) |
 | `make unit-counts` | the specification's table of instances by unit, from the synthesized netlists |
 | `make clock-figures` | the insertion delay tables of the integration notes, from the routed netlists of both levels, one flat timing session a corner (`CLOCK_FIGURES_PNR` names another build's `pnr` folder) |
