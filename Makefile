@@ -8,6 +8,7 @@ all: route-dmc_channel route-cahow_dmc
 
 include tools/tools.mk
 include flow/flow.mk
+include eco/eco.mk
 include model/model.mk
 include tools/checks_scan.mk
 include tools/checks_netsim.mk

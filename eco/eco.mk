@@ -1,0 +1,78 @@
+# Release 1.2 is a metal-only ECO on the routed databases of release 1.1, which the rules of
+# flow/flow.mk still build unchanged. Each level's ECO runs in a work folder of its own, from a
+# copy of that level's final database, and ends with the flow's own final report and GDS.
+ECO_LEVELS = cahow_dmc
+
+# the top's ECO cuts the dead scan-input buffer chains, each from its live net
+cahow_dmc_ECO_SETTINGS = ECO_DEAD_CHAINS=40
+
+# the partition whose views and GDS the top's ECO layout takes
+ECO_PARTITION_DIR ?= build/pnr/dmc_channel
+
+eco_orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/route.mk \
+  WORK_HOME=$(CURDIR)/build/pnr/$(1)_eco \
+  PROJECT_DIR=$(CURDIR) \
+  SYNTH_NETLIST_FILES=$(CURDIR)/$($(1)_NETLIST) \
+  PARTITION_DIR=$(CURDIR)/$(ECO_PARTITION_DIR) \
+  NUM_CORES=$(PNR_THREADS) $($(1)_ECO_SETTINGS)
+
+define eco_rules
+$(1)_ECO_RESULTS = build/pnr/$(1)_eco/results/asap7/$(1)/base
+
+build/pnr/$(1)_eco/stamps/eco: $$($(1)_RESULTS)/6_final.odb eco/$(1).tcl eco/eco.mk FORCE
+	$$(stamp)
+
+$$($(1)_ECO_RESULTS)/eco_start.odb: $$($(1)_RESULTS)/6_final.odb
+	@mkdir -p $$(@D)
+	cp $$< $$@
+	cp $$($(1)_RESULTS)/6_final.sdc $$($(1)_ECO_RESULTS)/eco_start.sdc
+	cp $$($(1)_RESULTS)/6_final.sdc $$($(1)_ECO_RESULTS)/5_route.sdc
+
+$$($(1)_ECO_RESULTS)/6_1_fill.odb: build/pnr/$(1)_eco/stamps/eco $$($(1)_ECO_RESULTS)/eco_start.odb
+	$$(call eco_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/eco/$(1).tcl RUN_LOG_NAME_STEM=6_0_eco
+	cp $$($(1)_ECO_RESULTS)/eco_start.sdc $$($(1)_ECO_RESULTS)/6_1_fill.sdc
+
+$$($(1)_ECO_RESULTS)/6_final.odb: $$($(1)_ECO_RESULTS)/6_1_fill.odb
+	$$(call eco_orfs,$(1)) do-6_final.sdc do-6_report
+
+build/pnr/$(1)_eco/final.def: $$($(1)_ECO_RESULTS)/6_final.odb
+	cp $$($(1)_ECO_RESULTS)/6_final.def $$@
+
+build/pnr/$(1)_eco/final.gds: $$($(1)_ECO_RESULTS)/6_final.odb
+	$$(call eco_orfs,$(1)) do-gds
+	cp $$($(1)_ECO_RESULTS)/6_final.gds $$@
+
+build/pnr/$(1)_eco/routed.png: build/pnr/$(1)_eco/final.def
+	QT_QPA_PLATFORM=offscreen $$(call eco_orfs,$(1)) run OPENROAD_EXE=$$(shell command -v openroad) \
+	  PICTURE_STAGE=final RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=picture_routed
+
+.PHONY: eco-$(1)
+eco-$(1): build/pnr/$(1)_eco/final.def build/pnr/$(1)_eco/final.gds build/pnr/$(1)_eco/routed.png
+endef
+
+$(foreach level,$(ECO_LEVELS),$(eval $(call eco_rules,$(level))))
+
+# the west ports' wires on the top's ECO layout
+.PHONY: west-entry-eco
+west-entry-eco: $(cahow_dmc_ECO_RESULTS)/6_final.odb
+	$(call eco_orfs,cahow_dmc) run WEST_ENTRY_STAGE=6_final \
+	  RUN_SCRIPT=$(CURDIR)/flow/west_entry.tcl RUN_LOG_NAME_STEM=west_entry_6_final
+
+# the project's own checks on the ECO layouts, each in a folder of its own
+ECO_CHECKS_DIR = build/checks-eco
+ECO_CHECK_SETTINGS = \
+  CHECK_TOP_RESULTS=$(cahow_dmc_ECO_RESULTS) \
+  CHECK_SIGNOFF_CONFIG=signoff/cahow_dmc_eco.toml \
+  CHECKS_TIMING_DIR=$(ECO_CHECKS_DIR)/timing \
+  SCAN_CHECK_DIR=$(ECO_CHECKS_DIR)/scan \
+  SCAN_LAYOUT_cahow_dmc=$(cahow_dmc_ECO_RESULTS)/6_final.odb \
+  SCAN_NETLIST_cahow_dmc=$(cahow_dmc_ECO_RESULTS)/6_final.v \
+  HANDOFF_CHAINS_DIR=$(ECO_CHECKS_DIR)/chains \
+  NETSIM_OUT=$(ECO_CHECKS_DIR)/netsim \
+  NETSIM_TOP_NETLIST=$(cahow_dmc_ECO_RESULTS)/6_final.v \
+  HANDOFF_BIST_DIR=$(ECO_CHECKS_DIR)/bist
+
+.PHONY: checks-eco
+checks-eco:
+	$(MAKE) checks $(ECO_CHECK_SETTINGS)
