@@ -85,7 +85,7 @@ $$($(1)_RESULTS)/3_place.odb: $$($(1)_STAMPS)/place $$($(1)_RESULTS)/2_floorplan
 	$$(call orfs,$(1)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
 	  do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-build/pnr/$(1)/placed.def: $$($(1)_STAMPS)/report $$($(1)_RESULTS)/3_place.odb
+build/pnr/$(1)/placed.def build/pnr/$(1)/placed.v &: $$($(1)_STAMPS)/report $$($(1)_RESULTS)/3_place.odb
 	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/place_report.tcl RUN_LOG_NAME_STEM=place_report
 
 build/pnr/$(1)/placement.png: $$($(1)_STAMPS)/picture build/pnr/$(1)/placed.def

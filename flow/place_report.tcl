@@ -4,6 +4,9 @@ load_design 3_place.odb 3_place.sdc
 set block [ord::get_db_block]
 write_def $::env(WORK_HOME)/placed.def
 
+# taps carry no signal and have no timing view, so the netlist leaves them out
+write_verilog -remove_cells [find_physical_only_masters] $::env(WORK_HOME)/placed.v
+
 # area and threshold voltage mix
 set cell_area 0.0
 set tap_area 0.0
