@@ -17,7 +17,7 @@ include doc/doc.mk
 
 # checks that run on every landing, side by side
 test:
-	$(MAKE) -j5 bench place-dmc_channel eq-dmc_channel eq-cahow_dmc early
+	$(MAKE) -j5 bench place-dmc_channel eq-dmc_channel eq-cahow_dmc eq-placed-dmc_channel early
 
 # the testbench with coverage and mutants at both levels; mutants take most of each run
 bench: bench-dmc_channel bench-cahow_dmc
@@ -65,7 +65,7 @@ signoff:
 # the project's own checks on the routed levels, and each of them on its bad inputs
 checks: checks-scan checks-netsim checks-timing
 
-checks-selftest: checks-scan-selftest checks-netsim-selftest checks-timing-selftest
+checks-selftest: checks-scan-selftest checks-netsim-selftest checks-timing-selftest eq-placed-selftest
 
 clean:
 	rm -rf build/*

@@ -89,6 +89,14 @@ Each level's RTL is proved equal to its final netlist in two steps, both part of
    `make test` runs both proofs too.
 2. The sign-off command's equiv check proves the final netlist equal to the synthesized one.
 
+CI also proves the last netlist of its flow, the placed partition, equal to the RTL
+(`make eq-placed-dmc_channel`). That netlist holds the timing repair buffers, the resized cells and
+the scan flops of placement. It is written from the placed database without taps, and its spare
+cells stay in, but they drive nothing, so they are not compared. The proof holds scan enable low
+like step 1 and ties the still open scan inputs low. At commit 74c21e9 it was EQUIVALENT in 15 s
+with 4 threads on a partition placed with 4 threads. `make eq-placed-selftest` turns one NAND2 of
+that netlist into a NOR2 and passes only when the proof ends not equivalent, which took 81 s.
+
 The sign-off command's rtl check compares the final netlist with the RTL in one step and leaves to
 random cycles the points that its solver does not decide: 1,455 of 11,594 in the partition and
 2,903 of 25,110 at the top. All but 20 lie behind the SEC-DED encoders and decoders, whose check
@@ -126,8 +134,6 @@ after it only for the findings of the second reading of the design, each with it
   release 1.0).
 - The SRAM hold check stays at the view's 50 ps. At SS the scaled 75 ps is reported by
   `make sram-paths` (worst +117.8 ps on release 1.1) and is not constrained.
-- CI's equivalence proof covers the synthesized netlist, not the last netlist of CI's flow
-  (placement).
 - The top's floorplan check item for `u_tracker.g_ram*valid*` (in the spine, south) fails (333 to
   343 of 516 on the new runs); `make signoff` and CI do not run that check.
 - Spare groups: at the top, cells along the south spine edge lie up to 174 um from a group, and
@@ -202,11 +208,11 @@ Debian's `rumur`. `build/` is a plain folder or a link to a cache folder.
 
 | command | what it does |
 |---|---|
-| `make test` | the checks that run on every landing (CI, `.ci/run`), side by side: testbench, coverage and mutants at both levels, the partition's flow through global placement with its floorplan check, equivalence of both levels' synthesized netlists to the RTL, and the early constraint checks of both levels; a dry run of `.ci/run` from an empty build with an empty HOME took 13 minutes alone at commit c984e26 and 19 minutes at commit f15105b beside a whole sign-off build |
+| `make test` | the checks that run on every landing (CI, `.ci/run`), side by side: testbench, coverage and mutants at both levels, the partition's flow through global placement with its floorplan check, equivalence of both levels' synthesized netlists and of the placed partition to the RTL, and the early constraint checks of both levels; a dry run of `.ci/run` from an empty build with an empty HOME took 13 minutes alone at commit c984e26 and 19 minutes at commit f15105b beside a whole sign-off build |
 | `make place-dmc_channel`, `make place-cahow_dmc` | synthesis, floorplan and global placement of a level |
 | `make route-dmc_channel`, `make route-cahow_dmc` | a level from placement to GDS, with the partition's timing views and the top's ECO stage |
 | `make checks` | the project's own checks on the routed levels: chains, shift simulation, netlist MBIST with a planted fault in each SRAM, the four-state reset check, flat timing and skew, utilisation, SLVT share and the power comparison |
-| `make checks-selftest` | each of those checks on its bad inputs, passing only where the check fails |
+| `make checks-selftest` | each of those checks on its bad inputs, passing only where the check fails, and `make eq-placed-selftest` |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command on each and `make checks` (1 h 26 min from an empty build at commit d8615d7); `SIGNOFF_FLAGS=--record` after a change that moves the main figures |
 | `make handoff` | the hand-off views of the routed build in `build/handoff/`: merged GDS, LEF, Liberty at three corners, netlists with and without supply pins, SPEF, SDC by mode and corner, chain definitions and the BIST access sequence, with their checks (`make handoff-selftest` for the checks' bad inputs) |
 | `make unit-counts` | the specification's table of instances by unit, from the synthesized netlists |
@@ -214,6 +220,7 @@ Debian's `rumur`. `build/` is a plain folder or a link to a cache folder.
 | `make sram-paths` | the worst setup into and out of each SRAM type at SS and hold at FF on the flat routed design, with the SS hold margin against the scaled 75 ps (`SRAM_PATHS_PNR` names another build's `pnr` folder, `SRAM_PATHS_DERATES=typical` puts the 10% of release 1.0 in place of the derates) |
 | `make west-entry` | the top's west entries: free tracks, crossing wires, congestion and the west ports whose wires leave their box, at global route or with `WEST_ENTRY_STAGE=6_final` on the routed layout |
 | `make eq-dmc_channel`, `make eq-cahow_dmc` | a level's synthesized netlist proved equal to its RTL by the equivalence checker (`EQ_THREADS`, 8 by default) |
+| `make eq-placed-dmc_channel`, `make eq-placed-selftest` | the placed partition's netlist proved equal to the RTL, and the same proof on that netlist with one NAND2 made a NOR2, which passes only when the proof fails (`EQ_THREADS` as above) |
 | `make model` | the two Murphi models (outside CI) |
 
 Only SIGNOFF PASS from the sign-off command is signed off. Misses that stand open are listed in
