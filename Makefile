@@ -14,11 +14,12 @@ include tools/checks_scan.mk
 include tools/checks_netsim.mk
 include tools/checks_timing.mk
 include flow/handoff.mk
+include tools/fit_bench.mk
 include doc/doc.mk
 
 # checks that run on every landing, side by side
 test:
-	$(MAKE) -j5 bench place-dmc_channel eq-dmc_channel eq-cahow_dmc eq-placed-dmc_channel early
+	$(MAKE) -j5 bench place-dmc_channel eq-dmc_channel eq-cahow_dmc eq-placed-dmc_channel early fit-bench
 
 # the testbench with coverage and mutants at both levels; mutants take most of each run
 bench: bench-dmc_channel bench-cahow_dmc
