@@ -8,10 +8,17 @@ HANDOFF_KIT_CORNER_slow = SS
 HANDOFF_KIT_CORNER_typical = TT
 HANDOFF_KIT_CORNER_fast = FF
 
+# The views come from the shipped layout of each level: the top's ECO layout and the partition as
+# routed (HANDOFF_LAYOUT_cahow_dmc=cahow_dmc gives those of the base top).
+HANDOFF_LAYOUT_cahow_dmc ?= cahow_dmc_eco
+HANDOFF_LAYOUT_dmc_channel ?= dmc_channel
+handoff_results = build/pnr/$(HANDOFF_LAYOUT_$(1))/results/asap7/$(1)/base
+HANDOFF_PARTITION_VIEWS = $(patsubst build/pnr/dmc_channel/%,build/pnr/$(HANDOFF_LAYOUT_dmc_channel)/%,$(PARTITION_VIEWS))
+
 # The views read the routed build as it stands. Its files are hashed here rather than named as
 # prerequisites, so that the hand-off never starts the flow's own rules and never rebuilds a level.
-HANDOFF_ROUTED = $(foreach level,$(PNR_LEVELS),$(addprefix $($(level)_RESULTS)/6_final.,odb spef v)) \
-  build/pnr/cahow_dmc/final.gds $(PARTITION_VIEWS)
+HANDOFF_ROUTED = $(foreach level,$(PNR_LEVELS),$(addprefix $(call handoff_results,$(level))/6_final.,odb spef v)) \
+  build/pnr/$(HANDOFF_LAYOUT_cahow_dmc)/final.gds $(HANDOFF_PARTITION_VIEWS)
 
 define handoff_stamp
 	@mkdir -p $(@D)
@@ -20,7 +27,10 @@ define handoff_stamp
 endef
 
 # one single-threaded session of the router's shell on a level's routed results
-handoff_run = $(call orfs,$(1),route) NUM_CORES=$(HANDOFF_THREADS) run \
+handoff_run = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/route.mk WORK_HOME=$(CURDIR)/build/pnr/$(HANDOFF_LAYOUT_$(1)) \
+  PROJECT_DIR=$(CURDIR) SYNTH_NETLIST_FILES=$(CURDIR)/$($(1)_NETLIST) \
+  PARTITION_DIR=$(CURDIR)/build/pnr/$(HANDOFF_LAYOUT_dmc_channel) NUM_CORES=$(HANDOFF_THREADS) run \
   HANDOFF_SCRIPTS=$(CURDIR)/$(HANDOFF_SCRIPTS) HANDOFF_DIR=$(CURDIR)/$(HANDOFF_DIR) \
   HANDOFF_WORK=$(CURDIR)/$(HANDOFF_WORK) RUN_SCRIPT=$(CURDIR)/$(HANDOFF_SCRIPTS)/$(2).tcl \
   LOG_DIR=$(CURDIR)/$(HANDOFF_WORK)/logs RUN_LOG_NAME_STEM=handoff_$(3)
@@ -43,7 +53,11 @@ HANDOFF_CHECKS = $(HANDOFF_WORK)/lef.passed \
 .PHONY: handoff handoff-views handoff-check handoff-selftest
 
 # The contents list is written from the verdicts, so that it is there, with them, even where a check fails.
-handoff: handoff-views $(HANDOFF_DIR)/README.txt handoff-check handoff-chains handoff-bist
+handoff: handoff-views $(HANDOFF_DIR)/README.txt handoff-check
+	$(MAKE) handoff-chains handoff-bist SCAN_LAYOUT_cahow_dmc=$(call handoff_results,cahow_dmc)/6_final.odb \
+	  SCAN_LAYOUT_dmc_channel=$(call handoff_results,dmc_channel)/6_final.odb \
+	  NETSIM_TOP_NETLIST=$(call handoff_results,cahow_dmc)/6_final.v \
+	  NETSIM_CHANNEL_NETLIST=$(call handoff_results,dmc_channel)/6_final.v
 
 handoff-views: $(HANDOFF_VIEWS)
 
@@ -67,7 +81,7 @@ $(HANDOFF_WORK)/stamps/sdc_$(mode): $(HANDOFF_WORK)/stamps/routed constraints/ca
 # layout: the top's final GDS, which already holds the routed partitions
 $(HANDOFF_DIR)/gds/cahow_dmc.gds: $(HANDOFF_WORK)/stamps/routed $(HANDOFF_SCRIPTS)/gds_cells.py
 	@mkdir -p $(@D)
-	cp build/pnr/cahow_dmc/final.gds $@
+	cp build/pnr/$(HANDOFF_LAYOUT_cahow_dmc)/final.gds $@
 	$(PYTHON_EXE) $(HANDOFF_SCRIPTS)/gds_cells.py $@ > $(HANDOFF_WORK)/gds_cells.txt
 
 # abstract and netlists of the top, netlists of the partition
@@ -83,7 +97,7 @@ $(HANDOFF_DIR)/netlist/dmc_channel.v $(HANDOFF_DIR)/netlist/dmc_channel_supply.v
 # Parasitics: the kit has one set of extraction rules, so each level has one SPEF for every corner.
 $(HANDOFF_DIR)/spef/%.spef: $(HANDOFF_WORK)/stamps/routed
 	@mkdir -p $(@D)
-	cp $($*_RESULTS)/6_final.spef $@
+	cp $(call handoff_results,$*)/6_final.spef $@
 
 # timing models, one session a corner, so that no model takes another corner's delays
 $(HANDOFF_DIR)/lib/cahow_dmc_%.lib: $(HANDOFF_WORK)/stamps/views
