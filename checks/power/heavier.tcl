@@ -1,4 +1,5 @@
 source $::env(PROJECT_DIR)/checks/timing/verdict.tcl
+source $::env(PROJECT_DIR)/checks/power/config.tcl
 
 set config [lindex $argv 0]
 set logs [lrange $argv 1 end]
@@ -24,8 +25,7 @@ foreach window {workload mbist} {
 # The run that sign-off prices is [power] workload, by default the run named after the workload.
 set priced workload
 set section ""
-set source [open $config]
-foreach line [split [read $source] "\n"] {
+foreach line [config_lines $config] {
   if {[regexp {^\s*\[([^\]]*)\]} $line -> section]} {
     continue
   }
@@ -36,7 +36,6 @@ foreach line [split [read $source] "\n"] {
     }
   }
 }
-close $source
 
 set workload [dict get $power workload]
 set mbist [dict get $power mbist]

@@ -1,4 +1,5 @@
 source $::env(PROJECT_DIR)/checks/timing/verdict.tcl
+source $::env(PROJECT_DIR)/checks/power/config.tcl
 
 set window $::env(WINDOW)
 set sram_mw 2.5
@@ -28,8 +29,7 @@ puts [format "%s window: %.1f ns, %d bits" $window [expr {$window_ps / 1000.0}] 
 # the corner that sign-off prices power at, [power] corner, by default the typical one
 set corner TT
 set section ""
-set source [open $::env(SIGNOFF_CONFIG)]
-foreach line [split [read $source] "\n"] {
+foreach line [config_lines $::env(SIGNOFF_CONFIG)] {
   if {[regexp {^\s*\[([^\]]*)\]} $line -> section]} {
     continue
   }
@@ -41,7 +41,6 @@ foreach line [split [read $source] "\n"] {
     set corner [dict get {SS SS WC SS TT TT TC TT FF FF BC FF} $named]
   }
 }
-close $source
 puts "$window: priced at the $corner corner"
 
 set libdir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
