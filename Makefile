@@ -33,13 +33,16 @@ early: place-dmc_channel synth-cahow_dmc
 	signoff run signoff/dmc_channel.toml --early build/pnr/dmc_channel/placed.def --out build/signoff/early-dmc_channel
 	signoff run signoff/cahow_dmc.toml --early build/syn/cahow_dmc/synth.v --out build/signoff/early-cahow_dmc
 
-# Every level from a clean build to GDS, then the sign-off command on each and the project's own
-# checks. Each level's synthesized netlist is first proved equal to its RTL, and the top's floorplan
-# check runs on the placement that its layout was built from. The partition's run
-# goes beside the top's layout, and the own checks beside the top's run. A failing run does not
-# stop the others, and any failure fails the target. The layout flow's own make runs with one job,
-# since its stage goals must not run side by side.
+# Every level from a clean build to GDS, the top's ECO on its routed layout, then the sign-off
+# command on each layout and the project's own checks. Each level's synthesized netlist is first
+# proved equal to its RTL, the unit bench of command selection runs on its two copies of the RTL,
+# and the top's floorplan check runs on the placement that its layout was built from. The
+# partition's run goes beside the top's layout, and the own checks on the ECO layout beside the
+# base top's run. A failing run does not stop the others, and any failure fails the target. The
+# layout flow's own make runs with one job, since its stage goals must not run side by side.
 SIGNOFF_STATUS = build/signoff/status
+SIGNOFF_STEPS = $(addprefix eq-,$(PNR_LEVELS)) fit-bench floorplan-cahow_dmc dmc_channel eco-cahow_dmc \
+  west-entry-eco checks cahow_dmc cahow_dmc_eco
 
 # --record after a change that moves the main figures, whose file runs/signoff.csv is then committed
 SIGNOFF_FLAGS ?=
@@ -50,6 +53,8 @@ signoff:
 	  $(MAKE) eq-$$level > $(SIGNOFF_STATUS)/eq-$$level.log 2>&1; echo $$? > $(SIGNOFF_STATUS)/eq-$$level; \
 	  cat $(SYNTH_DIR)/$$level/eq/verdict.txt 2> /dev/null || tail -5 $(SIGNOFF_STATUS)/eq-$$level.log; \
 	done
+	$(MAKE) fit-bench > $(SIGNOFF_STATUS)/fit-bench.log 2>&1; echo $$? > $(SIGNOFF_STATUS)/fit-bench
+	grep '^fit bench on' $(SIGNOFF_STATUS)/fit-bench.log || tail -5 $(SIGNOFF_STATUS)/fit-bench.log
 	$(MAKE) route-dmc_channel
 	{ signoff run signoff/dmc_channel.toml $(SIGNOFF_FLAGS) > $(SIGNOFF_STATUS)/dmc_channel.log 2>&1; \
 	  echo $$? > $(SIGNOFF_STATUS)/dmc_channel; } & \
@@ -59,11 +64,17 @@ signoff:
 	grep -E '^(FAIL|OPEN)  |^floorplan check' $(SIGNOFF_STATUS)/floorplan-cahow_dmc.log || tail -5 $(SIGNOFF_STATUS)/floorplan-cahow_dmc.log
 	tail -1 $(SIGNOFF_STATUS)/dmc_channel.log
 	test "$$(cat $(SIGNOFF_STATUS)/route)" = 0
-	{ $(MAKE) -k checks > $(SIGNOFF_STATUS)/checks.log 2>&1; echo $$? > $(SIGNOFF_STATUS)/checks; } & \
+	$(MAKE) eco-cahow_dmc > $(SIGNOFF_STATUS)/eco-cahow_dmc.log 2>&1; echo $$? > $(SIGNOFF_STATUS)/eco-cahow_dmc
+	grep -E '^(dead cells|nets rerouted)' $(SIGNOFF_STATUS)/eco-cahow_dmc.log || tail -5 $(SIGNOFF_STATUS)/eco-cahow_dmc.log
+	$(MAKE) west-entry-eco > $(SIGNOFF_STATUS)/west-entry-eco.log 2>&1; \
+	grep -q '^detoured west ports: 0 of' $(SIGNOFF_STATUS)/west-entry-eco.log; echo $$? > $(SIGNOFF_STATUS)/west-entry-eco
+	grep '^detoured west ports' $(SIGNOFF_STATUS)/west-entry-eco.log || tail -5 $(SIGNOFF_STATUS)/west-entry-eco.log
+	{ $(MAKE) -k checks-eco > $(SIGNOFF_STATUS)/checks.log 2>&1; echo $$? > $(SIGNOFF_STATUS)/checks; } & \
 	signoff run signoff/cahow_dmc.toml $(SIGNOFF_FLAGS); echo $$? > $(SIGNOFF_STATUS)/cahow_dmc; wait
 	tail -3 $(SIGNOFF_STATUS)/checks.log
+	signoff run signoff/cahow_dmc_eco.toml $(SIGNOFF_FLAGS); echo $$? > $(SIGNOFF_STATUS)/cahow_dmc_eco
 	failed=0; \
-	for status in $(addprefix $(SIGNOFF_STATUS)/,$(addprefix eq-,$(PNR_LEVELS)) floorplan-cahow_dmc dmc_channel cahow_dmc checks); do \
+	for status in $(addprefix $(SIGNOFF_STATUS)/,$(SIGNOFF_STEPS)); do \
 	  test "$$(cat $$status 2> /dev/null)" = 0 || { echo "failed: $$status"; failed=1; }; \
 	done; \
 	exit $$failed
