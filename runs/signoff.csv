@@ -16,6 +16,23 @@ cahow_dmc,setup_slack_ns,0.094114
 cahow_dmc,synth_cells,28543
 cahow_dmc,timed_endpoints,77766
 cahow_dmc,wire_length_um,579131
+cahow_dmc_eco,bench_accept_per_kcycle,1000
+cahow_dmc_eco,bench_idle_latency_cycles,6
+cahow_dmc_eco,bench_mbist_from_ns,8980
+cahow_dmc_eco,bench_mbist_to_ns,12229
+cahow_dmc_eco,cell_area_um2,7216.63
+cahow_dmc_eco,core_area_um2,65055.1
+cahow_dmc_eco,die_area_um2,66164.4
+cahow_dmc_eco,excepted_endpoints,1000
+cahow_dmc_eco,exceptions,32
+cahow_dmc_eco,hold_slack_ns,0.007492
+cahow_dmc_eco,max_delays_ns,1.25
+cahow_dmc_eco,period_ns,1.25
+cahow_dmc_eco,power_mw,34.8429
+cahow_dmc_eco,setup_slack_ns,0.094114
+cahow_dmc_eco,synth_cells,28543
+cahow_dmc_eco,timed_endpoints,77766
+cahow_dmc_eco,wire_length_um,577765
 dmc_channel,bench_accept_per_kcycle,1000
 dmc_channel,bench_idle_latency_cycles,6
 dmc_channel,bench_mbist_from_ns,8980
