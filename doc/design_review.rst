@@ -241,3 +241,49 @@ G4 ``make signoff`` ran both proofs in the release 1.1 build, both
    random cycles (the SEC-DED XOR trees, which two synthesis settings did not
    reduce); the synthesized-netlist proof covers them.
 == ==========================================================================
+
+Review of release 1.1
+=====================
+
+Release 1.1 (commit d8615d7) was read as a production block: the README, this
+table, constraints, the spare and pin scripts, run records, routed pictures and
+sign-off excerpts. R1 to R6 below are the findings of that reading (not those of
+the plan's review above). Release 1.2 is a metal-only ECO on the release 1.1
+layout, so a finding that needs new cells or a new placement is fixed in the
+RTL or the scripts for the next base-layer revision and stays open on the
+layout.
+
+== ============================================== ======== ============================================ ========================================
+id failing case                                   severity fix                                          covered by
+== ============================================== ======== ============================================ ========================================
+R1 With ``W`` equal to the need plus ``j``        major    In eco/dmc_channel_fit.patch the trackers    ``make fit-bench``: the unit bench of
+   (``j`` from 0 to 6), the owner's head whose             accept a slack of two, in place of three,    ``dmc_scheduler``, written from the
+   first command stage two can load directly at            while stage two can load only the owner's    selection rules, on the frozen RTL and
+   window cycle ``j`` is refused for the whole             direct head. The fix is not in the release   on a copy with the fix
+   window, though its issue cycle plus its need            1.2 layout (see the results).
+   equals ``W``.
+R2 18 west scan-input wires leave their box by    major    The top's ECO cuts each dead chain from its  ``make eco-cahow_dmc`` and
+   16 to 29 um, each to a chain of repair                  live net and ties its first input to the     ``make west-entry-eco``
+   buffers that stitching left driving nothing             nearest low tie. The buffers stay in place
+   (40 chains, 111 buffers).                               as spare buffers. Stitching that removes
+                                                           what it disconnects is for the next
+                                                           base-layer revision.
+R3 An ECO on the released layout has no frozen    major    signoff/cahow_dmc_eco.toml includes the      ``make signoff``: SIGNOFF PASS on the
+   table or targets of its own, so nothing holds           same limits, freezes ports, pins, pin        ECO configuration, with ``make checks``
+   the change to the metal layers or to its plan.          order, outline, placement, base layers,      on the ECO layout
+                                                           the clock tree and layers V0 and V7 to Pad,
+                                                           and its goals allow no cell added, moved,
+                                                           resized or removed and 42 nets rerouted.
+R4 CI proves the synthesized netlist, not the     minor    ``make test`` proves the placed partition    ``make eq-placed-dmc_channel`` and
+   placed netlist of its flow, whose repair                netlist equal to the RTL, with scan enable   ``make eq-placed-selftest``
+   buffers and resizing go unproved.                       held low.
+R5 The top's floorplan item for the tracker's     minor    The item asks for the spine between the      ``make signoff`` and
+   valid flops fails (333 to 343 of 516) and               partitions' completion pins, which clear     ``make floorplan-selftest``
+   no run executes it.                                     the valid bits, where steering sets them.
+                                                           It still fails, 457 of 516, and stands open
+                                                           in signoff/pending for the next base-layer
+                                                           revision. ``make signoff`` runs it.
+R6 The README holds 18,800 characters of release  minor    The README keeps the design, its status,     README.md (8,600 characters)
+   history.                                                the targets and the open items, and each
+                                                           release's history moves to runs/.
+== ============================================== ======== ============================================ ========================================
