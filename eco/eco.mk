@@ -76,3 +76,18 @@ ECO_CHECK_SETTINGS = \
 .PHONY: checks-eco
 checks-eco:
 	$(MAKE) checks $(ECO_CHECK_SETTINGS)
+
+# the south-west corner of the top before and after its ECO, with the rerouted nets highlighted
+ECO_PICTURE_AREA = 0 0 100 60
+ECO_PICTURE_NETS = scan_in* scan_in_buffered_* net12397 net12912
+ECO_PICTURE_TIES = net6603
+
+.PHONY: eco-pictures
+eco-pictures: build/pnr/cahow_dmc_eco/final.def
+	@mkdir -p build/pnr/cahow_dmc_eco/pictures
+	for layout in cahow_dmc cahow_dmc_eco; do \
+	  QT_QPA_PLATFORM=offscreen $(call eco_orfs,cahow_dmc) run OPENROAD_EXE=$$(command -v openroad) \
+	    PICTURE_DEF=$(CURDIR)/build/pnr/$$layout/final.def PICTURE_AREA='$(ECO_PICTURE_AREA)' \
+	    PICTURE_NETS='$(ECO_PICTURE_NETS)' PICTURE_TIES='$(ECO_PICTURE_TIES)' PICTURE_FILE=$(CURDIR)/build/pnr/cahow_dmc_eco/pictures/$$layout.png \
+	    RUN_SCRIPT=$(CURDIR)/eco/picture.tcl RUN_LOG_NAME_STEM=picture_$$layout || exit 1; \
+	done
