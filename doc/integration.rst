@@ -10,13 +10,12 @@ west edge. The ports and registers are specified in the interface
 specification and the design in the specification. These notes give what the
 SoC needs to place, supply, clock, constrain and test the block.
 
-Release 1.1 is commit d8615d7 (tag v1.1), signed off at both levels, and the
-README lists what stays open. Figures below come from the clean build of that
-commit unless a table or paragraph names another run. Its top ends with an ECO
-stage that puts a buffer on each routed net whose extracted slew comes within
-20% of the limit; on release 1.1 it finds none (release 1.0, commit 06ee62d,
-took 11 such buffers at the mouth of the middle channel). Every figure that rests on the
-typical-only SRAM models is an estimate (see Estimates).
+Release 1.2 is a metal-only ECO on the layout of release 1.1 (commit d8615d7,
+tag v1.1), and the README names its commit and lists what stays open. Figures
+below come from the clean build of release 1.1 unless a table or paragraph
+names another run; the ECO moves none of them by more than a picosecond
+(see Changes in release 1.2). Every figure that rests on the typical-only SRAM
+models is an estimate (see Estimates).
 
 Outline and orientation
 =======================
@@ -444,8 +443,9 @@ Views
 =====
 
 ``make handoff`` writes every view into ``build/handoff/`` from the routed
-build as it stands. It never rebuilds a level, so the routed build must be
-current (``make all``) before it runs.
+build as it stands: the top's ECO layout (``make eco-cahow_dmc``) and the
+routed partition. It never rebuilds a level, so both must be current before it
+runs.
 
 ======================================== ====================================================================
 file under ``build/handoff/``            contents
@@ -476,6 +476,32 @@ without a message, give the same slack on every input port as the mode's own
 constraints (within 1 ps) and give no looser slack on any output. Each timing
 model, timed with the func constraints of its corner, must give every port the
 slack of the routed layout within 10 ps.
+
+Changes in release 1.2
+======================
+
+Release 1.2 cuts 40 chains of dead repair buffers (111 buffers) from the west
+scan inputs at the top and ties each chain's first input low. For the SoC:
+
+============================ ===========================================================
+view                         change
+============================ ===========================================================
+GDS                          the top's M1 to M7 and V1 to V6 (13 masks); base layers, the
+                             partitions' layout and M8, M9 and the pad layer unchanged
+LEF                          unchanged, byte for byte (``make handoff`` on both layouts)
+Liberty                      rebuilt from the ECO layout; the models give the routed
+                             block's port timing within 4.9 ps at SS, 5.1 ps at TT and
+                             4.2 ps at FF (tolerance 10 ps), as on release 1.1
+netlist                      40 buffer inputs move from their scan-input nets to low ties;
+                             no cell is added, moved, resized or removed
+SPEF                         the 42 rerouted nets
+SDC, pins, outline, currents unchanged
+============================ ===========================================================
+
+The scan inputs' own wire falls from 1,946 um to 379 um over the 40 cut nets,
+so each west scan input drives one load. The worst hold at FF inside the block
+falls from +8.1 ps to +7.5 ps, on ``scan_in[37]``, whose net lost its dead
+chain's load; the budgets of the scan ports are unchanged.
 
 Estimates
 =========
