@@ -39,4 +39,5 @@ fb371bb    ``cahow_dmc``   routed       +42.8 ps  0        n/a      n/a      0  
 3262927    ``cahow_dmc``   routed       +74.5 ps  0        +9.4 ps  n/a      0     79.6% of core 2026-12-22-release-1.1.rst
 d8615d7    ``dmc_channel`` routed       +77.2 ps  0        +9.5 ps  n/a      0     5,647 um2     2026-12-22-release-1.1.rst
 d8615d7    ``cahow_dmc``   routed       +74.5 ps  0        +9.4 ps  n/a      0     79.6% of core 2026-12-22-release-1.1.rst
+86549b8    ``cahow_dmc``   ECO          +74.5 ps  0        +8.2 ps  n/a      0     79.6% of core 2026-12-23-release-1.2.rst
 ========== =============== ============ ========= ======== ======== ======== ===== ============= ===================================
