@@ -28,7 +28,7 @@ cahow_dmc_eco,exceptions,32
 cahow_dmc_eco,hold_slack_ns,0.007492
 cahow_dmc_eco,max_delays_ns,1.25
 cahow_dmc_eco,period_ns,1.25
-cahow_dmc_eco,power_mw,34.8429
+cahow_dmc_eco,power_mw,157.253
 cahow_dmc_eco,setup_slack_ns,0.094114
 cahow_dmc_eco,synth_cells,28543
 cahow_dmc_eco,timed_endpoints,77766
