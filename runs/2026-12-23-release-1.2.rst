@@ -109,8 +109,11 @@ version, which lowers the floor in the window's first cycle alone, was worked
 out on the routed partition: 7 spare gates from groups 28, 29 and 30, 2.5 to
 12.3 um from the floor gates they join, with an estimated +94.4 ps of setup
 through them at SS before routing. Its equivalence proof against the patched
-RTL had not finished after 360 s, so it stands unproved, and that patch fixes
-8 of the 32 cases only. The complete fix was not attempted at gate level. The
+RTL had not finished after 360 s; a second run with a budget of 2,400 s ended
+INCONCLUSIVE after 12 minutes, the checker finding no relation between the
+registers of the routed netlist and those of the reference (it asks for the
+reset to be named). So the patch stands unproved, and it fixes 8 of the 32
+cases only. The complete fix was not attempted at gate level. The
 case needs a window shorter than the largest need plus 8 cycles, which the
 commit check refuses, so no committed schedule shows it. The other two
 departures, the row hit's column command and the best-effort head written in
@@ -126,12 +129,56 @@ The figures of signoff/cahow_dmc_eco.toml were first recorded by a whole
 levels: a partition run in the same build had been stopped early, so no run
 had judged the partition's GDS when the top's run looked for it.
 
-Release run: pending.
+The figures of that run were wrong in one place: with no partition run in the
+build, the power check counted the top's own cells alone (34.84 mW against
+157.25 mW with each partition at the 30.6 mW of its own run).
+
+``make signoff SIGNOFF_FLAGS=--release`` then ran from a clean checkout of
+commit 870333e with an empty ``build/`` and 8 layout threads, from 01:51. It
+rebuilt release 1.1 at both levels and gave:
+
+* both equivalence proofs EQUIVALENT;
+* ``make fit-bench``: on each copy of the RTL the failing cases are exactly
+  its listed misses (59 frozen, 27 with the fix);
+* the top's floorplan check passing, with the tracker's item open (457 of
+  516);
+* ``dmc_channel``: SIGNOFF PASS, 29 checks;
+* ``make eco-cahow_dmc``: 40 chains cut, 42 nets rerouted, no router
+  violation; ``make west-entry-eco``: 0 of 176 west ports detoured;
+* ``make checks-eco`` on the ECO layout: exit status 0, every check passing;
+* ``cahow_dmc``: SIGNOFF PASS, 30 checks (03:38).
+
+Its run of the ECO configuration was stopped 13 minutes in, once the wrong
+power figure in runs/signoff.csv was found, since the record check would have
+failed on it. ``signoff run signoff/cahow_dmc_eco.toml --only power --record``
+on that build renewed the figure (157.25 mW, commit a924325), and ``signoff run
+signoff/cahow_dmc_eco.toml --release`` on the same build, with the checkout
+moved to commit a924325, gave SIGNOFF PASS, 31 checks (frozen and goals among them), in 63 minutes. Commits 870333e and a924325 differ in
+documents, run records and the ECO's picture target alone, so the layouts are
+those of the clean build. The ECO layout's DEF and routed picture are byte for
+byte those of the development build. Excerpts:
+runs/excerpts/steps_1.2_release.txt, dmc_channel_signoff_1.2_release.txt,
+cahow_dmc_signoff_1.2_release.txt, cahow_dmc_eco_signoff_1.2_release.txt and
+checks_1.2_release.txt.
+
+``make handoff`` on the ECO layout (development build of commit 86549b8) built
+every view and passed every check: the LEF equals that of the release 1.1
+layout byte for byte, the 12 SDC files read cleanly, and the Liberty models
+give the routed block's port timing within 4.9 ps at SS, 5.1 ps at TT and
+4.2 ps at FF.
 
 What failed or went unchecked
 -----------------------------
 
-* The record run's levels check, as above.
+* The record run's levels check and its power figure, as above, after a
+  partition run in the same build was stopped early. That partition run had
+  been started by a dry run of ``make signoff`` (``make -n`` runs recipe lines
+  that call ``$(MAKE)``) and overlapped the record run.
+* No single ``make signoff`` run gave every configuration's PASS: the ECO
+  configuration's PASS comes from a second run on the same clean build.
+* The gate-level attempt for R1 was worked out in sessions of the router's
+  shell whose scripts are not committed, so its figures are not rebuilt by
+  ``make``.
 * R1 is open on the layout, with the reasons above.
 * The tracker's floorplan item (R5) fails at 457 of 516 on the placed top and
   stands in signoff/pending. 59 flops of ``g_ram[0]`` lie 12 to 23 um west of
