@@ -88,7 +88,7 @@ Debian's `rumur`. `build/` is a plain folder or a link to a cache folder.
 |---|---|
 | `make test` | the CI checks (`.ci/run`): bench, coverage, mutants, the partition placed and proved, both synthesized netlists proved, the unit bench and early checks |
 | `make place-LEVEL`, `make route-LEVEL` | a level to global placement, and from there to GDS (the top with its ECO stage) |
-| `make checks` | the project's own checks on the routed levels (`checks-selftest` on bad inputs) |
+| `make checks` | the project's own checks on the routed levels (`checks-selftest` and `floorplan-selftest` on bad inputs) |
 | `make signoff` | every level to GDS, the top's ECO, the sign-off command on each configuration and the own checks on the ECO layout (`SIGNOFF_FLAGS=--record` renews the figures) |
 | `make eco-cahow_dmc`, `make checks-eco` | the top's ECO on its routed layout, and the own checks on it |
 | `make fit-bench` | the unit bench of command selection on the frozen RTL and on the ECO patch |
