@@ -167,6 +167,10 @@ layout byte for byte, the 12 SDC files read cleanly, and the Liberty models
 give the routed block's port timing within 4.9 ps at SS, 5.1 ps at TT and
 4.2 ps at FF.
 
+.ci/run from a clean clone of commit 0b4c6e9 with an empty HOME passed in 12
+minutes (05:04 to 05:16); it now also proves the placed partition and runs the
+unit bench on both copies of the RTL.
+
 What failed or went unchecked
 -----------------------------
 
