@@ -1,10 +1,14 @@
 # Release 1.2 is a metal-only ECO on the routed databases of release 1.1, which the rules of
 # flow/flow.mk still build unchanged. Each level's ECO runs in a work folder of its own, from a
 # copy of that level's final database, and ends with the flow's own final report and GDS.
-ECO_LEVELS = cahow_dmc
+ECO_LEVELS = cahow_dmc dmc_channel
 
 # the top's ECO cuts the dead scan-input buffer chains, each from its live net
 cahow_dmc_ECO_SETTINGS = ECO_DEAD_CHAINS=40
+
+# the partition's ECO is the gate patch of the owner's fit fix, from ten spare gates; release 1.2's
+# layout does not carry it (the top's ECO reads the partition of release 1.1, ECO_PARTITION_DIR)
+dmc_channel_ECO_SETTINGS = ECO_SPARE_GATES=10
 
 # the partition whose views and GDS the top's ECO layout takes
 ECO_PARTITION_DIR ?= build/pnr/dmc_channel
@@ -91,3 +95,63 @@ eco-pictures: build/pnr/cahow_dmc_eco/final.def
 	    PICTURE_NETS='$(ECO_PICTURE_NETS)' PICTURE_TIES='$(ECO_PICTURE_TIES)' PICTURE_FILE=$(CURDIR)/build/pnr/cahow_dmc_eco/pictures/$$layout.png \
 	    RUN_SCRIPT=$(CURDIR)/eco/picture.tcl RUN_LOG_NAME_STEM=picture_$$layout || exit 1; \
 	done
+
+# The owner's fit fix at gate level. The patched RTL is a copy of rtl/ with eco/dmc_channel_fit.patch,
+# its synthesis gives the stages that guide the proof, and the partition's ECO netlist must prove
+# equal to it. The same proof must fail on the routed partition of release 1.1, which lacks the fix.
+FIT_DIR = build/eco-fit
+FIT_RTL = $(FIT_DIR)/rtl/dmc_pkg.sv $(filter-out $(FIT_DIR)/rtl/dmc_pkg.sv,$(patsubst rtl/%,$(FIT_DIR)/rtl/%,$(SYNTH_RTL)))
+FIT_MAKE = $(MAKE) --no-print-directory SYNTH_DIR=$(FIT_DIR)/syn SYNTH_RTL='$(FIT_RTL)'
+
+$(FIT_DIR)/rtl.sha256: FORCE
+	$(call content_stamp,sha256sum $(SYNTH_RTL) eco/dmc_channel_fit.patch)
+
+$(FIT_DIR)/rtl/dmc_scheduler.sv: $(FIT_DIR)/rtl.sha256
+	rm -rf $(FIT_DIR)/rtl && cp -r rtl $(FIT_DIR)/rtl
+	patch -s -d $(FIT_DIR) -p1 < eco/dmc_channel_fit.patch
+
+.PHONY: synth-fit eq-eco-dmc_channel eq-eco-selftest fit-proof fit-proof-selftest
+
+# the partition's design file for sign-off, with its sources taken from the patched copy
+$(FIT_DIR)/dmc_channel.json: designs/dmc_channel.json $(FIT_DIR)/rtl/dmc_scheduler.sv
+	sed 's|"rtl/|"$(FIT_DIR)/rtl/|' $< > $@
+	grep -q '"$(FIT_DIR)/rtl/dmc_scheduler.sv"' $@
+
+synth-fit: $(FIT_DIR)/rtl/dmc_scheduler.sv $(FIT_DIR)/dmc_channel.json
+	$(FIT_MAKE) $(FIT_DIR)/syn/dmc_channel/synth.v
+
+eq-eco-dmc_channel: $(dmc_channel_ECO_RESULTS)/6_final.odb synth-fit
+	$(FIT_MAKE) fit-proof FIT_NETLIST=$(dmc_channel_ECO_RESULTS)/6_final.v FIT_PROOF=$(FIT_DIR)/eq
+
+eq-eco-selftest: $(dmc_channel_RESULTS)/6_final.odb synth-fit
+	$(FIT_MAKE) fit-proof-selftest FIT_NETLIST=$(dmc_channel_RESULTS)/6_final.v FIT_PROOF=$(FIT_DIR)/eq-selftest
+
+fit-proof:
+	$(call eq_prove,$(FIT_PROOF),$(FIT_NETLIST),dmc_channel)
+	test "$$(cat $(FIT_PROOF)/exit)" = 0 || { tail -5 $(FIT_PROOF)/eqcheck.log; exit 1; }
+	grep -h 'Verdict' $(FIT_PROOF)/eqcheck.log | tee $(FIT_PROOF)/verdict.txt
+
+# only exit 1 passes, since no answer or a refused job says nothing about the proof
+fit-proof-selftest:
+	$(call eq_prove,$(FIT_PROOF),$(FIT_NETLIST),dmc_channel)
+	grep -h 'Verdict' $(FIT_PROOF)/eqcheck.log
+	test "$$(cat $(FIT_PROOF)/exit)" = 1
+
+# the worst setup and hold slack through each gate of the partition's patch, at SS and FF
+.PHONY: eco-paths-dmc_channel
+eco-paths-dmc_channel: $(dmc_channel_ECO_RESULTS)/6_final.odb
+	$(call eco_orfs,dmc_channel) run RUN_SCRIPT=$(CURDIR)/eco/fit_paths.tcl RUN_LOG_NAME_STEM=eco_paths
+	cat build/pnr/dmc_channel_eco/reports/asap7/dmc_channel/base/eco_paths.txt
+
+# the east side of the partition's ECO layout, with the nets that the patch drives highlighted
+FIT_PICTURE_AREA = 55 15 90.6 100
+FIT_PICTURE_NETS = eco_*
+
+.PHONY: eco-picture-dmc_channel
+eco-picture-dmc_channel: build/pnr/dmc_channel_eco/final.def
+	@mkdir -p build/pnr/dmc_channel_eco/pictures
+	QT_QPA_PLATFORM=offscreen $(call eco_orfs,dmc_channel) run OPENROAD_EXE=$$(command -v openroad) \
+	  PICTURE_DEF=$(CURDIR)/build/pnr/dmc_channel_eco/final.def PICTURE_AREA='$(FIT_PICTURE_AREA)' \
+	  PICTURE_NETS='$(FIT_PICTURE_NETS)' PICTURE_TIES='' PICTURE_WIDTH=500 \
+	  PICTURE_FILE=$(CURDIR)/build/pnr/dmc_channel_eco/pictures/dmc_channel_fit.png \
+	  RUN_SCRIPT=$(CURDIR)/eco/picture.tcl RUN_LOG_NAME_STEM=picture_fit

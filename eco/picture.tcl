@@ -16,6 +16,7 @@ proc save_views {} {
   foreach name $::env(PICTURE_TIES) {
     select -type Net -name $name -highlight 1
   }
-  save_image -area $::env(PICTURE_AREA) -width 1200 $::env(PICTURE_FILE)
+  set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1200}]
+  save_image -area $::env(PICTURE_AREA) -width $width $::env(PICTURE_FILE)
 }
 gui::show save_views false

@@ -1,4 +1,3 @@
-design = "designs/dmc_channel.json"
 patience = 3
 
 # partition budgets: the top drives most inputs from registers across the spine, and passes the

@@ -1,4 +1,5 @@
 include = ["signoff/dmc_channel.limits.toml", "signoff/dmc_channel.common.toml"]
+design = "designs/dmc_channel.json"
 
 [files]
 synth = "build/syn/dmc_channel/synth.v"
