@@ -33,16 +33,18 @@ early: place-dmc_channel synth-cahow_dmc
 	signoff run signoff/dmc_channel.toml --early build/pnr/dmc_channel/placed.def --out build/signoff/early-dmc_channel
 	signoff run signoff/cahow_dmc.toml --early build/syn/cahow_dmc/synth.v --out build/signoff/early-cahow_dmc
 
-# Every level from a clean build to GDS, the top's ECO on its routed layout, then the sign-off
+# Every level from a clean build to GDS, each level's ECO on its routed layout, then the sign-off
 # command on each layout and the project's own checks. Each level's synthesized netlist is first
 # proved equal to its RTL, the unit bench of command selection runs on its two copies of the RTL,
-# and the top's floorplan check runs on the placement that its layout was built from. The
-# partition's run goes beside the top's layout, and the own checks on the ECO layout beside the
-# base top's run. A failing run does not stop the others, and any failure fails the target. The
-# layout flow's own make runs with one job, since its stage goals must not run side by side.
+# the partition's ECO netlist is proved equal to the patched RTL (and the unpatched one proved
+# different from it), and the top's floorplan check runs on the placement that its layout was
+# built from. The partition's two runs go beside the top's layout and ECO, and the own checks on
+# the ECO layouts beside the base top's run. A failing step does not stop the others, and any
+# failure fails the target. The layout flow's own make runs with one job, since its stage goals
+# must not run side by side.
 SIGNOFF_STATUS = build/signoff/status
-SIGNOFF_STEPS = $(addprefix eq-,$(PNR_LEVELS)) fit-bench floorplan-cahow_dmc dmc_channel eco-cahow_dmc \
-  west-entry-eco checks cahow_dmc cahow_dmc_eco
+SIGNOFF_STEPS = $(addprefix eq-,$(PNR_LEVELS)) fit-bench eco-dmc_channel eq-eco-dmc_channel eq-eco-selftest \
+  dmc_channel dmc_channel_eco route floorplan-cahow_dmc eco-cahow_dmc west-entry-eco checks cahow_dmc cahow_dmc_eco
 
 # --record after a change that moves the main figures, whose file runs/signoff.csv is then committed
 SIGNOFF_FLAGS ?=
@@ -56,19 +58,28 @@ signoff:
 	$(MAKE) fit-bench > $(SIGNOFF_STATUS)/fit-bench.log 2>&1; echo $$? > $(SIGNOFF_STATUS)/fit-bench
 	grep '^fit bench on' $(SIGNOFF_STATUS)/fit-bench.log || tail -5 $(SIGNOFF_STATUS)/fit-bench.log
 	$(MAKE) route-dmc_channel
+	$(MAKE) eco-dmc_channel views-dmc_channel_eco > $(SIGNOFF_STATUS)/eco-dmc_channel.log 2>&1; \
+	echo $$? > $(SIGNOFF_STATUS)/eco-dmc_channel
+	grep -E '^(spare gates used|nets rerouted)' $(SIGNOFF_STATUS)/eco-dmc_channel.log || tail -5 $(SIGNOFF_STATUS)/eco-dmc_channel.log
+	for proof in eq-eco-dmc_channel eq-eco-selftest; do \
+	  $(MAKE) $$proof > $(SIGNOFF_STATUS)/$$proof.log 2>&1; echo $$? > $(SIGNOFF_STATUS)/$$proof; \
+	  grep -h 'Verdict' $(SIGNOFF_STATUS)/$$proof.log | tail -1 | cut -c1-120 || tail -5 $(SIGNOFF_STATUS)/$$proof.log; \
+	done
 	{ signoff run signoff/dmc_channel.toml $(SIGNOFF_FLAGS) > $(SIGNOFF_STATUS)/dmc_channel.log 2>&1; \
-	  echo $$? > $(SIGNOFF_STATUS)/dmc_channel; } & \
-	$(MAKE) route-cahow_dmc; echo $$? > $(SIGNOFF_STATUS)/route; wait
-	$(MAKE) build/pnr/cahow_dmc/floorplan.passed > $(SIGNOFF_STATUS)/floorplan-cahow_dmc.log 2>&1; \
-	echo $$? > $(SIGNOFF_STATUS)/floorplan-cahow_dmc
+	  echo $$? > $(SIGNOFF_STATUS)/dmc_channel; \
+	  signoff run signoff/dmc_channel_eco.toml $(SIGNOFF_FLAGS) > $(SIGNOFF_STATUS)/dmc_channel_eco.log 2>&1; \
+	  echo $$? > $(SIGNOFF_STATUS)/dmc_channel_eco; } & \
+	{ $(MAKE) route-cahow_dmc; echo $$? > $(SIGNOFF_STATUS)/route; \
+	  $(MAKE) build/pnr/cahow_dmc/floorplan.passed > $(SIGNOFF_STATUS)/floorplan-cahow_dmc.log 2>&1; \
+	  echo $$? > $(SIGNOFF_STATUS)/floorplan-cahow_dmc; \
+	  $(MAKE) eco-cahow_dmc > $(SIGNOFF_STATUS)/eco-cahow_dmc.log 2>&1; echo $$? > $(SIGNOFF_STATUS)/eco-cahow_dmc; \
+	  $(MAKE) west-entry-eco > $(SIGNOFF_STATUS)/west-entry-eco.log 2>&1; \
+	  grep -q '^detoured west ports: 0 of' $(SIGNOFF_STATUS)/west-entry-eco.log; echo $$? > $(SIGNOFF_STATUS)/west-entry-eco; }; \
+	wait
 	grep -E '^(FAIL|OPEN)  |^floorplan check' $(SIGNOFF_STATUS)/floorplan-cahow_dmc.log || tail -5 $(SIGNOFF_STATUS)/floorplan-cahow_dmc.log
-	tail -1 $(SIGNOFF_STATUS)/dmc_channel.log
-	test "$$(cat $(SIGNOFF_STATUS)/route)" = 0
-	$(MAKE) eco-cahow_dmc > $(SIGNOFF_STATUS)/eco-cahow_dmc.log 2>&1; echo $$? > $(SIGNOFF_STATUS)/eco-cahow_dmc
 	grep -E '^(dead cells|nets rerouted)' $(SIGNOFF_STATUS)/eco-cahow_dmc.log || tail -5 $(SIGNOFF_STATUS)/eco-cahow_dmc.log
-	$(MAKE) west-entry-eco > $(SIGNOFF_STATUS)/west-entry-eco.log 2>&1; \
-	grep -q '^detoured west ports: 0 of' $(SIGNOFF_STATUS)/west-entry-eco.log; echo $$? > $(SIGNOFF_STATUS)/west-entry-eco
 	grep '^detoured west ports' $(SIGNOFF_STATUS)/west-entry-eco.log || tail -5 $(SIGNOFF_STATUS)/west-entry-eco.log
+	tail -1 $(SIGNOFF_STATUS)/dmc_channel.log $(SIGNOFF_STATUS)/dmc_channel_eco.log
 	{ $(MAKE) -k checks-eco > $(SIGNOFF_STATUS)/checks.log 2>&1; echo $$? > $(SIGNOFF_STATUS)/checks; } & \
 	signoff run signoff/cahow_dmc.toml $(SIGNOFF_FLAGS); echo $$? > $(SIGNOFF_STATUS)/cahow_dmc; wait
 	tail -3 $(SIGNOFF_STATUS)/checks.log

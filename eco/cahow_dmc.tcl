@@ -1,10 +1,4 @@
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design eco_start.odb eco_start.sdc
-set block [ord::get_db_block]
-
-proc um {value} {
-  format %.3f [ord::dbu_to_microns $value]
-}
+source [file join [file dirname [info script]] common.tcl]
 
 proc function_cell {inst} {
   set master [$inst getMaster]
@@ -133,20 +127,4 @@ foreach iterm $cuts {
   dict set touched [$tie_net getName] 1
 }
 
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "nets rerouted: [dict size $touched]"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
-if {![design_is_routed]} {
-  error "Design has unrouted nets."
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-check_placement
-global_connect
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+eco_reroute $touched

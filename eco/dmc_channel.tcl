@@ -1,6 +1,4 @@
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design eco_start.odb eco_start.sdc
-set block [ord::get_db_block]
+source [file join [file dirname [info script]] common.tcl]
 
 # Gate patch of the owner's fit fix (eco/dmc_channel_fit.patch) on the routed partition of release
 # 1.1, from its spare groups alone: no cell is added, moved, resized or removed.
@@ -24,10 +22,6 @@ set block [ord::get_db_block]
 # c3 is low. A NAND2 and an OA21 (B left high) of spare group 27 give k | j to the two floors of
 # the activate slacks, which have the least slack and lie nearest, and an AND2 of group 28 (B left
 # high) buffers it for the five floors further north.
-
-proc um {value} {
-  format %.3f [ord::dbu_to_microns $value]
-}
 
 proc inst {name} {
   set inst [[ord::get_db_block] findInst $name]
@@ -224,21 +218,5 @@ if {$spares_used != $::env(ECO_SPARE_GATES)} {
   error "spare gates: $spares_used used, $::env(ECO_SPARE_GATES) planned"
 }
 
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
 puts "spare gates used: $spares_used"
-puts "nets rerouted: [dict size $touched]"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
-if {![design_is_routed]} {
-  error "Design has unrouted nets."
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-check_placement
-global_connect
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+eco_reroute $touched

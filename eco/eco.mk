@@ -1,17 +1,20 @@
 # Release 1.2 is a metal-only ECO on the routed databases of release 1.1, which the rules of
 # flow/flow.mk still build unchanged. Each level's ECO runs in a work folder of its own, from a
 # copy of that level's final database, and ends with the flow's own final report and GDS.
-ECO_LEVELS = cahow_dmc dmc_channel
+ECO_LEVELS = dmc_channel cahow_dmc
+
+# the partition's ECO is the gate patch of the owner's fit fix, from ten spare gates
+dmc_channel_ECO_SETTINGS = ECO_SPARE_GATES=10
 
 # the top's ECO cuts the dead scan-input buffer chains, each from its live net
 cahow_dmc_ECO_SETTINGS = ECO_DEAD_CHAINS=40
 
-# the partition's ECO is the gate patch of the owner's fit fix, from ten spare gates; release 1.2's
-# layout does not carry it (the top's ECO reads the partition of release 1.1, ECO_PARTITION_DIR)
-dmc_channel_ECO_SETTINGS = ECO_SPARE_GATES=10
+# the partition whose views and GDS the top's ECO layout takes: the partition's ECO layout
+ECO_PARTITION_DIR ?= build/pnr/dmc_channel_eco
+ECO_PARTITION_VIEWS = $(patsubst build/pnr/dmc_channel/%,$(ECO_PARTITION_DIR)/%,$(PARTITION_VIEWS))
 
-# the partition whose views and GDS the top's ECO layout takes
-ECO_PARTITION_DIR ?= build/pnr/dmc_channel
+# a top's ECO is redone when its partition's views change
+cahow_dmc_ECO_INPUTS = $(ECO_PARTITION_VIEWS)
 
 eco_orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/route.mk \
@@ -24,7 +27,7 @@ eco_orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 define eco_rules
 $(1)_ECO_RESULTS = build/pnr/$(1)_eco/results/asap7/$(1)/base
 
-build/pnr/$(1)_eco/stamps/eco: $$($(1)_RESULTS)/6_final.odb eco/$(1).tcl eco/eco.mk FORCE
+build/pnr/$(1)_eco/stamps/eco: $$($(1)_RESULTS)/6_final.odb eco/$(1).tcl eco/common.tcl eco/eco.mk $$($(1)_ECO_INPUTS) FORCE
 	$$(stamp)
 
 $$($(1)_ECO_RESULTS)/eco_start.odb: $$($(1)_RESULTS)/6_final.odb
@@ -57,6 +60,23 @@ endef
 
 $(foreach level,$(ECO_LEVELS),$(eval $(call eco_rules,$(level))))
 
+# the partition's views from its ECO layout, one session a corner, as flow/flow.mk writes them for
+# the partition of release 1.1; the pins and the abstract do not change, so the LEF must equal that
+# of release 1.1 byte for byte
+build/pnr/dmc_channel_eco/stamps/views: $(dmc_channel_ECO_RESULTS)/6_final.odb flow/abstract.tcl FORCE
+	$(stamp)
+
+ifeq ($(ECO_PARTITION_DIR),build/pnr/dmc_channel_eco)
+$(ECO_PARTITION_VIEWS) &: build/pnr/dmc_channel_eco/stamps/views build/pnr/dmc_channel/dmc_channel.lef
+	for corner in slow fast typical; do \
+	  $(call eco_orfs,dmc_channel) run CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
+	done
+	cmp build/pnr/dmc_channel/dmc_channel.lef $(ECO_PARTITION_DIR)/dmc_channel.lef
+endif
+
+.PHONY: views-dmc_channel_eco
+views-dmc_channel_eco: $(ECO_PARTITION_VIEWS)
+
 # the west ports' wires on the top's ECO layout
 .PHONY: west-entry-eco
 west-entry-eco: $(cahow_dmc_ECO_RESULTS)/6_final.odb
@@ -67,6 +87,11 @@ west-entry-eco: $(cahow_dmc_ECO_RESULTS)/6_final.odb
 ECO_CHECKS_DIR = build/checks-eco
 ECO_CHECK_SETTINGS = \
   CHECK_TOP_RESULTS=$(cahow_dmc_ECO_RESULTS) \
+  CHECK_PARTITION_RESULTS=$(dmc_channel_ECO_RESULTS) \
+  SCAN_LAYOUT_dmc_channel=$(dmc_channel_ECO_RESULTS)/6_final.odb \
+  SCAN_NETLIST_dmc_channel=$(dmc_channel_ECO_RESULTS)/6_final.v \
+  NETSIM_CHANNEL_NETLIST=$(dmc_channel_ECO_RESULTS)/6_final.v \
+  CHECK_DESIGN=$(FIT_DIR)/cahow_dmc.json \
   CHECK_SIGNOFF_CONFIG=signoff/cahow_dmc_eco.toml \
   CHECKS_TIMING_DIR=$(ECO_CHECKS_DIR)/timing \
   SCAN_CHECK_DIR=$(ECO_CHECKS_DIR)/scan \
@@ -112,12 +137,12 @@ $(FIT_DIR)/rtl/dmc_scheduler.sv: $(FIT_DIR)/rtl.sha256
 
 .PHONY: synth-fit eq-eco-dmc_channel eq-eco-selftest fit-proof fit-proof-selftest
 
-# the partition's design file for sign-off, with its sources taken from the patched copy
-$(FIT_DIR)/dmc_channel.json: designs/dmc_channel.json $(FIT_DIR)/rtl/dmc_scheduler.sv
+# the levels' design files for sign-off, with their sources taken from the patched copy
+$(FIT_DIR)/%.json: designs/%.json $(FIT_DIR)/rtl/dmc_scheduler.sv
 	sed 's|"rtl/|"$(FIT_DIR)/rtl/|' $< > $@
 	grep -q '"$(FIT_DIR)/rtl/dmc_scheduler.sv"' $@
 
-synth-fit: $(FIT_DIR)/rtl/dmc_scheduler.sv $(FIT_DIR)/dmc_channel.json
+synth-fit: $(FIT_DIR)/rtl/dmc_scheduler.sv $(FIT_DIR)/dmc_channel.json $(FIT_DIR)/cahow_dmc.json
 	$(FIT_MAKE) $(FIT_DIR)/syn/dmc_channel/synth.v
 
 eq-eco-dmc_channel: $(dmc_channel_ECO_RESULTS)/6_final.odb synth-fit

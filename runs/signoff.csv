@@ -49,3 +49,19 @@ dmc_channel,setup_slack_ns,0.092833
 dmc_channel,synth_cells,29010
 dmc_channel,timed_endpoints,34582
 dmc_channel,wire_length_um,250254
+dmc_channel_eco,bench_accept_per_kcycle,1000
+dmc_channel_eco,bench_idle_latency_cycles,6
+dmc_channel_eco,bench_mbist_from_ns,8980
+dmc_channel_eco,bench_mbist_to_ns,12229
+dmc_channel_eco,cell_area_um2,4666.43
+dmc_channel_eco,core_area_um2,9213.13
+dmc_channel_eco,die_area_um2,10887
+dmc_channel_eco,excepted_endpoints,0
+dmc_channel_eco,exceptions,8
+dmc_channel_eco,hold_slack_ns,0.008472
+dmc_channel_eco,period_ns,1.25
+dmc_channel_eco,power_mw,30.6025
+dmc_channel_eco,setup_slack_ns,0.07193
+dmc_channel_eco,synth_cells,29032
+dmc_channel_eco,timed_endpoints,34582
+dmc_channel_eco,wire_length_um,250528

@@ -1,4 +1,5 @@
 include = ["signoff/cahow_dmc.limits.toml", "signoff/cahow_dmc.common.toml"]
+design = "designs/cahow_dmc.json"
 
 [files]
 synth = "build/syn/cahow_dmc/synth.v"

@@ -1,15 +1,19 @@
 include = ["signoff/cahow_dmc.limits.toml", "signoff/cahow_dmc.common.toml"]
+# the RTL with the partition's fit fix: a copy of rtl/ with eco/dmc_channel_fit.patch
+design = "build/eco-fit/cahow_dmc.json"
 
 [files]
 synth = "build/syn/cahow_dmc/synth.v"
 def = "build/pnr/cahow_dmc_eco/final.def"
 gds = "build/pnr/cahow_dmc_eco/final.gds"
 
+# the partition's ECO layout, its views and its own sign-off run (signoff/dmc_channel_eco.toml)
 [[macro]]
 name = "dmc_channel"
-lef = "build/pnr/dmc_channel/dmc_channel.lef"
-gds = "build/pnr/dmc_channel/final.gds"
-lib = { slow = "build/pnr/dmc_channel/dmc_channel_slow.lib", fast = "build/pnr/dmc_channel/dmc_channel_fast.lib", typical = "build/pnr/dmc_channel/dmc_channel_typical.lib" }
+lef = "build/pnr/dmc_channel_eco/dmc_channel.lef"
+gds = "build/pnr/dmc_channel_eco/final.gds"
+lib = { slow = "build/pnr/dmc_channel_eco/dmc_channel_slow.lib", fast = "build/pnr/dmc_channel_eco/dmc_channel_fast.lib", typical = "build/pnr/dmc_channel_eco/dmc_channel_typical.lib" }
+report = "build/signoff/dmc_channel_eco/report.json"
 
 [frozen]
 start = "build/pnr/cahow_dmc/final.def"

@@ -51,7 +51,8 @@ $(CHECKS_TIMING_DIR)/slvt.log: checks-timing-force
 
 # power: the bench on the RTL gives each window's activity, which is priced on the netlists
 CHECK_POWER_DIR := $(CHECKS_TIMING_DIR)/power
-CHECK_POWER_SOURCES := $(shell python3 -c 'import json; d = json.load(open("designs/cahow_dmc.json")); \
+CHECK_DESIGN ?= designs/cahow_dmc.json
+CHECK_POWER_SOURCES := $(shell python3 -c 'import json; d = json.load(open("$(CHECK_DESIGN)")); \
   print(" ".join(d["files"] + d["bench"]["files"]))') checks/power/clock_gate_model.sv checks/power/power_window.sv
 
 $(CHECK_POWER_DIR)/obj/power_window: $(CHECK_POWER_SOURCES) tools/checks_timing.mk

@@ -1,6 +1,5 @@
-# The partition with the gate patch of the owner's fit fix, a metal-only ECO from its spare groups
-# on the routed partition of release 1.1 (make eco-dmc_channel). The release 1.2 layout does not
-# carry it: the top of release 1.2 reads the partition of release 1.1.
+# The partition of release 1.2: the gate patch of the owner's fit fix, a metal-only ECO from its
+# spare groups on the routed partition of release 1.1 (make eco-dmc_channel).
 include = ["signoff/dmc_channel.limits.toml", "signoff/dmc_channel.common.toml"]
 # the patched RTL: a copy of rtl/ with eco/dmc_channel_fit.patch
 design = "build/eco-fit/dmc_channel.json"
@@ -17,7 +16,7 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "cl
 # The rerouted nets ran, before and after, on M1 to M6 and the vias between them, so those 11 masks
 # change, and every layer above them is held.
 layers = ["V0", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-reason = "metal-only ECO on the release 1.1 partition: ten spare gates of groups 25 to 32 give the floors of the seven slack registers the owner's direct-load test"
+reason = "metal-only ECO on the release 1.1 partition: ten spare gates of groups 27 to 32 give the floors of the seven slack registers the owner's direct-load test"
 
 [[goal]]
 figure = "cells_added"
