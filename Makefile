@@ -58,7 +58,7 @@ signoff:
 	$(MAKE) fit-bench > $(SIGNOFF_STATUS)/fit-bench.log 2>&1; echo $$? > $(SIGNOFF_STATUS)/fit-bench
 	grep '^fit bench on' $(SIGNOFF_STATUS)/fit-bench.log || tail -5 $(SIGNOFF_STATUS)/fit-bench.log
 	$(MAKE) route-dmc_channel
-	$(MAKE) eco-dmc_channel views-dmc_channel_eco > $(SIGNOFF_STATUS)/eco-dmc_channel.log 2>&1; \
+	$(MAKE) eco-dmc_channel views-dmc_channel_eco eco-paths-dmc_channel > $(SIGNOFF_STATUS)/eco-dmc_channel.log 2>&1; \
 	echo $$? > $(SIGNOFF_STATUS)/eco-dmc_channel
 	grep -E '^(spare gates used|nets rerouted)' $(SIGNOFF_STATUS)/eco-dmc_channel.log || tail -5 $(SIGNOFF_STATUS)/eco-dmc_channel.log
 	for proof in eq-eco-dmc_channel eq-eco-selftest; do \

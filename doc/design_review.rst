@@ -248,10 +248,10 @@ Review of release 1.1
 Release 1.1 (commit d8615d7) was read as a production block: the README, this
 table, constraints, the spare and pin scripts, run records, routed pictures and
 sign-off excerpts. R1 to R6 below are the findings of that reading (not those of
-the plan's review above). Release 1.2 is a metal-only ECO on the release 1.1
-layout, so a finding that needs new cells or a new placement is fixed in the
-RTL or the scripts for the next base-layer revision and stays open on the
-layout.
+the plan's review above). Release 1.2 is a metal-only ECO at both levels on the
+release 1.1 layout, so a finding that needs new cells or a new placement is
+fixed in the RTL or the scripts for the next base-layer revision and stays open
+on the layout.
 
 == ============================================== ======== ============================================ ========================================
 id failing case                                   severity fix                                          covered by
@@ -259,21 +259,23 @@ id failing case                                   severity fix                  
 R1 With ``W`` equal to the need plus ``j``        major    In eco/dmc_channel_fit.patch the trackers    ``make fit-bench``: the unit bench of
    (``j`` from 0 to 6), the owner's head whose             accept a slack of two, in place of three,    ``dmc_scheduler``, written from the
    first command stage two can load directly at            while stage two can load only the owner's    selection rules, on the frozen RTL and
-   window cycle ``j`` is refused for the whole             direct head. The fix is not in the release   on a copy with the fix
-   window, though its issue cycle plus its need            1.2 layout (see the results).
-   equals ``W``.
+   window cycle ``j`` is refused for the whole             direct head. The partition's ECO builds it   on a copy with the fix; ``make
+   window, though its issue cycle plus its need            from ten spare gates (eco/dmc_channel.tcl).  eq-eco-dmc_channel`` and
+   equals ``W``.                                                                                        signoff/dmc_channel_eco.toml
 R2 18 west scan-input wires leave their box by    major    The top's ECO cuts each dead chain from its  ``make eco-cahow_dmc`` and
    16 to 29 um, each to a chain of repair                  live net and ties its first input to the     ``make west-entry-eco``
    buffers that stitching left driving nothing             nearest low tie. The buffers stay in place
    (40 chains, 111 buffers).                               as spare buffers. Stitching that removes
                                                            what it disconnects is for the next
                                                            base-layer revision.
-R3 An ECO on the released layout has no frozen    major    signoff/cahow_dmc_eco.toml includes the      ``make signoff``: SIGNOFF PASS on the
-   table or targets of its own, so nothing holds           same limits, freezes ports, pins, pin        ECO configuration, with ``make checks``
-   the change to the metal layers or to its plan.          order, outline, placement, base layers,      on the ECO layout
-                                                           the clock tree and layers V0 and V7 to Pad,
-                                                           and its goals allow no cell added, moved,
-                                                           resized or removed and 42 nets rerouted.
+R3 An ECO on the released layout has no frozen    major    Each level's ECO configuration includes the  ``make signoff``: SIGNOFF PASS on both
+   table or targets of its own, so nothing holds           same limits, freezes ports, pins, pin        ECO configurations, with ``make
+   the change to the metal layers or to its plan.          order, outline, placement, base layers, the  checks`` on the ECO layouts
+                                                           clock tree and every layer above those the
+                                                           change needs, and its goals allow no cell
+                                                           added, moved, resized or removed and the
+                                                           planned nets rerouted (36 in the partition,
+                                                           42 at the top).
 R4 CI proves the synthesized netlist, not the     minor    ``make test`` proves the placed partition    ``make eq-placed-dmc_channel`` and
    placed netlist of its flow, whose repair                netlist equal to the RTL, with scan enable   ``make eq-placed-selftest``
    buffers and resizing go unproved.                       held low.

@@ -10,11 +10,11 @@ west edge. The ports and registers are specified in the interface
 specification and the design in the specification. These notes give what the
 SoC needs to place, supply, clock, constrain and test the block.
 
-Release 1.2 is a metal-only ECO on the layout of release 1.1 (commit d8615d7,
-tag v1.1), and the README names its commit and lists what stays open. Figures
-below come from the clean build of release 1.1 unless a table or paragraph
-names another run; the ECO moves none of them by more than a picosecond
-(see Changes in release 1.2). Every figure that rests on the typical-only SRAM
+Release 1.2 is a metal-only ECO at both levels on the layout of release 1.1
+(commit d8615d7, tag v1.1), and the README names its commit and lists what
+stays open. Figures below come from the clean build of release 1.1 unless a
+table or paragraph names another run; Changes in release 1.2 gives what the
+ECOs move. Every figure that rests on the typical-only SRAM
 models is an estimate (see Estimates).
 
 Outline and orientation
@@ -480,28 +480,39 @@ slack of the routed layout within 10 ps.
 Changes in release 1.2
 ======================
 
-Release 1.2 cuts 40 chains of dead repair buffers (111 buffers) from the west
-scan inputs at the top and ties each chain's first input low. For the SoC:
+Release 1.2 fixes the owner's direct-load fit test inside each partition, from
+ten of the partition's spare gates, and cuts 40 chains of dead repair buffers
+(111 buffers) from the west scan inputs at the top, tying each chain's first
+input low. For the SoC:
 
 ============================ ===========================================================
 view                         change
 ============================ ===========================================================
-GDS                          the top's M1 to M7 and V1 to V6 (13 masks); base layers, the
-                             partitions' layout and M8, M9 and the pad layer unchanged
-LEF                          unchanged, byte for byte (``make handoff`` on both layouts)
-Liberty                      rebuilt from the ECO layout; the models give the routed
+GDS                          the partition's M1 to M6 and V1 to V5 (11 masks) and the
+                             top's M1 to M7 and V1 to V6 (13 masks); base layers, V0 and
+                             the layers above those at each level, M8, M9 and the pad
+                             layer unchanged
+LEF                          unchanged, byte for byte, at both levels
+Liberty                      rebuilt from the ECO layouts; the models give the routed
                              block's port timing within 4.9 ps at SS, 5.1 ps at TT and
                              4.2 ps at FF (tolerance 10 ps), as on release 1.1
-netlist                      40 buffer inputs move from their scan-input nets to low ties;
-                             no cell is added, moved, resized or removed
-SPEF                         the 42 rerouted nets
+netlist                      the partition: ten spare gates take their inputs from
+                             function nets and drive the seven slack floors; the top: 40
+                             buffer inputs move from their scan-input nets to low ties;
+                             no cell is added, moved, resized or removed at either level
+SPEF                         the 36 rerouted nets of the partition and 42 of the top
 SDC, pins, outline, currents unchanged
 ============================ ===========================================================
 
-The scan inputs' own wire falls from 1,946 um to 379 um over the 40 cut nets,
-so each west scan input drives one load. The worst hold at FF inside the block
-falls from +8.1 ps to +7.5 ps, on ``scan_in[37]``, whose net lost its dead
-chain's load; the budgets of the scan ports are unchanged.
+The partition's fix is internal: no port arc passes through the patched gates,
+and its port timing models differ from those of release 1.1 by rounding
+alone. Its worst internal setup at SS falls from +92.8 ps to +71.9 ps
+(sign-off), and flat timing across the hierarchy from +74 ps to +44 ps in func
+and mbist, on a path from the intake count through the patch. The scan inputs'
+own wire falls from 1,946 um to 379 um over the 40 cut nets, so each west scan
+input drives one load. The worst hold at FF inside the block falls from +8.1
+ps to +7.5 ps, on ``scan_in[37]``, whose net lost its dead chain's load; the
+budgets of the scan ports are unchanged.
 
 Estimates
 =========

@@ -1,14 +1,15 @@
 Release 1.2 build
 =================
 
-Release 1.2 is a metal-only ECO on the layout of release 1.1, for the review of
-release 1.1 (R1 to R6 in doc/design_review.rst). The RTL and the flow scripts
-are those of release 1.1, so ``make`` rebuilds its databases unchanged. The ECO
-is a script on a copy of the routed top (eco/cahow_dmc.tcl, ``make
-eco-cahow_dmc``), and sign-off judges its layout with a configuration of its
-own, signoff/cahow_dmc_eco.toml, which includes the same limits file. The
-partition is not changed: its views, GDS and sign-off run are those of release
-1.1.
+Release 1.2 is a metal-only ECO at both levels on the layout of release 1.1,
+for the review of release 1.1 (R1 to R6 in doc/design_review.rst). The RTL and
+the flow scripts are those of release 1.1, so ``make`` rebuilds its databases
+unchanged. Each ECO is a script on a copy of a routed level (eco/dmc_channel.tcl,
+``make eco-dmc_channel``; eco/cahow_dmc.tcl, ``make eco-cahow_dmc``), the RTL fix
+is a patch in eco/ that make applies to a copy of rtl/, and sign-off judges each
+ECO layout with a configuration of its own (signoff/dmc_channel_eco.toml,
+signoff/cahow_dmc_eco.toml) that includes the same limits file as the base one.
+The top's ECO layout takes the partition's ECO layout and its views.
 
 Dead scan-input chains (R2)
 ---------------------------
@@ -71,6 +72,9 @@ func and mbist (unchanged) and +7 ps of hold in every mode (+9 ps on release
 The owner's fit (R1)
 --------------------
 
+The unit bench
+~~~~~~~~~~~~~~
+
 A unit bench of ``dmc_scheduler`` (tb/dmc_scheduler_fit_tb.sv, added by
 eco/dmc_channel_fit_bench.patch) drives the queue heads, the slot strobe and the
 timing registers at the unit's ports and judges the DFI commands from the
@@ -98,28 +102,88 @@ best-effort head written mid-window, one cycle late   4 fail        4 fail
 
 The first row holds 8 cases with the head present at the strobe and 24 with its
 earliest issue at cycles 1 to 6, and the second includes the reset-timing run
-of four windows. The fix, eco/dmc_channel_fit.patch,
-gives the trackers a slack floor of two, in place of three, while stage two can
-load only the owner's direct head, which issues a cycle sooner than a head
-chosen one cycle ahead. With it the partition's own bench passes (``signoff run
---only design,bench``: 14 and 15 items).
+of four windows. The fix, eco/dmc_channel_fit.patch, gives the trackers a slack
+floor of two, in place of three, while stage two can load only the owner's
+direct head, which issues a cycle sooner than a head chosen one cycle ahead:
 
-The fix is not in the release 1.2 layout. A gate-level patch of a narrower
-version, which lowers the floor in the window's first cycle alone, was worked
-out on the routed partition: 7 spare gates from groups 28, 29 and 30, 2.5 to
-12.3 um from the floor gates they join, with an estimated +94.4 ps of setup
-through them at SS before routing. Its equivalence proof against the patched
-RTL had not finished after 360 s; a second run with a budget of 2,400 s ended
-INCONCLUSIVE after 12 minutes, the checker finding no relation between the
-registers of the routed netlist and those of the reference (it asks for the
-reset to be named). So the patch stands unproved, and it fixes 8 of the 32
-cases only. The complete fix was not attempted at gate level. The
-case needs a window shorter than the largest need plus 8 cycles, which the
-commit check refuses, so no committed schedule shows it. The other two
-departures, the row hit's column command and the best-effort head written in
-mid-window, each one cycle after the specification's pipeline, are new findings
-of the bench; the next revision must decide between the specification and the
-RTL for them.
+::
+
+  owner_direct = intake_count < 7 & (window_start | ~owner_done)
+
+The other two departures, the row hit's column command and the best-effort
+head written in mid-window, each one cycle after the specification's pipeline,
+are new findings of the bench; the next revision must decide between the
+specification and the RTL for them.
+
+The gate patch
+~~~~~~~~~~~~~~
+
+The partition's ECO (``make eco-dmc_channel``) takes ten spare gates and no
+other cell. Synthesis shares one floor term for each of the seven slack
+registers, ``slack[8] & slack[7:0] >= 3``: an OA211 and an AND give
+``lt = slack[7:2] == 0 & ~(slack[1] & slack[0])`` from the registers' inverted
+outputs, and the floor's last gate (a NOR2, or an AOI21 where the OA211 and the
+AND of the high bits enter it apart) gives ``slack[8] & ~lt``. The patch puts
+``lt & (~owner_direct | ~slack[1])`` in place of ``lt``, which is
+``slack[7:2] == 0 & ~slack[1]`` (a floor of two) while ``owner_direct`` holds
+and ``lt`` otherwise. ``~owner_direct`` is ``k | j``, with ``k = c2 & c1 & c0``
+a net of the intake count's increment and ``j = NAND2(~c3, ~backfill_open)``,
+since ``~backfill_open`` equals ``window_start | ~owner_done`` while ``c3`` is
+low. So the late term enters one gate before each floor's last gate, where the
+first attempt, which gated ``~slack[0]`` at the OA211, missed setup by 17.6 ps
+to 70.7 ps at SS. The floors of the two activate slacks, which keep the least
+slack and lie next to the intake count, take ``k | j`` from group 27; an AND2
+of group 28, its other input left high, buffers it for the five floors further
+north. The distances are from the gate to the cell whose input it takes over
+(the floor's last gate), or to the function cell that drives it.
+
+============== ========= ======================================= ============== ======== ======== ========
+spare gate     cell      function, output net                    distance       setup SS hold SS  hold FF
+============== ========= ======================================= ============== ======== ======== ========
+spare_27_nand  NAND2x1   j, ``eco_owner_late``                   11.0 um        +43.8    +412.9   +195.9
+spare_27_orand OA21x2    k | j (B high), ``eco_owner_indirect``  9.2 um         +43.8    +412.9   +195.9
+spare_28_and   AND2x2    buffer, ``eco_owner_indirect_far``      19.1 um        +43.8    +416.7   +197.4
+spare_28_orand OA21x2    floor of ``slack_activate_write``       8.1 um         +77.9    +392.9   +188.2
+spare_28_andor AO22x1    floor of ``slack_activate_read``        4.1 um         +73.8    +353.3   +167.5
+spare_29_orand OA21x2    floor of ``slack_miss_write``           8.7 um         +47.8    +325.5   +158.8
+spare_29_andor AO22x1    floor of ``slack_miss_read``            1.4 um         +64.5    +365.0   +175.4
+spare_30_orand OA21x2    floor of ``slack_hit_read``             6.4 um         +43.8    +337.7   +159.0
+spare_30_andor AO22x1    floor of ``slack_recovery``             7.0 um         +108.2   +359.1   +170.1
+spare_32_orand OA21x2    floor of ``slack_hit_write``            25.2 um        +125.5   +391.2   +182.8
+============== ========= ======================================= ============== ======== ======== ========
+
+The slacks, in ps, are the worst through each gate's output on the routed ECO
+database with its extracted wires, from ``make eco-paths-dmc_channel`` (the
+flow's timer); setup at FF is +623.9 ps or more through every gate. By the same
+timer the partition's worst setup at SS falls from +77.2 ps to +43.8 ps, on
+the path from the intake count through the group 28 buffer and the
+``slack_hit_read`` floor, and its worst hold at FF stays at +9.5 ps. Group 32
+serves ``slack_hit_write``, whose floor keeps the most slack, because groups
+28 to 30 have one OA21 and one AO22 each. The patch rewires 34 nets; the
+router also moved two neighbouring nets, so 36 nets are rerouted, all on M1 to
+M6, and 11 masks of the partition change (M1 to M6 and V1 to V5). The picture
+(doc/images/dmc_channel_fit_1.2.png, ``make eco-picture-dmc_channel``) shows the
+east side of the partition with the patch's nets in green.
+
+::
+
+  patch: spare_27_nand (NAND2x1_ASAP7_75t_R) A _03079_ B _05704_ -> eco_owner_late
+  patch: spare_27_orand (OA21x2_ASAP7_75t_R) A1 _20058_ A2 eco_owner_late B spare_27_high -> eco_owner_indirect
+  patch: spare_28_and (AND2x2_ASAP7_75t_R) A eco_owner_indirect -> eco_owner_indirect_far
+  patch: spare_28_orand (OA21x2_ASAP7_75t_R) A1 eco_owner_indirect A2 _02136_ B _06317_ -> eco_floor_activate_write into _32112_/B, 8.127 um away
+  ...
+  patch: spare_32_orand (OA21x2_ASAP7_75t_R) A1 eco_owner_indirect_far A2 _01957_ B _06340_ -> eco_floor_hit_write into _32135_/B, 25.191 um away
+  spare gates used: 10
+  nets rerouted: 34
+  [INFO DRT-0199]   Number of violations = 0.
+
+Proofs: ``make eq-eco-dmc_channel`` proves the routed ECO netlist EQUIVALENT to
+the patched RTL (with the stages of the patched RTL's synthesis as hints, about
+20 s), and ``make eq-eco-selftest`` finds the routed netlist of release 1.1
+NOT-EQUIVALENT to it. With the fix in the netlist, the unit bench's result on
+the patched RTL holds for the layout. Sign-off's equiv compares the final
+netlist with the resynthesised patched RTL, and rtl with the patched RTL
+(signoff/dmc_channel_eco.toml).
 
 Sign-off
 --------
