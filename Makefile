@@ -56,11 +56,11 @@ signoff:
 	  cat $(SYNTH_DIR)/$$level/eq/verdict.txt 2> /dev/null || tail -5 $(SIGNOFF_STATUS)/eq-$$level.log; \
 	done
 	$(MAKE) fit-bench > $(SIGNOFF_STATUS)/fit-bench.log 2>&1; echo $$? > $(SIGNOFF_STATUS)/fit-bench
-	grep '^fit bench on' $(SIGNOFF_STATUS)/fit-bench.log || tail -5 $(SIGNOFF_STATUS)/fit-bench.log
+	-grep '^fit bench on' $(SIGNOFF_STATUS)/fit-bench.log || tail -5 $(SIGNOFF_STATUS)/fit-bench.log
 	$(MAKE) route-dmc_channel
 	$(MAKE) eco-dmc_channel views-dmc_channel_eco eco-paths-dmc_channel > $(SIGNOFF_STATUS)/eco-dmc_channel.log 2>&1; \
 	echo $$? > $(SIGNOFF_STATUS)/eco-dmc_channel
-	grep -E '^(spare gates used|nets rerouted)' $(SIGNOFF_STATUS)/eco-dmc_channel.log || tail -5 $(SIGNOFF_STATUS)/eco-dmc_channel.log
+	-grep -E '^(spare gates used|nets rerouted)' $(SIGNOFF_STATUS)/eco-dmc_channel.log || tail -5 $(SIGNOFF_STATUS)/eco-dmc_channel.log
 	for proof in eq-eco-dmc_channel eq-eco-selftest; do \
 	  $(MAKE) $$proof > $(SIGNOFF_STATUS)/$$proof.log 2>&1; echo $$? > $(SIGNOFF_STATUS)/$$proof; \
 	  grep -h 'Verdict' $(SIGNOFF_STATUS)/$$proof.log | tail -1 | cut -c1-120 || tail -5 $(SIGNOFF_STATUS)/$$proof.log; \
@@ -76,13 +76,13 @@ signoff:
 	  $(MAKE) west-entry-eco > $(SIGNOFF_STATUS)/west-entry-eco.log 2>&1; \
 	  grep -q '^detoured west ports: 0 of' $(SIGNOFF_STATUS)/west-entry-eco.log; echo $$? > $(SIGNOFF_STATUS)/west-entry-eco; }; \
 	wait
-	grep -E '^(FAIL|OPEN)  |^floorplan check' $(SIGNOFF_STATUS)/floorplan-cahow_dmc.log || tail -5 $(SIGNOFF_STATUS)/floorplan-cahow_dmc.log
-	grep -E '^(dead cells|nets rerouted)' $(SIGNOFF_STATUS)/eco-cahow_dmc.log || tail -5 $(SIGNOFF_STATUS)/eco-cahow_dmc.log
-	grep '^detoured west ports' $(SIGNOFF_STATUS)/west-entry-eco.log || tail -5 $(SIGNOFF_STATUS)/west-entry-eco.log
-	tail -1 $(SIGNOFF_STATUS)/dmc_channel.log $(SIGNOFF_STATUS)/dmc_channel_eco.log
+	-grep -E '^(FAIL|OPEN)  |^floorplan check' $(SIGNOFF_STATUS)/floorplan-cahow_dmc.log || tail -5 $(SIGNOFF_STATUS)/floorplan-cahow_dmc.log
+	-grep -E '^(dead cells|nets rerouted)' $(SIGNOFF_STATUS)/eco-cahow_dmc.log || tail -5 $(SIGNOFF_STATUS)/eco-cahow_dmc.log
+	-grep '^detoured west ports' $(SIGNOFF_STATUS)/west-entry-eco.log || tail -5 $(SIGNOFF_STATUS)/west-entry-eco.log
+	-tail -n 1 $(SIGNOFF_STATUS)/dmc_channel.log $(SIGNOFF_STATUS)/dmc_channel_eco.log
 	{ $(MAKE) -k checks-eco > $(SIGNOFF_STATUS)/checks.log 2>&1; echo $$? > $(SIGNOFF_STATUS)/checks; } & \
 	signoff run signoff/cahow_dmc.toml $(SIGNOFF_FLAGS); echo $$? > $(SIGNOFF_STATUS)/cahow_dmc; wait
-	tail -3 $(SIGNOFF_STATUS)/checks.log
+	-tail -n 3 $(SIGNOFF_STATUS)/checks.log
 	signoff run signoff/cahow_dmc_eco.toml $(SIGNOFF_FLAGS); echo $$? > $(SIGNOFF_STATUS)/cahow_dmc_eco
 	failed=0; \
 	for status in $(addprefix $(SIGNOFF_STATUS)/,$(SIGNOFF_STEPS)); do \
