@@ -295,33 +295,39 @@ Results of the review of release 1.1
 
 The figures below come from the release 1.2 build recorded in
 runs/2026-12-23-release-1.2.rst (``make signoff SIGNOFF_FLAGS=--release`` from a
-clean checkout of commit 870333e, with the ECO configuration's run repeated on
-that build at commit a924325) and from the scripts named in each row.
+clean checkout of the release commit) and from the scripts named in each row.
 
 == ==========================================================================
 id result
 == ==========================================================================
-R1 Open on the layout. ``make fit-bench`` fails 59 of 124 cases on the frozen
-   RTL, 32 of them the owner's direct load refused at the boundary; with the
-   fix, those 32 pass and 27 remain, a row hit's column command (23) and a
-   best-effort head written in mid-window (4), each one cycle after the
-   specification's pipeline, listed as misses for the next revision. A
-   gate-level patch of the window's first cycle alone took 7 spare gates
-   within 12.3 um and kept an estimated +94.4 ps of setup, but its
-   equivalence proof did not finish, so the fix is not in the layout. No
-   committed window length shows the case.
+R1 Closed on the layout. ``make fit-bench`` fails 59 of 124 cases on the
+   frozen RTL, 32 of them the owner's direct load refused at the boundary;
+   with the fix, those 32 pass. The partition's ECO builds the fix from ten
+   spare gates of groups 27, 28, 29, 30 and 32, within 25.2 um of the logic
+   they join, with no cell added, moved, resized or removed; 36 nets are
+   rerouted on 11 masks (M1 to M6, V1 to V5). Its routed netlist proves
+   EQUIVALENT to the patched RTL and release 1.1's NOT-EQUIVALENT to it, and
+   signoff/dmc_channel_eco.toml gives SIGNOFF PASS with setup +71.9 ps at SS
+   (+92.8 ps before) and hold +8.5 ps at FF; flat timing keeps +44 ps in func
+   and mbist (+74 ps before). Still open, for the next revision: a row hit's
+   column command (23 cases) and a best-effort head written in mid-window (4
+   cases) one cycle after the specification's pipeline, listed misses of the
+   bench, and mutant 23 of the patched RTL (a bank's row-hit fit held true),
+   which no port-level run refutes.
 R2 Closed. The ECO cut 40 chains (111 buffers) and rerouted 42 nets with no
    router violation; ``make west-entry-eco`` finds 0 of 176 west ports
    detoured (18 on release 1.1). The 40 cut nets hold 379.0 um of wire
    (1,945.8 um before) and one sink each, and the two tie nets 209.2 um.
    Open for the next base-layer revision: stitching that removes what it
    disconnects.
-R3 Closed. signoff/cahow_dmc_eco.toml gives SIGNOFF PASS in the release
-   build, with frozen passing (0 cells added, moved, resized or removed, 42
-   nets rerouted, V0 and V7 to Pad unchanged) and its goals met; 13 masks
-   change (M1 to M7, V1 to V6), because the removed branches ran on them.
-   ``make checks`` passes on the ECO layout. The partition is unchanged, so
-   it has no ECO configuration.
+R3 Closed. Both ECO configurations give SIGNOFF PASS in the release build,
+   with frozen passing and their goals met: the partition 0 cells added,
+   moved, resized or removed, 36 nets rerouted, V0, V6 and M7 to Pad
+   unchanged, so 11 masks change; the top the same cell figures, 42 nets
+   rerouted, V0 and V7 to Pad unchanged, so 13 masks change (M1 to M7, V1 to
+   V6), because the removed branches ran on them. The top's ECO
+   configuration takes the partition's ECO layout, its views and its own run.
+   ``make checks`` passes on the ECO layouts.
 R4 Closed. ``make eq-placed-dmc_channel`` proves the placed partition
    EQUIVALENT in 14 s, and ``make eq-placed-selftest`` finds a copy with one
    NAND2 made a NOR2 not equivalent. ``make test`` runs the first.

@@ -188,66 +188,83 @@ netlist with the resynthesised patched RTL, and rtl with the patched RTL
 Sign-off
 --------
 
-The figures of signoff/cahow_dmc_eco.toml were first recorded by a whole
-``--record`` run on the ECO layout of commit 86549b8. Every check passed but
-levels: a partition run in the same build had been stopped early, so no run
-had judged the partition's GDS when the top's run looked for it.
-
-The figures of that run were wrong in one place: with no partition run in the
-build, the power check counted the top's own cells alone (34.84 mW against
-157.25 mW with each partition at the 30.6 mW of its own run).
+Before the release commit, each ECO configuration's figures were recorded by a
+whole ``--record`` run on the development build (commit 23f85c3 for both):
+``dmc_channel_eco`` SIGNOFF PASS, 29 checks, in 22 minutes, and
+``cahow_dmc_eco`` SIGNOFF PASS, 30 checks, in 71 minutes, whose figures equal
+those recorded for the top's ECO of the partition of release 1.1 (setup +94.1
+ps, hold +7.5 ps, 157.25 mW). ``make checks-eco`` and ``make handoff`` passed on
+that build: flat timing +44 ps of setup in func and mbist and +8 ps of hold, the
+LEF byte for byte that of release 1.1, and the Liberty models within 4.9 ps at
+SS, 5.1 ps at TT and 4.2 ps at FF of the routed block's port timing.
 
 ``make signoff SIGNOFF_FLAGS=--release`` then ran from a clean checkout of
-commit 870333e with an empty ``build/`` and 8 layout threads, from 01:51. It
-rebuilt release 1.1 at both levels and gave:
+commit 909edea with an empty ``build/`` and 8 layout threads, from 07:44. It
+rebuilt release 1.1 at both levels, applied both ECOs and gave:
 
-* both equivalence proofs EQUIVALENT;
-* ``make fit-bench``: on each copy of the RTL the failing cases are exactly
-  its listed misses (59 frozen, 27 with the fix);
-* the top's floorplan check passing, with the tracker's item open (457 of
-  516);
-* ``dmc_channel``: SIGNOFF PASS, 29 checks;
+* both synthesized netlists EQUIVALENT to the RTL;
+* ``make fit-bench``: on each copy of the RTL the failing cases are exactly its
+  listed misses (59 frozen, 27 with the fix);
+* ``make eco-dmc_channel``: 10 spare gates, 34 nets rewired, no router
+  violation, worst setup at SS +43.8 ps through the patch and worst hold at FF
+  +9.5 ps by the flow's timer; ``make eq-eco-dmc_channel`` EQUIVALENT and
+  ``make eq-eco-selftest`` NOT-EQUIVALENT;
+* the top's floorplan check passing, with the tracker's item open (457 of 516);
 * ``make eco-cahow_dmc``: 40 chains cut, 42 nets rerouted, no router
   violation; ``make west-entry-eco``: 0 of 176 west ports detoured;
-* ``make checks-eco`` on the ECO layout: exit status 0, every check passing;
-* ``cahow_dmc``: SIGNOFF PASS, 30 checks (03:38).
+* ``dmc_channel``: SIGNOFF PASS, 29 checks; ``dmc_channel_eco``: SIGNOFF PASS,
+  30 checks (record among them), at 08:38.
 
-Its run of the ECO configuration was stopped 13 minutes in, once the wrong
-power figure in runs/signoff.csv was found, since the record check would have
-failed on it. ``signoff run signoff/cahow_dmc_eco.toml --only power --record``
-on that build renewed the figure (157.25 mW, commit a924325), and ``signoff run
-signoff/cahow_dmc_eco.toml --release`` on the same build, with the checkout
-moved to commit a924325, gave SIGNOFF PASS, 31 checks (frozen and goals among them), in 63 minutes. Commits 870333e and a924325 differ in
-documents, run records and the ECO's picture target alone, so the layouts are
-those of the clean build. The ECO layout's DEF and routed picture are byte for
-byte those of the development build. Excerpts:
-runs/excerpts/steps_1.2_release.txt, dmc_channel_signoff_1.2_release.txt,
-cahow_dmc_signoff_1.2_release.txt, cahow_dmc_eco_signoff_1.2_release.txt and
-checks_1.2_release.txt.
+Both ECO layouts' DEFs are byte for byte those of the development build. The
+run then stopped on a report line of the recipe, ``tail -1`` of the two
+partition logs, which takes one file only, so the own checks and the top's
+runs did not start. Commit c78d8d5 corrects the line and lets every report line
+fail without stopping the target; a clean ``make signoff
+SIGNOFF_FLAGS=--release`` of that commit started at 08:44.
 
-``make handoff`` on the ECO layout (development build of commit 86549b8) built
-every view and passed every check: the LEF equals that of the release 1.1
-layout byte for byte, the 12 SDC files read cleanly, and the Liberty models
-give the routed block's port timing within 4.9 ps at SS, 5.1 ps at TT and
-4.2 ps at FF.
+Excerpts: runs/excerpts/steps_1.2_release.txt,
+dmc_channel_signoff_1.2_release.txt and dmc_channel_eco_signoff_1.2_release.txt
+from that run; cahow_dmc_eco_signoff_1.2_release.txt from the record run on the
+development build; cahow_dmc_signoff_1.2_release.txt and checks_1.2_release.txt
+from the build of commit 870333e, the first form of release 1.2, whose base top
+is the same layout.
 
-.ci/run from a clean clone of commit 0b4c6e9 with an empty HOME passed in 12
-minutes (05:04 to 05:16); it now also proves the placed partition and runs the
-unit bench on both copies of the RTL.
+.ci/run from a clean clone of commit 909edea with an empty HOME passed in 17
+minutes (07:44 to 08:01, beside the release run); commit c78d8d5 changes only
+the sign-off target's recipe, which CI does not run.
+
+Earlier builds of release 1.2
+-----------------------------
+
+The first release 1.2 (commit a924325) carried the top's ECO alone, with R1
+listed open: its gate patch, of the window's first cycle only, had not been
+proved. Its SIGNOFF PASS came from two runs on one clean build (``make
+signoff`` of commit 870333e for ``dmc_channel`` and ``cahow_dmc``, then the ECO
+configuration alone once its recorded power figure, taken by a record run with
+no partition run in the build, had been renewed from 34.84 mW to 157.25 mW). A
+clean ``make signoff`` of commit a924325 in one run was started and stopped
+after the partition's SIGNOFF PASS (29 checks), once the complete gate patch
+of the partition had been built and proved, so that release 1.2 carries both
+ECOs.
 
 What failed or went unchecked
 -----------------------------
 
-* The record run's levels check and its power figure, as above, after a
-  partition run in the same build was stopped early. That partition run had
-  been started by a dry run of ``make signoff`` (``make -n`` runs recipe lines
-  that call ``$(MAKE)``) and overlapped the record run.
-* No single ``make signoff`` run gave every configuration's PASS: the ECO
-  configuration's PASS comes from a second run on the same clean build.
-* The gate-level attempt for R1 was worked out in sessions of the router's
-  shell whose scripts are not committed, so its figures are not rebuilt by
-  ``make``.
-* R1 is open on the layout, with the reasons above.
+* The first forms of the partition's patch, which gated ``~slack[0]`` at each
+  floor's OA211, missed setup at SS by 70.7 ps (one NAND2 driving all seven
+  floors) and by 17.6 ps (``k`` and ``j`` sent apart); a second OA21 in group
+  25 for the northern floors gave +33.4 ps. The committed form, at the floors'
+  last gates, keeps +43.8 ps by the flow's timer and +71.9 ps by sign-off.
+* Mutant 23 of the patched RTL survives in the partition's run: a bank's
+  row-hit fit held true, which no port-level run refutes, since the bench
+  reaches no row-hit read that fails the fit in that bank. The top's run on the
+  patched RTL has mutant 8 surviving (one bit of a bank's activate-to-activate
+  count held low). No better test is written in this release.
+* The four-state reset check of ``make checks-eco`` reads rtl/ for its RTL runs
+  (its routed runs read the ECO netlists); the fix touches no reset logic.
+  The power check's bench reads the patched RTL.
+* The unit bench runs on the RTL only; the layout carries its result through
+  the equivalence proof of the ECO netlist, not through a gate-level run.
 * The tracker's floorplan item (R5) fails at 457 of 516 on the placed top and
   stands in signoff/pending. 59 flops of ``g_ram[0]`` lie 12 to 23 um west of
   the spine in the middle channel, beside the control fence; the paths through
