@@ -57,17 +57,18 @@ The removed branches ran on M1 to M7 and their vias, so the ECO changes 13
 masks at the top (M1 to M7 and V1 to V6); the router kept the new wires to
 those layers. The frozen check holds V0, V7, M8, V8, M9, V9 and the pad layer,
 with ports, pins, pin order, outline, placement, base layers and the clock
-tree, and it passes with those figures. The partition's masks are unchanged.
-The pictures show the south-west corner before and after, with the cut nets in
+tree, and it passes with those figures. The pictures show the south-west corner before and after, with the cut nets in
 green and the tie net in yellow (doc/images/cahow_dmc_southwest_1.1.png and
 doc/images/cahow_dmc_southwest_1.2.png).
 
-Timing moves by less than a picosecond. The worst setup is +94.1 ps at both
-layouts. The worst hold at FF falls from +8.1 ps to +7.5 ps, on
+The top's own timing moves by less than a picosecond. The worst setup is +94.1
+ps at both layouts. The worst hold at FF falls from +8.1 ps to +7.5 ps, on
 ``scan_in[37]`` into the first flop of its top segment, whose net lost the load
-of its dead chain. Flat timing across the hierarchy gives +74 ps of setup in
-func and mbist (unchanged) and +7 ps of hold in every mode (+9 ps on release
-1.1).
+of its dead chain. Flat timing across the hierarchy, with the top's ECO on the
+partition of release 1.1, gave +74 ps of setup in func and mbist (unchanged)
+and +7 ps of hold (+9 ps on release 1.1); with the partition's ECO as well it
+gives +44 ps in func and mbist, set by the partition's patch, and +8 ps of
+hold in every mode (``make checks-eco``).
 
 The owner's fit (R1)
 --------------------
