@@ -506,8 +506,9 @@ SDC, pins, outline, currents unchanged
 
 The partition's fix is internal: no port arc passes through the patched gates,
 and the port arcs of its timing models differ from those of release 1.1 by
-0.15 ps at most; the slow model's minimum clock period rises from 1,173.1 ps to
-1,206.7 ps, under the 1,250 ps of the clock. Its worst internal setup at SS falls from +92.8 ps to +71.9 ps
+0.15 ps at most (``make views-compare-dmc_channel``, which leaves out one table
+of the typical model whose index size differs); the slow model's minimum clock
+period rises from 1,173.1 ps to 1,206.7 ps, under the 1,250 ps of the clock. Its worst internal setup at SS falls from +92.8 ps to +71.9 ps
 (sign-off), and flat timing across the hierarchy from +74 ps to +44 ps in func
 and mbist, on a path from the intake count through the patch. The scan inputs'
 own wire falls from 1,946 um to 379 um over the 40 cut nets, so each west scan

@@ -180,3 +180,19 @@ eco-picture-dmc_channel: build/pnr/dmc_channel_eco/final.def
 	  PICTURE_NETS='$(FIT_PICTURE_NETS)' PICTURE_TIES='' PICTURE_WIDTH=500 \
 	  PICTURE_FILE=$(CURDIR)/build/pnr/dmc_channel_eco/pictures/dmc_channel_fit.png \
 	  RUN_SCRIPT=$(CURDIR)/eco/picture.tcl RUN_LOG_NAME_STEM=picture_fit
+
+# the partition's timing views from its ECO layout against those of release 1.1, corner by corner
+.PHONY: views-compare-dmc_channel views-compare-selftest
+views-compare-dmc_channel: $(ECO_PARTITION_VIEWS) $(PARTITION_VIEWS)
+	for corner in slow fast typical; do \
+	  echo "$$corner:"; python3 eco/views_compare.py build/pnr/dmc_channel/dmc_channel_$$corner.lib \
+	    $(ECO_PARTITION_DIR)/dmc_channel_$$corner.lib || exit 1; \
+	done
+
+# a view with one pin renamed cannot be compared, and the comparison must say so and fail
+views-compare-selftest: $(PARTITION_VIEWS)
+	@mkdir -p build/eco-fit/views-selftest
+	sed '0,/pin("cpl_event\[22\]")/s//pin("cpl_event_renamed")/' build/pnr/dmc_channel/dmc_channel_slow.lib \
+	  > build/eco-fit/views-selftest/renamed.lib
+	grep -q 'pin("cpl_event_renamed")' build/eco-fit/views-selftest/renamed.lib
+	! python3 eco/views_compare.py build/pnr/dmc_channel/dmc_channel_slow.lib build/eco-fit/views-selftest/renamed.lib

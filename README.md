@@ -92,7 +92,7 @@ Debian's `rumur`. `build/` is a plain folder or a link to a cache folder.
 | `make signoff` | every level to GDS, both ECOs, the sign-off command on each configuration and the own checks on the ECO layouts (`SIGNOFF_FLAGS=--record` renews the figures) |
 | `make eco-LEVEL`, `make checks-eco` | a level's ECO on its routed layout, and the own checks on the ECO layouts |
 | `make eq-eco-dmc_channel`, `make eq-eco-selftest` | the partition's ECO netlist proved equal to the patched RTL, and release 1.1's proved different |
-| `make eco-paths-dmc_channel`, `make eco-picture-dmc_channel` | the slack through each gate of the partition's patch, and its picture |
+| `make eco-paths-dmc_channel`, `make eco-picture-dmc_channel`, `make views-compare-dmc_channel` | the slack through each gate of the partition's patch, its picture, its views against release 1.1's (`views-compare-selftest`) |
 | `make fit-bench` | the unit bench of command selection on the frozen RTL and on the ECO patch |
 | `make handoff` | the hand-off views in `build/handoff/` with their checks (`make handoff-selftest`) |
 | `make unit-counts`, `make clock-figures` | the specification's unit table, the integration notes' clock tables |
