@@ -220,19 +220,43 @@ Both ECO layouts' DEFs are byte for byte those of the development build. The
 run then stopped on a report line of the recipe, ``tail -1`` of the two
 partition logs, which takes one file only, so the own checks and the top's
 runs did not start. Commit c78d8d5 corrects the line and lets every report line
-fail without stopping the target; a clean ``make signoff
-SIGNOFF_FLAGS=--release`` of that commit started at 08:44.
+fail without stopping the target.
 
-Excerpts: runs/excerpts/steps_1.2_release.txt,
-dmc_channel_signoff_1.2_release.txt and dmc_channel_eco_signoff_1.2_release.txt
-from that run; cahow_dmc_eco_signoff_1.2_release.txt from the record run on the
-development build; cahow_dmc_signoff_1.2_release.txt and checks_1.2_release.txt
-from the build of commit 870333e, the first form of release 1.2, whose base top
-is the same layout.
+``make signoff SIGNOFF_FLAGS=--release`` of commit c78d8d5, the release
+commit, from a clean checkout with an empty ``build/`` and 8 layout threads,
+ran from 08:44 to 11:51 (187 minutes) and gave every step exit status 0:
+
+* both synthesized netlists EQUIVALENT; ``make fit-bench`` with exactly the
+  listed misses (59 frozen, 27 with the fix);
+* ``make eco-dmc_channel``: 10 spare gates, 34 nets rewired, no router
+  violation, +43.8 ps through the patch by the flow's timer;
+  ``make eq-eco-dmc_channel`` EQUIVALENT, ``make eq-eco-selftest``
+  NOT-EQUIVALENT;
+* the top's floorplan check passing with the tracker's item open (457 of 516);
+  ``make eco-cahow_dmc``: 40 chains cut, 42 nets rerouted, no router
+  violation; ``make west-entry-eco``: 0 of 176 west ports detoured;
+* ``dmc_channel``: SIGNOFF PASS, 29 checks (setup +92.8 ps, hold +8.4 ps);
+* ``dmc_channel_eco``: SIGNOFF PASS, 30 checks (setup +71.9 ps, hold +8.5 ps,
+  frozen 16 of 16, 36 nets rerouted, record 18 of 18);
+* ``make checks-eco`` on both ECO layouts: exit status 0 (flat setup +44 ps in
+  func and mbist, +894 ps in shift and capture, hold +8 ps, 40 of 40 chains
+  shifted, MBIST through the TAP passing with each planted fault flagged alone);
+* ``cahow_dmc``: SIGNOFF PASS, 30 checks (setup +94.1 ps, hold +8.1 ps);
+* ``cahow_dmc_eco``: SIGNOFF PASS, 31 checks (setup +94.1 ps, hold +7.5 ps,
+  157.25 mW, frozen, goals, levels and record 19 of 19 among them).
+
+Both ECO layouts' DEFs and the partition's three ECO views are byte for byte
+those of the development build, so the handoff, view comparison and pictures
+made there hold for the release.
+
+Excerpts of the release run: runs/excerpts/steps_1.2_release.txt,
+dmc_channel_signoff_1.2_release.txt, dmc_channel_eco_signoff_1.2_release.txt,
+cahow_dmc_signoff_1.2_release.txt, cahow_dmc_eco_signoff_1.2_release.txt and
+checks_1.2_release.txt.
 
 .ci/run from a clean clone of commit 909edea with an empty HOME passed in 17
-minutes (07:44 to 08:01, beside the release run); commit c78d8d5 changes only
-the sign-off target's recipe, which CI does not run.
+minutes (07:44 to 08:01, beside the first release run); commit c78d8d5 changes
+only the sign-off target's recipe, which CI does not run.
 
 Earlier builds of release 1.2
 -----------------------------

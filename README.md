@@ -17,21 +17,18 @@ doc/.
 
 ## Status
 
-Release 1.2 (commit c78d8d5) is a metal-only ECO at both levels on the layout of release 1.1.
-It is not yet signed off from one run: `make signoff SIGNOFF_FLAGS=--release` from a clean
-checkout of commit 909edea (the same build inputs) gave SIGNOFF PASS for `dmc_channel` and
-`dmc_channel_eco`, every proof as expected, and then stopped at a report line of its recipe
-before the top's runs; the top's ECO configuration `cahow_dmc_eco` gave SIGNOFF PASS on the
-development build of commit 23f85c3, whose ECO layouts are byte for byte those of the clean
-build ([record](runs/2026-12-23-release-1.2.rst)). Tag v1.2 still marks commit a924325, the
-first form of release 1.2 with the top's ECO alone. The partition's ECO builds the owner's fit
-fix from ten spare gates (11 masks); the top's ECO ties off 40 dead repair-buffer chains on the
-west scan inputs (13 masks). No cell is added, moved, resized or removed; LEFs and pins are
-unchanged. Tags v1.1 and v1.0 stay buildable ([records](runs/README.rst)). The RTL is frozen
-(commit d2dc1f0) and the fix is a patch in eco/. Each level's synthesized netlist is proved
-equal to the RTL, its final netlist to the synthesized one, the partition's ECO netlist to the
-patched RTL, and in CI the placed partition to the RTL. Figures come from the development build
-of commit 23f85c3 unless the source names another run.
+Release 1.2 (commit c78d8d5, tag v1.2) is a metal-only ECO at both levels on the layout of
+release 1.1, and it is signed off: `make signoff SIGNOFF_FLAGS=--release` from a clean checkout
+of that commit gave SIGNOFF PASS for `dmc_channel`, `dmc_channel_eco`, `cahow_dmc` and
+`cahow_dmc_eco`, every proof as expected and `make checks` passing on the ECO layouts
+([record](runs/2026-12-23-release-1.2.rst)). The partition's ECO builds the owner's fit fix from
+ten spare gates (11 masks); the top's ECO ties off 40 dead repair-buffer chains on the west scan
+inputs (13 masks). No cell is added, moved, resized or removed; LEFs and pins are unchanged.
+Tags v1.1 and v1.0 stay buildable ([records](runs/README.rst)). The RTL is frozen (commit
+d2dc1f0) and the fix is a patch in eco/. Each level's synthesized netlist is proved equal to the
+RTL, its final netlist to the synthesized one, the partition's ECO netlist to the patched RTL,
+and in CI the placed partition to the RTL. Figures come from the release 1.2 build unless the
+source names another run.
 
 | target | limit | measured | source |
 |---|---|---|---|
