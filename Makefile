@@ -2,7 +2,7 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-.PHONY: all test bench bench-dmc_channel bench-cahow_dmc early signoff checks checks-selftest clean
+.PHONY: all test bench bench-dmc_channel bench-cahow_dmc bench-race-selftest early signoff checks checks-selftest clean
 
 all: route-dmc_channel route-cahow_dmc
 
@@ -19,13 +19,28 @@ include doc/doc.mk
 
 # checks that run on every landing, side by side
 test:
-	$(MAKE) -j5 bench place-dmc_channel eq-dmc_channel eq-cahow_dmc eq-placed-dmc_channel early fit-bench
+	$(MAKE) -j5 bench-race-selftest bench place-dmc_channel eq-dmc_channel eq-cahow_dmc eq-placed-dmc_channel early fit-bench
 
 # the testbench with coverage and mutants at both levels; mutants take most of each run
 bench: bench-dmc_channel bench-cahow_dmc
 
+# The sign-off command can fail to start a mutant's bench script that it has just written (Text file
+# busy, a race between its own threads). A run whose only failures are such errors is run once more
+# in a folder of its own, and says so; any other failure, or the same error again, fails the target.
+BENCH_CHECKS = lock,design,bench,coverage,mutants
+
 bench-dmc_channel bench-cahow_dmc: bench-%:
-	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-$*
+	signoff run signoff/$*.toml --only $(BENCH_CHECKS) --out build/signoff/ci-$* || \
+	{ tools/bench_start_race.py build/signoff/ci-$*/report.json && \
+	  signoff run signoff/$*.toml --only $(BENCH_CHECKS) --out build/signoff/ci-$*-again; }
+
+# the repeat rule on reports: only the start error is repeated
+bench-race-selftest:
+	tools/bench_start_race.py tests/cases/ci/report_bench_busy.json
+	! tools/bench_start_race.py tests/cases/ci/report_mutants_short.json
+	! tools/bench_start_race.py tests/cases/ci/report_busy_and_coverage.json
+	! tools/bench_start_race.py tests/cases/ci/report_busy_passed.json
+	! tools/bench_start_race.py tests/cases/ci/missing_report.json
 
 early: place-dmc_channel synth-cahow_dmc
 	constraints/sram_derates.py --check constraints/*/*.sdc checks/timing/flat.tcl

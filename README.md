@@ -72,6 +72,7 @@ source names another run.
 - The hold margins are thin: +8.5 ps in the partition, +7.5 ps at the top and +8 ps flat.
 - The drc check samples windows: 36 of 130 in the partition, 135 of 672 at the top.
 - The SPEF view is one file for every corner, as the kit has one set of extraction rules.
+- tool: the sign-off command once could not start a mutant's bench script that it had just written (Text file busy, in CI); `make bench` runs a level again, once and in a folder of its own, only when every failure is that error (`tools/bench_start_race.py`, `bench-race-selftest`). `make signoff` does not repeat.
 - The 12 bench runs take 36 to 43 s, over the 40 s beyond which sign-off notes that gatesim and mutants slow down.
 
 ## Building
