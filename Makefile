@@ -2,7 +2,7 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-.PHONY: all test bench bench-dmc_channel bench-cahow_dmc bench-race-selftest early signoff checks checks-selftest clean
+.PHONY: all test bench bench-dmc_channel bench-cahow_dmc bench-dmc_channel_eco bench-cahow_dmc_eco bench-race-selftest early signoff checks checks-selftest clean
 
 all: route-dmc_channel route-cahow_dmc
 
@@ -21,15 +21,19 @@ include doc/doc.mk
 test:
 	$(MAKE) -j5 bench-race-selftest bench place-dmc_channel eq-dmc_channel eq-cahow_dmc eq-placed-dmc_channel early fit-bench
 
-# the testbench with coverage and mutants at both levels; mutants take most of each run
-bench: bench-dmc_channel bench-cahow_dmc
+# The testbench with coverage and mutants at both levels, in the ECO configurations, which take the
+# patched RTL and bench. Mutants take most of each run.
+bench: bench-dmc_channel_eco bench-cahow_dmc_eco
+
+bench-dmc_channel_eco: $(FIT_DIR)/dmc_channel.json
+bench-cahow_dmc_eco: $(FIT_DIR)/cahow_dmc.json
 
 # The sign-off command can fail to start a mutant's bench script that it has just written (Text file
 # busy, a race between its own threads). A run whose only failures are such errors is run once more
 # in a folder of its own, and says so; any other failure, or the same error again, fails the target.
 BENCH_CHECKS = lock,design,bench,coverage,mutants
 
-bench-dmc_channel bench-cahow_dmc: bench-%:
+bench-dmc_channel bench-cahow_dmc bench-dmc_channel_eco bench-cahow_dmc_eco: bench-%:
 	signoff run signoff/$*.toml --only $(BENCH_CHECKS) --out build/signoff/ci-$* || \
 	{ tools/bench_start_race.py build/signoff/ci-$*/report.json && \
 	  signoff run signoff/$*.toml --only $(BENCH_CHECKS) --out build/signoff/ci-$*-again; }

@@ -137,10 +137,20 @@ $(FIT_DIR)/rtl/dmc_scheduler.sv: $(FIT_DIR)/rtl.sha256
 
 .PHONY: synth-fit eq-eco-dmc_channel eq-eco-selftest fit-proof fit-proof-selftest
 
-# the levels' design files for sign-off, with their sources taken from the patched copy
-$(FIT_DIR)/%.json: designs/%.json $(FIT_DIR)/rtl/dmc_scheduler.sv
-	sed 's|"rtl/|"$(FIT_DIR)/rtl/|' $< > $@
+# The testbench of the ECO configurations is tb/ with the checks that answer the patched RTL's
+# mutant survivors, a patch in eco/ applied to a copy.
+$(FIT_DIR)/tb.sha256: FORCE
+	$(call content_stamp,sha256sum tb/* eco/dmc_bench.patch)
+
+$(FIT_DIR)/tb/dmc_test.sv: $(FIT_DIR)/tb.sha256
+	rm -rf $(FIT_DIR)/tb && cp -r tb $(FIT_DIR)/tb
+	patch -s -d $(FIT_DIR) -p1 < eco/dmc_bench.patch
+
+# the levels' design files for sign-off, with their sources and bench taken from the patched copies
+$(FIT_DIR)/%.json: designs/%.json $(FIT_DIR)/rtl/dmc_scheduler.sv $(FIT_DIR)/tb/dmc_test.sv
+	sed -e 's|"rtl/|"$(FIT_DIR)/rtl/|' -e 's|"tb/|"$(FIT_DIR)/tb/|' $< > $@
 	grep -q '"$(FIT_DIR)/rtl/dmc_scheduler.sv"' $@
+	grep -q '"$(FIT_DIR)/tb/dmc_test.sv"' $@
 
 synth-fit: $(FIT_DIR)/rtl/dmc_scheduler.sv $(FIT_DIR)/dmc_channel.json $(FIT_DIR)/cahow_dmc.json
 	$(FIT_MAKE) $(FIT_DIR)/syn/dmc_channel/synth.v
