@@ -68,7 +68,7 @@ source names another run.
 - SRAM hold is constrained at the view's 50 ps; the scaled 75 ps at SS is only reported (worst +117.8 ps, `make sram-paths`).
 - Spare cells on the top's south spine edge lie up to 174 um from a group; the south scan-input ties run up to 116 um.
 - A client busy with completions on all four channels holds back its dropped requests (43 cycles in test=credits); the specification sets no bound.
-- Mutant survivors: partition 15, 102, 103, 110 ([argued](tests/cases/tb/README.rst)) and 23 (a bank's row-hit fit held true); top 8 (a bank's activate count bit held low), 101, 104; partition mutant 1 on a loaded machine.
+- Mutant survivors of the ECO configurations: partition 1, 15, 23, 102, 103, 110, each [argued](tests/cases/tb/README.rst) without proof; top none. Release 1.1's configurations keep their bench, with top survivors 101 and 104 ([record](runs/2026-12-23-mutant-survivors.rst)).
 - The hold margins are thin: +8.5 ps in the partition, +7.5 ps at the top and +8 ps flat.
 - The drc check samples windows: 36 of 130 in the partition, 135 of 672 at the top.
 - The SPEF view is one file for every corner, as the kit has one set of extraction rules.
@@ -84,7 +84,7 @@ Debian's `rumur`. `build/` is a plain folder or a link to a cache folder.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI checks (`.ci/run`): bench, coverage, mutants, the partition placed and proved, both synthesized netlists proved, the unit bench and early checks |
+| `make test` | the CI checks (`.ci/run`): bench, coverage, mutants of the ECO configurations, the partition placed and proved, both synthesized netlists proved, the unit bench and early checks |
 | `make place-LEVEL`, `make route-LEVEL` | a level to global placement, and from there to GDS (the top with its ECO stage) |
 | `make checks` | the project's own checks on the routed levels (`checks-selftest` and `floorplan-selftest` on bad inputs) |
 | `make signoff` | every level to GDS, both ECOs, the sign-off command on each configuration and the own checks on the ECO layouts (`SIGNOFF_FLAGS=--record` renews the figures) |
