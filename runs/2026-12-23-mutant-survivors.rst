@@ -48,7 +48,7 @@ The bench missed the first three for these reasons:
 Each fault is planted as a patch in tests/cases/tb/ (the first three on the one
 instance that the mutant changes) with the line that the run prints on it::
 
-  error: channel 1: ACT bank 1 tRC gap 28 cycles at cycle 58048, minimum 30
+  error: channel 1: ACT bank 1 tRC gap 28 cycles at cycle 58344, minimum 30
   error: channel 1: REFab to the next command tRFC gap 22 cycles at cycle 32935, minimum 88
   error: client 0 tag 0xac: drop waited at cycle 36195 behind channel 3's completion, one cycle after channel 1's, with no head of its client on the turn's channel
   error: best effort behind its own address: client 3's best-effort read was served at cycle 29385 in slot 3, ahead of its older read to that address at cycle 29465
@@ -58,6 +58,11 @@ in-order term removed for client 3's third entry. No run failed with that term
 removed before the case was added. The plants and the mutants were run on
 Verilator builds of the mutated and patched netlists outside the sign-off
 command, and every run passed without them on the patched and the frozen RTL.
+After the two bench changes were merged, each plant was built again with the
+merged bench on the patched RTL and its run failed with the line above: seven
+errors for the drop turn, one each for tRC and tRFC, and two for the same
+address (the reference model's ``client 3 tag 0x09 passed the older tag 0x07 to
+the same address`` as well). The lines give the merged bench's cycles.
 The arguments for survivors 1 and 23 are in tests/cases/tb/README.rst beside
 those for survivors 15, 102, 103 and 110. They rest on the RTL and are not
 proofs.
