@@ -75,12 +75,30 @@ mutants caught, all and control     ``dmc_channel_eco``    ``cahow_dmc_eco``
 =================================== ====================== ======================
 release 1.2 whole run (c78d8d5)     27 of 30, 17 of 20     29 of 30, 18 of 20
 CI of fe9bdf0                       27 of 30, 17 of 20     30 of 30, 20 of 20
+whole run of fe9bdf0                27 of 30, 17 of 20     30 of 30, 20 of 20
 =================================== ====================== ======================
 
 Coverage is unchanged (partition 100% of lines and 99.0% of branches, top
 99.0% and 98.2%). The twelve runs took 34.7 s (partition) and 35.0 s (top) of
 simulation in CI, against 43.2 s at the top in the release run. Test=reclaim
 runs 620 ns longer and test=refresh 150 ns.
+
+Whole run
+---------
+
+``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit
+fe9bdf0, with an empty ``build/`` and 8 layout threads, ran from 14:17 to 17:08
+with every step passing. It gave SIGNOFF PASS for ``dmc_channel`` (29 checks),
+``dmc_channel_eco`` (30), ``cahow_dmc`` (30) and ``cahow_dmc_eco`` (31), and
+``make checks`` passed on the ECO layouts. The routed DEFs of all four layouts
+are byte for byte those of the release 1.2 run, and the timing and power
+figures equal it (partition ECO setup +71.9 ps, top ECO hold +7.5 ps, 157.25
+mW). The survivors of the ECO configurations are those of CI above, and the
+base configurations, with release 1.1's bench, keep top survivors 101 and 104.
+The base partition caught 29 of 30 here, where sign-off set mutant 1 aside by
+its own rule. The runs took 34.5 s (partition) and 35.9 s (top) of simulation.
+Excerpts: runs/excerpts/dmc_channel_eco_signoff_fe9bdf0.txt and
+runs/excerpts/cahow_dmc_eco_signoff_fe9bdf0.txt.
 
 Bench start error in CI
 -----------------------

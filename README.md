@@ -27,8 +27,12 @@ inputs (13 masks). No cell is added, moved, resized or removed; LEFs and pins ar
 Tags v1.1 and v1.0 stay buildable ([records](runs/README.rst)). The RTL is frozen (commit
 d2dc1f0) and the fix is a patch in eco/. Each level's synthesized netlist is proved equal to the
 RTL, its final netlist to the synthesized one, the partition's ECO netlist to the patched RTL,
-and in CI the placed partition to the RTL. Figures come from the release 1.2 build unless the
-source names another run.
+and in CI the placed partition to the RTL. Commit fe9bdf0 adds better tests to the ECO
+configurations' bench (a patch in eco/, [record](runs/2026-12-23-mutant-survivors.rst)), and
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of it again gave SIGNOFF PASS for all
+four configurations, with layouts byte for byte those of release 1.2. Figures come from the
+release 1.2 build, and the mutant and bench figures from the run of fe9bdf0, unless the source
+names another run.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -53,7 +57,7 @@ source names another run.
 | idle latency | at most 8 cycles | 6 | `FIGURE idle_latency_cycles`, test=latency |
 | throughput | at least 1000 per 1000 cycles | 1000 | `FIGURE accept_per_kcycle`, test=workload |
 | coverage | 90% of lines and branches | partition 100%, 99.0%; top 99.0%, 98.2% | whole runs |
-| mutants | 26 of 30 and 14 of 20 | partition 27, 17 (1 and 2 more proved equivalent); top 29, 18 | whole runs (ECO configurations) |
+| mutants | 26 of 30 and 14 of 20 | partition 27, 17 (1 and 2 more proved equivalent); top 30, 20 | whole runs of fe9bdf0 (ECO configurations) |
 | outline | 66,165 um2 top, 10,888 um2 partition | 239.544 x 276.21 um (66,164 um2), 90.612 x 120.15 um (10,887 um2) | whole runs (goals) |
 | partition instances | about 25,000 | 29,010 after synthesis, `HEAD_ENTRIES` = 3 | sign-off figures |
 | top's own instances | about 17,000 | 28,543 after synthesis | sign-off figures |
@@ -73,7 +77,7 @@ source names another run.
 - The drc check samples windows: 36 of 130 in the partition, 135 of 672 at the top.
 - The SPEF view is one file for every corner, as the kit has one set of extraction rules.
 - tool: the sign-off command once could not start a mutant's bench script that it had just written (Text file busy, in CI); `make bench` runs a level again, once and in a folder of its own, only when every failure is that error (`tools/bench_start_race.py`, `bench-race-selftest`). `make signoff` does not repeat.
-- The 12 bench runs take 36 to 43 s, over the 40 s beyond which sign-off notes that gatesim and mutants slow down.
+- The 12 bench runs take 27 to 36 s of simulation (run of fe9bdf0), near the 40 s beyond which sign-off notes that gatesim and mutants slow down.
 
 ## Building
 
