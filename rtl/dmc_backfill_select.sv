@@ -19,6 +19,7 @@ module dmc_backfill_select
   input  logic                                window_start,
   input  logic [NUM_CLIENTS-1:0]              owner_select,
   input  logic                                intake_over,
+  input  logic                                intake_early,
   input  logic                                refresh_owns,
   input  logic                                refresh_request,
   input  logic                                quiet,
@@ -44,7 +45,8 @@ module dmc_backfill_select
   output logic                                command_corrected,
   output logic                                command_row_hit,
   output logic                                command_backfill,
-  output logic                                target_busy
+  output logic                                target_busy,
+  output logic                                owner_direct
 );
 
   descriptor_t desc [HEADS];
@@ -105,6 +107,11 @@ module dmc_backfill_select
   assign new_ready = window_active & ~refresh_owns & ~refresh_request & ~loaded_first & ~quiet;
   assign new_allowed = ~target_valid & new_ready;
   assign backfill_open = ~window_start & (owner_done | intake_over);
+
+  // Stage two can load only the owner's direct head in the next cycle, a cycle sooner than a
+  // head chosen ahead, so the trackers allow that head one cycle more. In a cycle that loads
+  // the owner's column the flag is stale, but the next cycle then loads nothing.
+  assign owner_direct = intake_early & (window_start | ~owner_done);
 
   // direct path for the owner
   always_comb begin

@@ -19,6 +19,7 @@ module dmc_bank_tracker
   input  logic [8:0]                           slack_activate_write,
   input  logic [8:0]                           slack_miss_read,
   input  logic [8:0]                           slack_miss_write,
+  input  logic                                 owner_direct,
   input  logic                                 command_select,
   input  logic                                 command_precharge,
   input  logic                                 command_activate,
@@ -61,10 +62,14 @@ module dmc_bank_tracker
   logic hit_fit_read;
   logic hit_fit_write;
 
+  logic [7:0] slack_floor;
+
   // The slack includes the three cycles that the decision takes anyway, so it must be at least
-  // three for a fit.
-  function automatic logic inside_slack(input logic [6:0] value, input logic [8:0] slack);
-    return slack[8] && (slack[7:0] >= 8'd3) && ({1'b0, value} <= slack[7:0]);
+  // three for a fit, or two for the owner's head that stage two loads directly.
+  assign slack_floor = owner_direct ? 8'd2 : 8'd3;
+
+  function automatic logic inside_slack(input logic [6:0] value, input logic [8:0] slack, input logic [7:0] floor);
+    return slack[8] && (slack[7:0] >= floor) && ({1'b0, value} <= slack[7:0]);
   endfunction
 
   function automatic logic expiring(input logic [6:0] value);
@@ -169,14 +174,14 @@ module dmc_bank_tracker
   assign bank_open = open_copy[0];
 
   // window fit per access class
-  assign hit_fit_read = inside_slack({1'b0, column_wait}, slack_hit_read) & inside_slack(precharge_wait, slack_recovery);
-  assign hit_fit_write = inside_slack({1'b0, column_wait}, slack_hit_write) & inside_slack(precharge_wait, slack_recovery);
-  assign near_fit_read = bank_open ? hit_fit_read : inside_slack(activate_wait, slack_activate_read);
-  assign near_fit_write = bank_open ? hit_fit_write : inside_slack(activate_wait, slack_activate_write);
-  assign miss_fit_read = inside_slack(precharge_wait, slack_miss_read)
-                       & inside_slack(activate_wait, slack_activate_read);
-  assign miss_fit_write = inside_slack(precharge_wait, slack_miss_write)
-                        & inside_slack(activate_wait, slack_activate_write);
+  assign hit_fit_read = inside_slack({1'b0, column_wait}, slack_hit_read, slack_floor) & inside_slack(precharge_wait, slack_recovery, slack_floor);
+  assign hit_fit_write = inside_slack({1'b0, column_wait}, slack_hit_write, slack_floor) & inside_slack(precharge_wait, slack_recovery, slack_floor);
+  assign near_fit_read = bank_open ? hit_fit_read : inside_slack(activate_wait, slack_activate_read, slack_floor);
+  assign near_fit_write = bank_open ? hit_fit_write : inside_slack(activate_wait, slack_activate_write, slack_floor);
+  assign miss_fit_read = inside_slack(precharge_wait, slack_miss_read, slack_floor)
+                       & inside_slack(activate_wait, slack_activate_read, slack_floor);
+  assign miss_fit_write = inside_slack(precharge_wait, slack_miss_write, slack_floor)
+                        & inside_slack(activate_wait, slack_activate_write, slack_floor);
 
   // readiness two edges ahead
   assign precharge_ready = expiring(precharge_wait);

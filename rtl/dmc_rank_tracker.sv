@@ -13,6 +13,7 @@ module dmc_rank_tracker (
   input  logic [8:0] slack_activate_write,
   input  logic [8:0] slack_miss_read,
   input  logic [8:0] slack_miss_write,
+  input  logic       owner_direct,
   input  logic       activate_load,
   input  logic       column_load,
   input  logic       column_write,
@@ -64,9 +65,9 @@ module dmc_rank_tracker (
   endfunction
 
   // The slack includes the three cycles that the decision takes anyway, so it must be at least
-  // three for a fit.
-  function automatic logic reaches_floor(input logic [8:0] slack);
-    return slack[8] && (slack[7:0] >= 8'd3);
+  // three for a fit, or two for the owner's head that stage two loads directly.
+  function automatic logic reaches_floor(input logic [8:0] slack, input logic direct);
+    return slack[8] && (slack[7:0] >= (direct ? 8'd2 : 8'd3));
   endfunction
 
   // A column command holds the command bus for two cycles, so every column gap is at least
@@ -152,21 +153,21 @@ module dmc_rank_tracker (
   assign activate_ready = expiring({2'b00, activate_wait}) & expiring({2'b00, faw_window_wait}) & refresh_ready;
 
   // window fit of rank gaps
-  assign hit_fit_read = inside_slack({3'b000, read_wait}, slack_hit_read) & reaches_floor(slack_hit_read);
-  assign hit_fit_write = inside_slack({3'b000, write_wait}, slack_hit_write) & reaches_floor(slack_hit_write);
+  assign hit_fit_read = inside_slack({3'b000, read_wait}, slack_hit_read) & reaches_floor(slack_hit_read, owner_direct);
+  assign hit_fit_write = inside_slack({3'b000, write_wait}, slack_hit_write) & reaches_floor(slack_hit_write, owner_direct);
 
   assign closed_fit_read = hit_fit_read
                          & inside_slack({2'b00, activate_wait}, slack_activate_read)
                          & inside_slack({2'b00, faw_window_wait}, slack_activate_read)
                          & inside_slack(refresh_wait, slack_activate_read)
-                         & reaches_floor(slack_activate_read);
+                         & reaches_floor(slack_activate_read, owner_direct);
   assign closed_fit_write = hit_fit_write
                           & inside_slack({2'b00, activate_wait}, slack_activate_write)
                           & inside_slack({2'b00, faw_window_wait}, slack_activate_write)
                           & inside_slack(refresh_wait, slack_activate_write)
-                          & reaches_floor(slack_activate_write);
+                          & reaches_floor(slack_activate_write, owner_direct);
 
-  assign miss_fit_read = closed_fit_read & reaches_floor(slack_miss_read);
-  assign miss_fit_write = closed_fit_write & reaches_floor(slack_miss_write);
+  assign miss_fit_read = closed_fit_read & reaches_floor(slack_miss_read, owner_direct);
+  assign miss_fit_write = closed_fit_write & reaches_floor(slack_miss_write, owner_direct);
 
 endmodule

@@ -55,6 +55,8 @@ module dmc_scheduler
   logic refresh_window;
   logic [7:0] slot;
   logic intake_over;
+  logic intake_early;
+  logic owner_direct;
   logic [10:0] run_left;
   logic [6:0] activate_to_precharge;
   logic [6:0] read_to_precharge;
@@ -169,6 +171,7 @@ module dmc_scheduler
     .refresh_window       (refresh_window),
     .slot                 (slot),
     .intake_over          (intake_over),
+    .intake_early         (intake_early),
     .run_left             (run_left),
     .activate_to_precharge(activate_to_precharge),
     .read_to_precharge    (read_to_precharge),
@@ -203,6 +206,7 @@ module dmc_scheduler
       .slack_activate_write (slack_activate_write),
       .slack_miss_read      (slack_miss_read),
       .slack_miss_write     (slack_miss_write),
+      .owner_direct         (owner_direct),
       .command_select       (command_bank_select[b]),
       .command_precharge    (command_precharge),
       .command_activate     (command_activate),
@@ -240,6 +244,7 @@ module dmc_scheduler
     .slack_activate_write(slack_activate_write),
     .slack_miss_read     (slack_miss_read),
     .slack_miss_write    (slack_miss_write),
+    .owner_direct        (owner_direct),
     .activate_load       (command_activate),
     .column_load         (command_column),
     .column_write        (command_write),
@@ -307,6 +312,7 @@ module dmc_scheduler
     .window_start          (window_start),
     .owner_select          (owner_select),
     .intake_over           (intake_over),
+    .intake_early          (intake_early),
     .refresh_owns          (refresh_owns),
     .refresh_request       (request_precharge_all | request_refresh),
     .quiet                 (quiet),
@@ -332,7 +338,8 @@ module dmc_scheduler
     .command_corrected     (command_corrected),
     .command_row_hit       (command_row_hit),
     .command_backfill      (command_backfill),
-    .target_busy           (target_busy)
+    .target_busy           (target_busy),
+    .owner_direct          (owner_direct)
   );
 
   dmc_command_gen u_command_gen (

@@ -22,6 +22,7 @@ module dmc_slot_sequencer
   output logic                   refresh_window,
   output logic [7:0]             slot,
   output logic                   intake_over,
+  output logic                   intake_early,
   output logic [10:0]            run_left,
   output logic [6:0]             activate_to_precharge,
   output logic [6:0]             read_to_precharge,
@@ -119,6 +120,7 @@ module dmc_slot_sequencer
   end
 
   assign intake_over = intake_count == INTAKE_WIDTH'(INTAKE_CYCLES);
+  assign intake_early = intake_count < INTAKE_WIDTH'(INTAKE_CYCLES - 1);
 
   // Slack of a new window, from the configuration alone. It is held in registers so that
   // synthesis cannot share one subtractor between a new and a running window, which would put

@@ -423,6 +423,7 @@ module cahow_dmc_tb;
                    controller_updates[1], controller_updates[2], controller_updates[3], phy_grants[0], phy_grants[1],
                    phy_grants[2], phy_grants[3]));
     check_completion_queues();
+    check_drop_turn();
     summarise_errors();
     if (errors == 0)
       $display("BENCH PASS");

@@ -647,6 +647,87 @@ package dmc_tb_pkg;
                    largest[0], largest[1], largest[2], largest[3], COMPLETION_QUEUE_BOUND, total, shortest));
   endfunction
 
+  // Port traffic of each client, for the turn between completions and dropped requests
+  typedef struct {
+    int channel;
+    longint column;
+    longint port;
+  } port_column_t;
+
+  typedef struct {
+    bit [7:0] tag;
+    longint ready;
+    longint port;
+  } port_drop_t;
+
+  port_column_t port_columns[NUM_CLIENTS][$];
+  port_drop_t port_drops[NUM_CLIENTS][$];
+
+  // A drop that has waited one cycle takes its port in a cycle in which the turn's channel holds
+  // no head of its client (specification, Completions). The ports do not show the turn, but the
+  // head sent in the cycle before was the first waiting head in turn order, which leaves only
+  // some channels for the turn. A drop that waits although none of them holds a head is an error.
+  function automatic void check_drop_turn();
+    longint shortest;
+    int checked;
+    int passed;
+    shortest = -1;
+    checked = 0;
+    passed = 0;
+    for (int c = 0; c < NUM_CHANNELS; c++)
+      foreach (completion_residency[c][i])
+        if (shortest < 0 || completion_residency[c][i].port - completion_residency[c][i].column < shortest)
+          shortest = completion_residency[c][i].port - completion_residency[c][i].column;
+    for (int n = 0; n < NUM_CLIENTS; n++) begin
+      bit [NUM_CHANNELS-1:0] heads[longint];
+      int sent[longint];
+
+      // heads waiting in each cycle, and what the port sent
+      foreach (port_columns[n][i]) begin
+        for (longint t = port_columns[n][i].column + shortest; t <= port_columns[n][i].port; t++) begin
+          if (!heads.exists(t))
+            heads[t] = '0;
+          heads[t][port_columns[n][i].channel] = 1'b1;
+        end
+        sent[port_columns[n][i].port] = port_columns[n][i].channel;
+      end
+      foreach (port_drops[n][i]) begin
+        sent[port_drops[n][i].port] = -1;
+        if (heads.exists(port_drops[n][i].port))
+          passed++;
+      end
+
+      foreach (port_drops[n][i])
+        for (longint t = port_drops[n][i].ready; t + 1 < port_drops[n][i].port; t++)
+          if (sent.exists(t) && sent[t] >= 0 && sent.exists(t + 1) && sent[t + 1] >= 0) begin
+            bit [NUM_CHANNELS-1:0] earlier;
+            bit [NUM_CHANNELS-1:0] later;
+            bit turn_held;
+            checked++;
+            earlier = heads.exists(t) ? heads[t] : '0;
+            earlier[sent[t]] = 1'b1;
+            later = heads.exists(t + 1) ? heads[t + 1] : '0;
+            turn_held = 1'b0;
+            for (int turn = 0; turn < NUM_CHANNELS; turn++) begin
+              int first;
+              first = -1;
+              for (int k = NUM_CHANNELS - 1; k >= 0; k--)
+                if (earlier[(turn + k) % NUM_CHANNELS])
+                  first = (turn + k) % NUM_CHANNELS;
+              if (first == sent[t] && later[(turn + 1) % NUM_CHANNELS])
+                turn_held = 1'b1;
+            end
+            if (!turn_held) begin
+              fail($sformatf("client %0d tag 0x%02h: drop waited at cycle %0d behind channel %0d's completion, one cycle after channel %0d's, with no head of its client on the turn's channel",
+                             n, port_drops[n][i].tag, t + 1, sent[t + 1], sent[t]));
+              break;
+            end
+          end
+    end
+    note($sformatf("drop turn: %0d drops sent ahead of a waiting head, %0d later cycles of waiting checked", passed,
+                   checked));
+  endfunction
+
   // every accepted request has completed
   function automatic void expect_drained(string where);
     for (int n = 0; n < NUM_CLIENTS; n++)

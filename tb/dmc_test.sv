@@ -1018,6 +1018,24 @@ class dmc_test;
                      slot_of(start)));
   endtask
 
+  // A best-effort request that finds an older request of its client to the same address among
+  // the heads, that one not best effort, is not backfilled ahead of it in another client's window
+  // (specification, Ordering). A second older head to another bank sits between the two, so the
+  // younger one holds the client's third head entry.
+  task same_address_backfill(input int channel, input int client, input int window_owner);
+    retire_event_t results[$];
+    longint start;
+    window_case("best effort behind its own address", channel, window_owner,
+                '{'{client, 5, 30, 7, 0, 0, 0}, '{client, 6, 31, 8, 0, 0, 1}, '{client, 5, 30, 7, 0, 1, 2}}, start,
+                results);
+    if (results[2].column <= results[0].column)
+      fail($sformatf("best effort behind its own address: client %0d's best-effort read was served at cycle %0d in slot %0d, ahead of its older read to that address at cycle %0d",
+                     client, results[2].column, results[2].slot, results[0].column));
+    else
+      note($sformatf("best effort behind its own address: client %0d's reads served at cycles %0d and %0d, the second in slot %0d",
+                     client, results[0].column, results[2].column, results[2].slot));
+  endtask
+
   task test_reclaim();
     build_table(short_timing(), '1);
     configure(short_timing(), "reclaim table");
@@ -1025,6 +1043,7 @@ class dmc_test;
     start_schedule();
     anchor_phase(0, 1);
     reclaim_cases(0, 1);
+    same_address_backfill(0, 3, 1);
     expect_alarms(32'd0, ALARM_BITS, "reclaim");
 
     // A read-to-write turnaround longer than the leftover keeps a best-effort write hit to the
@@ -1161,6 +1180,7 @@ class dmc_test;
       anchor_phase(0, 1);
       activate_pair("tRC, two owners", 0, mixed, 2, 80);
       activate_pair("tRC, one owner", 0, shared, 4, 90);
+      activate_pair_next("tRC on channel 1", 1, 1, 100);
     end
     expect_alarms(32'd0, ALARM_BITS, "tRC");
   endtask
@@ -1218,6 +1238,15 @@ class dmc_test;
       fail($sformatf("%s: client %0d's row miss waiting for slot %0d was served at cycle %0d in slot %0d (backfill %0b), bound %0d (window cycle %0d)",
                      name, second, slot + 1, results[1].column, results[1].slot, results[1].backfill, bound,
                      bound - start - window));
+  endtask
+
+  // the same pair in the next two slots that are not refresh slots
+  task activate_pair_next(input string name, input int channel, input int bank, input int row);
+    int slot;
+    slot = slot_of(bench.cycle + 4 * longint'(timing.window_length));
+    while (slot == SLOT_ENTRIES - 1 || slot_refresh(slot, channel) || slot_refresh(slot + 1, channel))
+      slot = (slot + 1) % SLOT_ENTRIES;
+    activate_pair(name, channel, slot, bank, row);
   endtask
 
   // tracker records: floods, 256 outstanding on one channel, reuse after out-of-order retirement
@@ -1724,6 +1753,7 @@ class dmc_test;
     if (bench.dfi_lp_ctrl_req != '0)
       fail("low power: dfi_lp_ctrl_req still high after lp_request was cleared");
     wait_cycles(300);
+    low_power_after_refresh(1);
     start_schedule();
     anchor_phase(0, 3);
     traffic('1, '1);
@@ -1785,6 +1815,56 @@ class dmc_test;
                        planted_update_run[1], planted_update_caught));
       expect_alarms(32'd0, ALARM_BITS, "idle channels");
     end
+  endtask
+
+  // Low power is entered again right after the REFab that interrupted it and left at once, so
+  // the CAS that restarts the WCK falls due inside that REFab's tRFC.
+  task low_power_after_refresh(input int channel);
+    int refreshes;
+    int waited;
+    longint refreshed;
+    longint left;
+    longint restarted;
+    lp_bit = 1'b1;
+    write_control();
+    refreshes = refresh_count[channel];
+    waited = 0;
+    while (!(refresh_count[channel] != refreshes && bench.dfi_lp_ctrl_req[channel])
+           && waited < 2 * int'(timing.t_refi)) begin
+      wait_cycles(1);
+      waited++;
+    end
+    lp_bit = 1'b0;
+    fork
+      write_control();
+      begin
+        waited = 0;
+        while (bench.dfi_lp_ctrl_req[channel] && waited < 200) begin
+          wait_cycles(1);
+          waited++;
+        end
+        left = bench.cycle;
+      end
+    join
+    wait_cycles(int'(timing.t_rfc) + 20);
+
+    refreshed = -1;
+    restarted = -1;
+    foreach (command_log[channel][i])
+      if (command_log[channel][i].kind == COMMAND_REFRESH_ALL && command_log[channel][i].cycle < left)
+        refreshed = command_log[channel][i].cycle;
+      else if (command_log[channel][i].kind == COMMAND_CAS && command_log[channel][i].cycle >= left && restarted < 0)
+        restarted = command_log[channel][i].cycle;
+    if (refreshed < 0 || restarted < 0) begin
+      fail($sformatf("low power after a refresh: channel %0d shows no REFab before cycle %0d or no CAS after it", channel,
+                     left));
+      return;
+    end
+    note($sformatf("low power after a refresh: channel %0d REFab at cycle %0d, low power left %0d cycles later, CAS %0d cycles after the REFab (tRFC %0d)",
+                   channel, refreshed, left - refreshed, restarted - refreshed, timing.t_rfc));
+    if (left - refreshed >= longint'(timing.t_rfc))
+      fail($sformatf("low power after a refresh: channel %0d left low power %0d cycles after its REFab, outside tRFC %0d",
+                     channel, left - refreshed, timing.t_rfc));
   endtask
 
   task expect_counts(input int errors_expected, input int warnings_expected, input int infos_expected,
