@@ -2,13 +2,12 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-.PHONY: all test bench bench-dmc_channel bench-cahow_dmc bench-dmc_channel_eco bench-cahow_dmc_eco bench-race-selftest early signoff checks checks-selftest clean
+.PHONY: all test bench bench-dmc_channel bench-cahow_dmc bench-race-selftest early signoff checks checks-selftest clean
 
 all: route-dmc_channel route-cahow_dmc
 
 include tools/tools.mk
 include flow/flow.mk
-include eco/eco.mk
 include model/model.mk
 include tools/checks_scan.mk
 include tools/checks_netsim.mk
@@ -21,19 +20,15 @@ include doc/doc.mk
 test:
 	$(MAKE) -j5 bench-race-selftest bench place-dmc_channel eq-dmc_channel eq-cahow_dmc eq-placed-dmc_channel early fit-bench
 
-# The testbench with coverage and mutants at both levels, in the ECO configurations, which take the
-# patched RTL and bench. Mutants take most of each run.
-bench: bench-dmc_channel_eco bench-cahow_dmc_eco
-
-bench-dmc_channel_eco: $(FIT_DIR)/dmc_channel.json
-bench-cahow_dmc_eco: $(FIT_DIR)/cahow_dmc.json
+# the testbench with coverage and mutants at both levels; mutants take most of each run
+bench: bench-dmc_channel bench-cahow_dmc
 
 # The sign-off command can fail to start a mutant's bench script that it has just written (Text file
 # busy, a race between its own threads). A run whose only failures are such errors is run once more
 # in a folder of its own, and says so; any other failure, or the same error again, fails the target.
 BENCH_CHECKS = lock,design,bench,coverage,mutants
 
-bench-dmc_channel bench-cahow_dmc bench-dmc_channel_eco bench-cahow_dmc_eco: bench-%:
+bench-dmc_channel bench-cahow_dmc: bench-%:
 	signoff run signoff/$*.toml --only $(BENCH_CHECKS) --out build/signoff/ci-$* || \
 	{ tools/bench_start_race.py build/signoff/ci-$*/report.json && \
 	  signoff run signoff/$*.toml --only $(BENCH_CHECKS) --out build/signoff/ci-$*-again; }
@@ -52,18 +47,14 @@ early: place-dmc_channel synth-cahow_dmc
 	signoff run signoff/dmc_channel.toml --early build/pnr/dmc_channel/placed.def --out build/signoff/early-dmc_channel
 	signoff run signoff/cahow_dmc.toml --early build/syn/cahow_dmc/synth.v --out build/signoff/early-cahow_dmc
 
-# Every level from a clean build to GDS, each level's ECO on its routed layout, then the sign-off
-# command on each layout and the project's own checks. Each level's synthesized netlist is first
-# proved equal to its RTL, the unit bench of command selection runs on its two copies of the RTL,
-# the partition's ECO netlist is proved equal to the patched RTL (and the unpatched one proved
-# different from it), and the top's floorplan check runs on the placement that its layout was
-# built from. The partition's two runs go beside the top's layout and ECO, and the own checks on
-# the ECO layouts beside the base top's run. A failing step does not stop the others, and any
-# failure fails the target. The layout flow's own make runs with one job, since its stage goals
-# must not run side by side.
+# Every level from a clean build to GDS, then the sign-off command on each layout and the project's
+# own checks. Each level's synthesized netlist is first proved equal to its RTL, the unit bench of
+# command selection runs, and the top's floorplan check runs on the placement that its layout was
+# built from. The partition's sign-off run goes beside the top's layout, and the own checks beside
+# the top's run. A failing step does not stop the others, and any failure fails the target. The
+# layout flow's own make runs with one job, since its stage goals must not run side by side.
 SIGNOFF_STATUS = build/signoff/status
-SIGNOFF_STEPS = $(addprefix eq-,$(PNR_LEVELS)) fit-bench eco-dmc_channel eq-eco-dmc_channel eq-eco-selftest \
-  dmc_channel dmc_channel_eco route floorplan-cahow_dmc eco-cahow_dmc west-entry-eco checks cahow_dmc cahow_dmc_eco
+SIGNOFF_STEPS = $(addprefix eq-,$(PNR_LEVELS)) fit-bench dmc_channel route floorplan-cahow_dmc west-entry checks cahow_dmc
 
 # --record after a change that moves the main figures, whose file runs/signoff.csv is then committed
 SIGNOFF_FLAGS ?=
@@ -77,32 +68,20 @@ signoff:
 	$(MAKE) fit-bench > $(SIGNOFF_STATUS)/fit-bench.log 2>&1; echo $$? > $(SIGNOFF_STATUS)/fit-bench
 	-grep '^fit bench on' $(SIGNOFF_STATUS)/fit-bench.log || tail -5 $(SIGNOFF_STATUS)/fit-bench.log
 	$(MAKE) route-dmc_channel
-	$(MAKE) eco-dmc_channel views-dmc_channel_eco eco-paths-dmc_channel > $(SIGNOFF_STATUS)/eco-dmc_channel.log 2>&1; \
-	echo $$? > $(SIGNOFF_STATUS)/eco-dmc_channel
-	-grep -E '^(spare gates used|nets rerouted)' $(SIGNOFF_STATUS)/eco-dmc_channel.log || tail -5 $(SIGNOFF_STATUS)/eco-dmc_channel.log
-	for proof in eq-eco-dmc_channel eq-eco-selftest; do \
-	  $(MAKE) $$proof > $(SIGNOFF_STATUS)/$$proof.log 2>&1; echo $$? > $(SIGNOFF_STATUS)/$$proof; \
-	  grep -h 'Verdict' $(SIGNOFF_STATUS)/$$proof.log | tail -1 | cut -c1-120 || tail -5 $(SIGNOFF_STATUS)/$$proof.log; \
-	done
 	{ signoff run signoff/dmc_channel.toml $(SIGNOFF_FLAGS) > $(SIGNOFF_STATUS)/dmc_channel.log 2>&1; \
-	  echo $$? > $(SIGNOFF_STATUS)/dmc_channel; \
-	  signoff run signoff/dmc_channel_eco.toml $(SIGNOFF_FLAGS) > $(SIGNOFF_STATUS)/dmc_channel_eco.log 2>&1; \
-	  echo $$? > $(SIGNOFF_STATUS)/dmc_channel_eco; } & \
+	  echo $$? > $(SIGNOFF_STATUS)/dmc_channel; } & \
 	{ $(MAKE) route-cahow_dmc; echo $$? > $(SIGNOFF_STATUS)/route; \
 	  $(MAKE) build/pnr/cahow_dmc/floorplan.passed > $(SIGNOFF_STATUS)/floorplan-cahow_dmc.log 2>&1; \
 	  echo $$? > $(SIGNOFF_STATUS)/floorplan-cahow_dmc; \
-	  $(MAKE) eco-cahow_dmc > $(SIGNOFF_STATUS)/eco-cahow_dmc.log 2>&1; echo $$? > $(SIGNOFF_STATUS)/eco-cahow_dmc; \
-	  $(MAKE) west-entry-eco > $(SIGNOFF_STATUS)/west-entry-eco.log 2>&1; \
-	  grep -q '^detoured west ports: 0 of' $(SIGNOFF_STATUS)/west-entry-eco.log; echo $$? > $(SIGNOFF_STATUS)/west-entry-eco; }; \
+	  $(MAKE) west-entry WEST_ENTRY_STAGE=6_final > $(SIGNOFF_STATUS)/west-entry.log 2>&1; \
+	  grep -q '^detoured west ports: 0 of' $(SIGNOFF_STATUS)/west-entry.log; echo $$? > $(SIGNOFF_STATUS)/west-entry; }; \
 	wait
 	-grep -E '^(FAIL|OPEN)  |^floorplan check' $(SIGNOFF_STATUS)/floorplan-cahow_dmc.log || tail -5 $(SIGNOFF_STATUS)/floorplan-cahow_dmc.log
-	-grep -E '^(dead cells|nets rerouted)' $(SIGNOFF_STATUS)/eco-cahow_dmc.log || tail -5 $(SIGNOFF_STATUS)/eco-cahow_dmc.log
-	-grep '^detoured west ports' $(SIGNOFF_STATUS)/west-entry-eco.log || tail -5 $(SIGNOFF_STATUS)/west-entry-eco.log
-	-tail -n 1 $(SIGNOFF_STATUS)/dmc_channel.log $(SIGNOFF_STATUS)/dmc_channel_eco.log
-	{ $(MAKE) -k checks-eco > $(SIGNOFF_STATUS)/checks.log 2>&1; echo $$? > $(SIGNOFF_STATUS)/checks; } & \
+	-grep '^detoured west ports' $(SIGNOFF_STATUS)/west-entry.log || tail -5 $(SIGNOFF_STATUS)/west-entry.log
+	-tail -n 1 $(SIGNOFF_STATUS)/dmc_channel.log
+	{ $(MAKE) -k checks > $(SIGNOFF_STATUS)/checks.log 2>&1; echo $$? > $(SIGNOFF_STATUS)/checks; } & \
 	signoff run signoff/cahow_dmc.toml $(SIGNOFF_FLAGS); echo $$? > $(SIGNOFF_STATUS)/cahow_dmc; wait
 	-tail -n 3 $(SIGNOFF_STATUS)/checks.log
-	signoff run signoff/cahow_dmc_eco.toml $(SIGNOFF_FLAGS); echo $$? > $(SIGNOFF_STATUS)/cahow_dmc_eco
 	failed=0; \
 	for status in $(addprefix $(SIGNOFF_STATUS)/,$(SIGNOFF_STEPS)); do \
 	  test "$$(cat $$status 2> /dev/null)" = 0 || { echo "failed: $$status"; failed=1; }; \

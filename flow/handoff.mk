@@ -8,10 +8,9 @@ HANDOFF_KIT_CORNER_slow = SS
 HANDOFF_KIT_CORNER_typical = TT
 HANDOFF_KIT_CORNER_fast = FF
 
-# The views come from the shipped layout of each level: the ECO layouts of the top and the partition
-# (HANDOFF_LAYOUT_cahow_dmc=cahow_dmc HANDOFF_LAYOUT_dmc_channel=dmc_channel give those of release 1.1).
-HANDOFF_LAYOUT_cahow_dmc ?= cahow_dmc_eco
-HANDOFF_LAYOUT_dmc_channel ?= dmc_channel_eco
+# the views come from the routed layout of each level
+HANDOFF_LAYOUT_cahow_dmc ?= cahow_dmc
+HANDOFF_LAYOUT_dmc_channel ?= dmc_channel
 handoff_results = build/pnr/$(HANDOFF_LAYOUT_$(1))/results/asap7/$(1)/base
 HANDOFF_PARTITION_VIEWS = $(patsubst build/pnr/dmc_channel/%,build/pnr/$(HANDOFF_LAYOUT_dmc_channel)/%,$(PARTITION_VIEWS))
 

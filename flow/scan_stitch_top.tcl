@@ -117,8 +117,32 @@ foreach partition $partitions quarter $quarters {
   }
 }
 
+# Timing repair in placement buffered each scan input on its way to the partition pin, so once
+# the pin is cut from that net the buffers drive nothing, and they are removed back to the port.
+proc remove_dead_buffers {net} {
+  set removed 0
+  while {[llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
+    set driver [lindex [$net getITerms] 0]
+    set inst [$driver getInst]
+    if {![$driver isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+      break
+    }
+    set input [$inst findITerm A]
+    set next [$input getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+    if {$next eq "NULL"} {
+      break
+    }
+    set net $next
+  }
+  return $removed
+}
+
 # the RTL joins each scan input to its partition and ties the scan outputs low
 set tie_nets {}
+set dead_buffers 0
 for {set k 0} {$k < $chains} {incr k} {
   if {[set net [$ports(out,$k) getNet]] ne "NULL"} {
     dict set tie_nets [$net getName] $net
@@ -132,10 +156,13 @@ for {set k 0} {$k < $chains} {incr k} {
       $iterm disconnect
       if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
         odb::dbNet_destroy $net
+      } else {
+        incr dead_buffers [remove_dead_buffers $net]
       }
     }
   }
 }
+puts "scan stitch: $dead_buffers repair buffers on the scan inputs' old nets removed"
 dict for {name net} $tie_nets {
   set drivers [$net getITerms]
   if {[llength [$net getBTerms]] == 0 && [llength $drivers] == 1 && [[lindex $drivers 0] isOutputSignal]} {
