@@ -398,7 +398,9 @@ made and then clears.
 STATUS. ``running`` is 1 from the first window after ``run`` is set until the
 window in which it is cleared ends. ``commit_busy`` is 1 during the check
 (about 260 cycles). ``commit_ok`` and ``commit_error`` give the result of the
-last commit and clear when a commit starts. On ``commit_ok`` the staged timing
+last commit and clear when a commit starts. A read that shows
+``commit_busy`` = 0 after a commit also shows its result. On ``commit_ok`` the
+staged timing
 becomes the committed timing. A commit fails when a channel has no refresh run
 or its runs are too far apart, when ``window_length`` is below the minimum of
 the specification's window rule (which counts ``t_rc``, ``t_rrd`` and

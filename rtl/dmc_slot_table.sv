@@ -352,7 +352,8 @@ module dmc_slot_table
     end
   end
 
-  assign commit_busy = state != CHECK_IDLE;
+  // Busy is held through the result pulse, because STATUS takes the result a cycle later.
+  assign commit_busy = (state != CHECK_IDLE) | commit_ok | commit_error;
 
   always_ff @(posedge clk) begin
     if (state == CHECK_WAIT) begin
