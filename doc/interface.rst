@@ -396,7 +396,8 @@ channel 0's field). Each inject field reads its kind until the injection is
 made and then clears.
 
 STATUS. ``running`` is 1 from the first window after ``run`` is set until the
-window in which it is cleared ends. ``commit_busy`` is 1 during the check
+window in which it is cleared ends, and stays 1 when ``run`` is set again
+before that end. ``commit_busy`` is 1 during the check
 (about 260 cycles). ``commit_ok`` and ``commit_error`` give the result of the
 last commit and clear when a commit starts. A read that shows
 ``commit_busy`` = 0 after a commit also shows its result. On ``commit_ok`` the

@@ -22,6 +22,8 @@ module dmc_slot_timer
 );
 
   logic active;
+  logic stopping;
+  logic halt;
   logic in_window;
   logic fetching;
   logic [2:0] fetch_offset;
@@ -35,7 +37,22 @@ module dmc_slot_timer
   logic window_end;
 
   assign active = run & table_valid;
-  assign window_end = running & next_ready & (remaining == '0);
+  assign window_end = running & ~stopping & active & next_ready & (remaining == '0);
+
+  // stop at the end of the current window
+  // When run is set again before that end, the fetch starts over from slot 0 there and running
+  // stays 1.
+  assign halt = running & (remaining == '0) & (stopping | ~active);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stopping <= 1'b0;
+    end else if (halt) begin
+      stopping <= 1'b0;
+    end else if (running && !active) begin
+      stopping <= 1'b1;
+    end
+  end
 
   // next entry and the seven after it, read one window ahead
   // The partition times the REFab commands of a refresh run against the run's end, so the
@@ -53,16 +70,15 @@ module dmc_slot_timer
       receive_offset <= '0;
       next_ready <= 1'b0;
       next_index <= '0;
-    end else if (!active) begin
-      running <= 1'b0;
-      fetching <= 1'b0;
+    end else if (!running || halt) begin
+      running <= active;
+      fetching <= active;
       fetch_offset <= '0;
       receive_offset <= '0;
       next_ready <= 1'b0;
       next_index <= '0;
     end else begin
-      running <= 1'b1;
-      if (!running || window_end) begin
+      if (window_end) begin
         fetching <= 1'b1;
       end else if (fetch_offset == 3'd7) begin
         fetching <= 1'b0;
@@ -105,8 +121,7 @@ module dmc_slot_timer
     if (!rst_n) begin
       remaining <= '0;
       in_window <= 1'b0;
-    end else if (!active) begin
-      remaining <= '0;
+    end else if (halt) begin
       in_window <= 1'b0;
     end else if (window_end) begin
       remaining <= window_length - 8'd1;
@@ -125,7 +140,7 @@ module dmc_slot_timer
       slot_owner <= '0;
       slot_refresh <= '0;
     end else begin
-      slot_strobe <= window_end & active;
+      slot_strobe <= window_end;
       if (window_end) begin
         slot_index <= next_index;
         for (int c = 0; c < NUM_CHANNELS; c++) begin
