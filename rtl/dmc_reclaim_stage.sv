@@ -122,6 +122,25 @@ module dmc_reclaim_stage
     end
   end
 
+  // A stamp above the counter was taken before the counter last wrapped, so it is the older
+  // one, and stamps on the same side compare as numbers. The order is total, so some
+  // best-effort head is always the oldest, and it is exact for heads younger than 1024 cycles.
+  // The counter runs in step with the intake's, because both leave the same reset together.
+  logic [STAMP_WIDTH-1:0] stamp_counter;
+  logic [HEADS-1:0] before_wrap;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stamp_counter <= '0;
+    end else begin
+      stamp_counter <= stamp_counter + 1'b1;
+    end
+  end
+
+  for (genvar h = 0; h < HEADS; h++) begin : g_wrap
+    assign before_wrap[h] = desc[h].stamp > stamp_counter;
+  end
+
   // stamp age order across clients
   for (genvar a = 0; a < NUM_CLIENTS; a++) begin : g_first
     for (genvar b = a + 1; b < NUM_CLIENTS; b++) begin : g_second
@@ -130,13 +149,15 @@ module dmc_reclaim_stage
       for (genvar e = 0; e < HEAD_ENTRIES; e++) begin : g_first_entry
         for (genvar f = 0; f < HEAD_ENTRIES; f++) begin : g_second_entry
           localparam int BIT = (PAIR * HEAD_ENTRIES + e) * HEAD_ENTRIES + f;
+          localparam int FIRST = a * HEAD_ENTRIES + e;
+          localparam int SECOND = b * HEAD_ENTRIES + f;
 
-          logic [STAMP_WIDTH-1:0] difference;
+          logic same_side;
 
-          assign difference = desc[a*HEAD_ENTRIES+e].stamp - desc[b*HEAD_ENTRIES+f].stamp;
+          assign same_side = before_wrap[FIRST] == before_wrap[SECOND];
 
           always_ff @(posedge clk) begin
-            older[BIT] <= difference[STAMP_WIDTH-1];
+            older[BIT] <= same_side ? desc[FIRST].stamp < desc[SECOND].stamp : before_wrap[FIRST];
           end
         end
       end
