@@ -140,7 +140,8 @@ bits    field        meaning
 [12:11] ``channel``  channel of the request
 [20:13] ``slot``     slot index of the window in which the column command issued
 [21]    ``write``    1 for a write
-[22]    ``row_hit``  1 if the request needed no ``PRE`` or ``ACT`` of its own
+[22]    ``row_hit``  0 if the column command is the first to its row since the
+                     row's ``ACT``, whichever access issued it, and 1 otherwise
 [23]    ``backfill`` 1 if the column command issued in a window owned by another
                      client
 ======= ============ ===========================================================

@@ -54,8 +54,10 @@ module dmc_backfill_select
   logic target_valid;
   logic [HEADS-1:0] target_select;
   logic target_owner;
-  logic target_started;
+  logic [NUM_CLIENTS-1:0] target_client;
+  logic owner_first;
   logic owner_done;
+  logic [NUM_BANKS-1:0] row_unused;
   logic [NUM_CLIENTS-1:0] removed;
 
   logic new_ready;
@@ -105,7 +107,7 @@ module dmc_backfill_select
 
   // A new access is chosen only when no command is unseen by stage one, so its fit is exact.
   assign new_ready = window_active & ~refresh_owns & ~refresh_request & ~loaded_first & ~quiet;
-  assign new_allowed = ~target_valid & new_ready;
+  assign new_allowed = (~target_valid | owner_first) & new_ready;
   assign backfill_open = ~window_start & (owner_done | intake_over);
 
   // Stage two can load only the owner's direct head in the next cycle, a cycle sooner than a
@@ -157,6 +159,17 @@ module dmc_backfill_select
   // owner first, then the oldest pick
   assign owner_present = |owner_present_client;
 
+  // A target of another client gives way whenever the owner has a fitting head. It is dropped
+  // even when no owner head can be chosen in that cycle, because a held target issues without
+  // a new fit test.
+  always_comb begin
+    for (int c = 0; c < NUM_CLIENTS; c++) begin
+      target_client[c] = |target_select[c*HEAD_ENTRIES +: HEAD_ENTRIES];
+    end
+  end
+
+  assign owner_first = target_valid & ~|(target_client & owner_select) & owner_present;
+
   always_comb begin
     for (int c = 0; c < NUM_CLIENTS; c++) begin
       logic oldest;
@@ -191,7 +204,7 @@ module dmc_backfill_select
                    | (loaded_first & (loaded_all | (loaded_bank == desc[h].request.bank)));
     assign go[h] = step_ready[h] & ~blocked;
     assign head_write[h] = desc[h].request.write;
-    assign target_go[h] = target_select[h] & go[h];
+    assign target_go[h] = target_select[h] & go[h] & ~owner_first;
     assign direct_go[h] = direct_ready[h] & go[h];
   end
 
@@ -244,33 +257,48 @@ module dmc_backfill_select
   assign command_activate = command_valid & selected_activate;
   assign command_column = command_valid & ~selected_precharge & ~selected_activate;
 
-  // A column command that is its access's first command found the row open.
-  assign command_row_hit = ~(target_valid & target_started);
+  // A column command is a row miss when it is the first to its row since the ACT. This is kept
+  // per bank, because the access that issued the ACT may have given way to the owner.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_unused <= '0;
+    end else begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        if (command_bank_select[b] && command_activate) begin
+          row_unused[b] <= 1'b1;
+        end else if (command_bank_select[b] && command_column) begin
+          row_unused[b] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign command_row_hit = ~row_unused[command_bank];
   assign command_backfill = ~chosen_owner;
 
-  // target held until its column
+  // target held until its column or until the owner comes first
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       target_valid <= 1'b0;
       target_select <= '0;
       target_owner <= 1'b0;
-      target_started <= 1'b0;
       owner_done <= 1'b0;
     end else begin
       if (command_column) begin
         target_valid <= 1'b0;
         target_select <= '0;
-        target_started <= 1'b0;
+      end else if (owner_first) begin
+        target_valid <= choice != '0;
+        target_select <= choice;
+        target_owner <= 1'b1;
       end else if (target_valid || direct != '0) begin
         target_valid <= 1'b1;
         target_select <= chosen;
         target_owner <= chosen_owner & ~window_start;
-        target_started <= (target_valid & target_started) | command_valid;
       end else if (choice != '0) begin
         target_valid <= 1'b1;
         target_select <= choice;
         target_owner <= owner_present;
-        target_started <= 1'b0;
       end
       if (window_start) begin
         owner_done <= 1'b0;
