@@ -78,6 +78,7 @@ module dmc_apb (
         STATE_IDLE: begin
           if (apb_psel && !core_reset_n && refuse_wait == 2'd3) begin
             refuse_wait <= 2'd0;
+            apb_prdata <= '0;
             apb_pready <= 1'b1;
             apb_pslverr <= 1'b1;
             state <= STATE_RESPOND;
@@ -93,12 +94,13 @@ module dmc_apb (
         STATE_WAIT: begin
           if (!core_reset_n) begin
             request <= 1'b0;
+            apb_prdata <= '0;
             apb_pready <= 1'b1;
             apb_pslverr <= 1'b1;
             state <= STATE_RESPOND;
           end else if (acknowledge_sync) begin
             request <= 1'b0;
-            apb_prdata <= response_data;
+            apb_prdata <= response_error ? '0 : response_data;
             apb_pslverr <= response_error;
             apb_pready <= 1'b1;
             state <= STATE_RESPOND;
