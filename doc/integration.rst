@@ -241,7 +241,12 @@ Resets
 asynchronously. Each is released inside the block through a two-stage
 synchroniser on its own clock, so the SoC needs no synchroniser of its own. The
 logic behind the core and APB synchronisers has synchronous resets, so a reset
-must be held for at least four cycles of its clock while that clock runs.
+must be held for at least four cycles of its clock while that clock runs. The
+TAP registers take their synchroniser's output as an asynchronous reset, so
+``trst_n`` resets them at once. The TAP ignores ``tms`` for two or three rising
+edges of ``tck`` after ``trst_n`` rises, so the SoC must hold ``tms`` at 1 for at
+least three rising edges after the release (interface specification, TAP and
+MBIST).
 
 =================== ============================================================
 reset               effect when asserted alone
@@ -279,8 +284,8 @@ sign-off configuration lists a crossing:
   APB domains, and the APB reset through one in the APB domain. The core
   reset's synchroniser asserts at once into the top's reset stages and each
   partition's ``rst_n`` pin.
-* ``trst_n`` resets the TAP registers asynchronously and is released on
-  ``tck``.
+* ``trst_n`` resets the TAP registers at once and is released on ``tck``
+  through a two-stage synchroniser.
 * In shift and capture the resets bypass their synchronisers, and the tester
   holds them steady.
 * One-bit flags cross through two-stage synchronisers: the APB request and its

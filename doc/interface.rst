@@ -526,6 +526,12 @@ The TAP follows IEEE 1149.1 without a boundary register. The instruction
 register has 4 bits and captures ``0001``. After a TAP reset IDCODE is selected.
 Codes not in the table select BYPASS.
 
+The TAP is reset as soon as ``trst_n`` falls and is released through a
+two-stage synchroniser on ``tck``. It stays in Test-Logic-Reset at the first
+two rising edges of ``tck`` after ``trst_n`` rises and follows ``tms`` from the
+third. When the release falls within the recovery time before the first edge,
+the TAP follows ``tms`` from the fourth edge.
+
 ``tdo_en`` is 1 from the falling edge of ``tck`` after the TAP enters
 Shift-IR or Shift-DR until the falling edge after it leaves that state, and 0
 in every other state and while ``trst_n`` is low. ``tdo`` changes on the same
@@ -562,7 +568,8 @@ BIST access sequence
 
 With ``clk`` at 800 MHz, the core out of reset and the schedule stopped:
 
-#. Pulse ``trst_n`` low, or hold ``tms`` high for five ``tck`` cycles, to reach
+#. Pulse ``trst_n`` low and hold ``tms`` high for three ``tck`` cycles after
+   its release, or hold ``tms`` high for five ``tck`` cycles, to reach
    Test-Logic-Reset.
 #. Go to Run-Test/Idle and shift ``1000`` (MBIST_CONTROL) into the instruction
    register.

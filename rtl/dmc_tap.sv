@@ -47,8 +47,18 @@ module dmc_tap (
   logic [31:0] data_capture;
   logic [31:0] data_shifted;
   logic [20:0] mbist_status;
+  // verilator lint_off SYNCASYNCNET
   logic sync_reset_n;
+  // verilator lint_on SYNCASYNCNET
   logic mbist_done_sync;
+
+  // tap reset, asserted by trst_n at once and released on tck
+  dmc_sync_reset u_reset_sync (
+    .clk        (tck),
+    .reset_n_in (trst_n),
+    .test_mode  (test_mode),
+    .reset_n_out(sync_reset_n)
+  );
 
   // controller states
   always_comb begin
@@ -72,8 +82,8 @@ module dmc_tap (
     endcase
   end
 
-  always_ff @(posedge tck or negedge trst_n) begin
-    if (!trst_n) begin
+  always_ff @(posedge tck or negedge sync_reset_n) begin
+    if (!sync_reset_n) begin
       state <= TEST_LOGIC_RESET;
     end else begin
       state <= next_state;
@@ -81,8 +91,8 @@ module dmc_tap (
   end
 
   // instruction register
-  always_ff @(posedge tck or negedge trst_n) begin
-    if (!trst_n) begin
+  always_ff @(posedge tck or negedge sync_reset_n) begin
+    if (!sync_reset_n) begin
       instruction_shift <= INSTRUCTION_CAPTURE;
       instruction <= INSTRUCTION_IDCODE;
     end else begin
@@ -98,13 +108,6 @@ module dmc_tap (
   end
 
   // memory test status from clk
-  dmc_sync_reset u_reset_sync (
-    .clk        (tck),
-    .reset_n_in (trst_n),
-    .test_mode  (test_mode),
-    .reset_n_out(sync_reset_n)
-  );
-
   dmc_sync u_done_sync (
     .clk  (tck),
     .rst_n(sync_reset_n),
@@ -138,8 +141,8 @@ module dmc_tap (
     endcase
   end
 
-  always_ff @(posedge tck or negedge trst_n) begin
-    if (!trst_n) begin
+  always_ff @(posedge tck or negedge sync_reset_n) begin
+    if (!sync_reset_n) begin
       data_shift <= '0;
     end else if (state == CAPTURE_DR) begin
       data_shift <= data_capture;
@@ -149,8 +152,8 @@ module dmc_tap (
   end
 
   // memory test control
-  always_ff @(posedge tck or negedge trst_n) begin
-    if (!trst_n) begin
+  always_ff @(posedge tck or negedge sync_reset_n) begin
+    if (!sync_reset_n) begin
       mbist_start <= 1'b0;
       mbist_abort <= 1'b1;
     end else begin
@@ -162,8 +165,8 @@ module dmc_tap (
   end
 
   // test data out on the falling edge
-  always_ff @(negedge tck or negedge trst_n) begin
-    if (!trst_n) begin
+  always_ff @(negedge tck or negedge sync_reset_n) begin
+    if (!sync_reset_n) begin
       tdo <= 1'b0;
       tdo_en <= 1'b0;
     end else begin
