@@ -26,6 +26,8 @@ port                                               dir width  clock    use
 ``cliN_req_valid``                                 in  1      ``clk``  request of client N in this cycle
 ``cliN_req_data``                                  in  80     ``clk``  request (format below)
 ``cliN_req_credit``                                out 4      ``clk``  bit C: one credit for channel C returned
+``cliN_req_error``                                 out 1      ``clk``  the request sampled two edges earlier was
+                                                                       uncorrectable
 ``cliN_link_ready``                                out 1      ``clk``  link of client N is up
 ``cliN_cpl_valid``                                 out 1      ``clk``  completion for client N in this cycle
 ``cliN_cpl_data``                                  out 24     ``clk``  completion (format below)
@@ -60,8 +62,8 @@ port                                               dir width  clock    use
 
 The outputs of the ``clk`` domain are driven from registers. During a core
 reset the ``clk`` outputs hold their reset values: ``cliN_link_ready``,
-``cliN_req_credit``, ``cliN_cpl_valid``, ``rdbus_out_valid`` and the alarms at
-0, and the DFI outputs at the idle values given below.
+``cliN_req_credit``, ``cliN_req_error``, ``cliN_cpl_valid``, ``rdbus_out_valid``
+and the alarms at 0, and the DFI outputs at the idle values given below.
 
 Request link
 ============
@@ -95,12 +97,19 @@ address bits field
 ============ =====================================================
 
 A request is decoded in the cycle after it is sampled. A single error is
-corrected and the request is served with status ``DONE_CORRECTED_REQUEST``. An
-uncorrectable request is dropped with status
-``DROPPED_UNCORRECTABLE_REQUEST``, with the tag as received and the channel
-from address bits [12:11] as received. A request whose address bits [39:35] or
-reserved bits are not 0 is dropped with ``DROPPED_ADDRESS``. A dropped request
-takes its ingress entry and returns its credit like any other.
+corrected and the request is served with status ``DONE_CORRECTED_REQUEST``. A
+request whose address bits [39:35] or reserved bits are not 0 after correction
+is dropped with ``DROPPED_ADDRESS``. A dropped request takes an ingress entry of
+its channel and returns its credit like any other.
+
+No field of an uncorrectable request can be trusted, its channel bits
+included, so the block answers it by its timing alone. It takes no ingress
+entry, returns no credit and gets no completion. For an uncorrectable request
+sampled at edge n, ``cliN_req_error`` is high in the cycle after edge n + 1,
+for one cycle. The client, which knows the tag and channel of every request it
+sent, then takes that request as dropped with status
+``DROPPED_UNCORRECTABLE_REQUEST``. ``cliN_req_error`` is 0 while
+``cliN_link_ready`` is low.
 
 Credits and link ready
 ----------------------
@@ -112,6 +121,11 @@ per channel while its link is up.
   most one request per cycle (``cliN_req_valid`` = 1 for one cycle).
 * A one-cycle pulse on ``cliN_req_credit[C]`` returns one channel-C credit.
   Several bits can pulse in one cycle.
+* A pulse on ``cliN_req_error`` returns no credit from the block. The client
+  puts back the credit that it spent on the uncorrectable request, on the
+  channel that it sent the request to. Because every request needs a credit,
+  the client's credit count of each channel then equals the free ingress
+  entries of its link on that channel.
 * When a request leaves its entry at edge m (granted, or dropped once its
   completion has been taken), its credit bit is high in the cycle after edge
   m + 1. A request sampled at edge n and granted at once leaves at edge n + 1,
@@ -151,15 +165,15 @@ code status                               meaning
 0    ``DONE``                             served
 1    ``DONE_CORRECTED_REQUEST``           served after a single error was corrected at the ingress
 2    ``DONE_CORRECTED_DESCRIPTOR``        served after a single error was corrected in the queue
-4    ``DROPPED_UNCORRECTABLE_REQUEST``    dropped at the ingress, uncorrectable
+4    ``DROPPED_UNCORRECTABLE_REQUEST``    not sent (answered on ``cliN_req_error``, no completion)
 5    ``DROPPED_ADDRESS``                  dropped at the ingress, address or reserved bits not 0
 6    ``DROPPED_UNCORRECTABLE_DESCRIPTOR`` not sent (an uncorrectable descriptor gives no completion)
 ==== ==================================== ==========================================================
 
 For a dropped request ``slot``, ``row_hit`` and ``backfill`` are 0. A
-completion is sent for each request except one whose descriptor became
-uncorrectable. It is sent when the column command is on DFI, or when the
-request is dropped at the ingress. A column command's completion reaches the
+completion is sent for each request except an uncorrectable one and one whose
+descriptor became uncorrectable. It is sent when the column command is on DFI,
+or when the request is dropped at the ingress. A column command's completion reaches the
 port through a two-entry completion queue of its channel, and each client port
 sends one completion per cycle, taking the queue heads of its client in a turn
 that moves one channel every cycle. A dropped request's completion waits only

@@ -14,48 +14,56 @@ module cahow_dmc
   input  logic                     cli0_req_valid,
   input  logic [79:0]              cli0_req_data,
   output logic [3:0]               cli0_req_credit,
+  output logic                     cli0_req_error,
   output logic                     cli0_link_ready,
   output logic                     cli0_cpl_valid,
   output logic [23:0]              cli0_cpl_data,
   input  logic                     cli1_req_valid,
   input  logic [79:0]              cli1_req_data,
   output logic [3:0]               cli1_req_credit,
+  output logic                     cli1_req_error,
   output logic                     cli1_link_ready,
   output logic                     cli1_cpl_valid,
   output logic [23:0]              cli1_cpl_data,
   input  logic                     cli2_req_valid,
   input  logic [79:0]              cli2_req_data,
   output logic [3:0]               cli2_req_credit,
+  output logic                     cli2_req_error,
   output logic                     cli2_link_ready,
   output logic                     cli2_cpl_valid,
   output logic [23:0]              cli2_cpl_data,
   input  logic                     cli3_req_valid,
   input  logic [79:0]              cli3_req_data,
   output logic [3:0]               cli3_req_credit,
+  output logic                     cli3_req_error,
   output logic                     cli3_link_ready,
   output logic                     cli3_cpl_valid,
   output logic [23:0]              cli3_cpl_data,
   input  logic                     cli4_req_valid,
   input  logic [79:0]              cli4_req_data,
   output logic [3:0]               cli4_req_credit,
+  output logic                     cli4_req_error,
   output logic                     cli4_link_ready,
   output logic                     cli4_cpl_valid,
   output logic [23:0]              cli4_cpl_data,
   input  logic                     cli5_req_valid,
   input  logic [79:0]              cli5_req_data,
   output logic [3:0]               cli5_req_credit,
+  output logic                     cli5_req_error,
   output logic                     cli5_link_ready,
   output logic                     cli5_cpl_valid,
   output logic [23:0]              cli5_cpl_data,
   input  logic                     cli6_req_valid,
   input  logic [79:0]              cli6_req_data,
   output logic [3:0]               cli6_req_credit,
+  output logic                     cli6_req_error,
   output logic                     cli6_link_ready,
   output logic                     cli6_cpl_valid,
   output logic [23:0]              cli6_cpl_data,
   input  logic                     cli7_req_valid,
   input  logic [79:0]              cli7_req_data,
   output logic [3:0]               cli7_req_credit,
+  output logic                     cli7_req_error,
   output logic                     cli7_link_ready,
   output logic                     cli7_cpl_valid,
   output logic [23:0]              cli7_cpl_data,
@@ -181,6 +189,7 @@ module cahow_dmc
   logic [NUM_CLIENTS-1:0] req_valid;
   logic [NUM_CLIENTS-1:0][REQ_WIDTH-1:0] req_data;
   logic [NUM_CLIENTS-1:0][NUM_CHANNELS-1:0] req_credit;
+  logic [NUM_CLIENTS-1:0] req_error;
   logic [NUM_CLIENTS-1:0] cpl_valid;
   completion_t [NUM_CLIENTS-1:0] cpl_data;
 
@@ -311,6 +320,7 @@ module cahow_dmc
   assign req_valid[0] = cli0_req_valid;
   assign req_data[0] = cli0_req_data;
   assign cli0_req_credit = req_credit[0];
+  assign cli0_req_error = req_error[0];
   assign cli0_link_ready = link_ready;
   assign cli0_cpl_valid = cpl_valid[0];
   assign cli0_cpl_data = cpl_data[0];
@@ -318,6 +328,7 @@ module cahow_dmc
   assign req_valid[1] = cli1_req_valid;
   assign req_data[1] = cli1_req_data;
   assign cli1_req_credit = req_credit[1];
+  assign cli1_req_error = req_error[1];
   assign cli1_link_ready = link_ready;
   assign cli1_cpl_valid = cpl_valid[1];
   assign cli1_cpl_data = cpl_data[1];
@@ -325,6 +336,7 @@ module cahow_dmc
   assign req_valid[2] = cli2_req_valid;
   assign req_data[2] = cli2_req_data;
   assign cli2_req_credit = req_credit[2];
+  assign cli2_req_error = req_error[2];
   assign cli2_link_ready = link_ready;
   assign cli2_cpl_valid = cpl_valid[2];
   assign cli2_cpl_data = cpl_data[2];
@@ -332,6 +344,7 @@ module cahow_dmc
   assign req_valid[3] = cli3_req_valid;
   assign req_data[3] = cli3_req_data;
   assign cli3_req_credit = req_credit[3];
+  assign cli3_req_error = req_error[3];
   assign cli3_link_ready = link_ready;
   assign cli3_cpl_valid = cpl_valid[3];
   assign cli3_cpl_data = cpl_data[3];
@@ -339,6 +352,7 @@ module cahow_dmc
   assign req_valid[4] = cli4_req_valid;
   assign req_data[4] = cli4_req_data;
   assign cli4_req_credit = req_credit[4];
+  assign cli4_req_error = req_error[4];
   assign cli4_link_ready = link_ready;
   assign cli4_cpl_valid = cpl_valid[4];
   assign cli4_cpl_data = cpl_data[4];
@@ -346,6 +360,7 @@ module cahow_dmc
   assign req_valid[5] = cli5_req_valid;
   assign req_data[5] = cli5_req_data;
   assign cli5_req_credit = req_credit[5];
+  assign cli5_req_error = req_error[5];
   assign cli5_link_ready = link_ready;
   assign cli5_cpl_valid = cpl_valid[5];
   assign cli5_cpl_data = cpl_data[5];
@@ -353,6 +368,7 @@ module cahow_dmc
   assign req_valid[6] = cli6_req_valid;
   assign req_data[6] = cli6_req_data;
   assign cli6_req_credit = req_credit[6];
+  assign cli6_req_error = req_error[6];
   assign cli6_link_ready = link_ready;
   assign cli6_cpl_valid = cpl_valid[6];
   assign cli6_cpl_data = cpl_data[6];
@@ -360,6 +376,7 @@ module cahow_dmc
   assign req_valid[7] = cli7_req_valid;
   assign req_data[7] = cli7_req_data;
   assign cli7_req_credit = req_credit[7];
+  assign cli7_req_error = req_error[7];
   assign cli7_link_ready = link_ready;
   assign cli7_cpl_valid = cpl_valid[7];
   assign cli7_cpl_data = cpl_data[7];
@@ -373,6 +390,7 @@ module cahow_dmc
     .req_valid            (req_valid),
     .req_data             (req_data),
     .req_credit           (req_credit),
+    .req_error            (req_error),
     .candidate_valid      (candidate_valid),
     .candidate_corrected  (candidate_corrected),
     .candidate_source     (candidate_source),

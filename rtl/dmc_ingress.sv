@@ -13,6 +13,7 @@ module dmc_ingress
   input  logic [NUM_CLIENTS-1:0]                                     req_valid,
   input  logic [NUM_CLIENTS-1:0][REQ_WIDTH-1:0]                      req_data,
   output logic [NUM_CLIENTS-1:0][NUM_CHANNELS-1:0]                   req_credit,
+  output logic [NUM_CLIENTS-1:0]                                     req_error,
 
   output logic [NUM_CHANNELS-1:0][NUM_CLIENTS-1:0]                   candidate_valid,
   output logic [NUM_CHANNELS-1:0][NUM_CLIENTS-1:0]                   candidate_corrected,
@@ -54,7 +55,6 @@ module dmc_ingress
   logic [NUM_CLIENTS-1:0] uncorrectable;
   logic [NUM_CLIENTS-1:0][REQ_WIDTH-REQ_PAYLOAD_WIDTH-1:0] expected_check;
   logic [NUM_CLIENTS-1:0] out_of_range;
-  logic [NUM_CLIENTS-1:0] drop;
   logic [NUM_CLIENTS-1:0] link_uncorrectable_event;
   logic [NUM_CLIENTS-1:0] link_address_event;
   logic [NUM_CLIENTS-1:0] link_corrected_event;
@@ -65,7 +65,6 @@ module dmc_ingress
   logic [NUM_CLIENTS-1:0][NUM_CHANNELS-1:0][INGRESS_PER_CHANNEL-1:0] dropped;
   logic [NUM_CLIENTS-1:0][NUM_CHANNELS-1:0][INGRESS_PER_CHANNEL-1:0] drop_pick;
   logic [NUM_CLIENTS-1:0][NUM_CHANNELS-1:0][INGRESS_PER_CHANNEL-1:0][FIELD_WIDTH-1:0] link_fields;
-  logic [NUM_CLIENTS-1:0][NUM_CHANNELS-1:0][INGRESS_PER_CHANNEL-1:0] link_uncorrectable;
 
   // verilator lint_off UNUSEDSIGNAL
   function automatic logic [FIELD_WIDTH-1:0] request_fields(request_t request);
@@ -130,7 +129,6 @@ module dmc_ingress
     assign raw[n] = in_data[n];
     assign fixed[n] = {in_data[n][REQ_WIDTH-1:REQ_PAYLOAD_WIDTH], payload[n]};
     assign out_of_range[n] = (fixed[n].address[ADDR_WIDTH-1:ADDR_RANGE_LSB] != '0) | (fixed[n].reserved != '0);
-    assign drop[n] = uncorrectable[n] | out_of_range[n];
     assign fields[n] = request_fields(fixed[n]);
 
     // The bypass offers the request straight from the input register, decoded from the raw
@@ -148,7 +146,7 @@ module dmc_ingress
                            & (raw[n].address[ADDR_WIDTH-1:ADDR_RANGE_LSB] == '0)
                            & (raw[n].reserved == '0);
 
-    // alarm events
+    // alarm events and request error
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         link_uncorrectable_event[n] <= 1'b0;
@@ -161,9 +159,11 @@ module dmc_ingress
       end
     end
 
-    // A dropped request waits in an entry of its channel until its completion is taken, and
-    // only then returns its credit, so that a link sending bad requests holds no more than its
-    // own entries.
+    assign req_error[n] = link_uncorrectable_event[n];
+
+    // A request dropped for its address waits in an entry of its channel until its completion
+    // is taken, and only then returns its credit, so that a link sending bad requests holds no
+    // more than its own entries.
     always_comb begin
       logic found;
       found = 1'b0;
@@ -185,9 +185,6 @@ module dmc_ingress
             drop_completion[n].write = link_fields[n][c][e][FIELD_WIDTH-TAG_WIDTH-2];
             drop_completion[n].channel = 2'(c);
             drop_completion[n].tag = link_fields[n][c][e][FIELD_WIDTH-1 -: TAG_WIDTH];
-            if (link_uncorrectable[n][c][e]) begin
-              drop_completion[n].status = STATUS_DROPPED_UNCORRECTABLE_REQUEST;
-            end
           end
         end
       end
@@ -236,10 +233,11 @@ module dmc_ingress
 
       // Every request is written to an entry, a bypassed one too, so that the write does not
       // wait for the arbitration. The bypassed entry is hidden and released on the next edge.
-      // A request whose channel bits took an uncorrectable error can find its channel's
-      // entries full, and is then lost without a completion or a credit.
+      // An uncorrectable request takes no entry and returns no credit, because its channel
+      // bits cannot be trusted. The client takes back its own credit on req_error.
       assign target = entry_valid[0];
-      assign write = in_valid[n] & (fixed[n].address[ADDR_BANK_LSB-1:ADDR_CHANNEL_LSB] == c);
+      assign write = in_valid[n] & ~uncorrectable[n]
+                   & (fixed[n].address[ADDR_BANK_LSB-1:ADDR_CHANNEL_LSB] == c);
       assign release_entry[0] = (grant[c][n] & select0) | (drop_ready[n] & drop_pick[n][c][0]) | hidden[0];
       assign release_entry[1] = (grant[c][n] & select1) | (drop_ready[n] & drop_pick[n][c][1]) | hidden[1];
       assign write_entry[0] = write & ~target;
@@ -271,7 +269,6 @@ module dmc_ingress
         logic [FIELD_WIDTH-1:0] stored_fields;
         logic stored_corrected;
         logic stored_dropped;
-        logic stored_uncorrectable;
 
         dmc_clock_gate u_clock_gate (
           .clk        (clk),
@@ -283,15 +280,13 @@ module dmc_ingress
         always_ff @(posedge entry_clock) begin
           stored_fields <= fields[n];
           stored_corrected <= corrected[n];
-          stored_dropped <= drop[n];
-          stored_uncorrectable <= uncorrectable[n];
+          stored_dropped <= out_of_range[n];
         end
 
         assign entry_fields[c][n][e] = stored_fields;
         assign entry_corrected[e] = stored_corrected;
         assign entry_dropped[e] = stored_dropped;
         assign link_fields[n][c][e] = stored_fields;
-        assign link_uncorrectable[n][c][e] = stored_uncorrectable;
       end
 
       // credit return
