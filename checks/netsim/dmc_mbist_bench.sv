@@ -34,6 +34,7 @@ module dmc_mbist_bench;
   logic tdo_en;
   logic [NUM_CLIENTS-1:0][NUM_CHANNELS-1:0] req_credit;
   logic [NUM_CLIENTS-1:0] link_ready;
+  logic [NUM_CLIENTS-1:0] req_error;
   logic [NUM_CLIENTS-1:0] cpl_valid;
   logic [NUM_CLIENTS-1:0][23:0] cpl_data;
   logic [NUM_CHANNELS-1:0][13:0] dfi_address;
@@ -87,6 +88,7 @@ module dmc_mbist_bench;
 `endif
     .req_credit(req_credit),
     .link_ready(link_ready),
+    .req_error(req_error),
     .cpl_valid(cpl_valid),
     .cpl_data(cpl_data),
     .dfi_address(dfi_address),

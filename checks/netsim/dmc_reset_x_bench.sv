@@ -29,6 +29,7 @@ module dmc_reset_x_bench;
   logic tdo_en;
   logic [NUM_CLIENTS-1:0][NUM_CHANNELS-1:0] req_credit;
   logic [NUM_CLIENTS-1:0] link_ready;
+  logic [NUM_CLIENTS-1:0] req_error;
   logic [NUM_CLIENTS-1:0] cpl_valid;
   logic [NUM_CLIENTS-1:0][23:0] cpl_data;
   logic [NUM_CHANNELS-1:0][13:0] dfi_address;
@@ -82,6 +83,7 @@ module dmc_reset_x_bench;
 `endif
     .req_credit(req_credit),
     .link_ready(link_ready),
+    .req_error(req_error),
     .cpl_valid(cpl_valid),
     .cpl_data(cpl_data),
     .dfi_address(dfi_address),
@@ -137,12 +139,13 @@ module dmc_reset_x_bench;
   always @(negedge clk) begin
     if (checking) begin
       samples++;
-      if ($isunknown({req_credit, link_ready, cpl_valid, dfi_address, dfi_cs, dfi_reset_n, dfi_wck_cs, dfi_wck_en,
+      if ($isunknown({req_credit, link_ready, req_error, cpl_valid, dfi_address, dfi_cs, dfi_reset_n, dfi_wck_cs, dfi_wck_en,
                       dfi_wck_toggle, dfi_rddata_en, dfi_wrdata_en, dfi_init_start, dfi_ctrlupd_req, dfi_phyupd_ack,
                       dfi_lp_ctrl_req, rdbus_out_valid, alarm_error, alarm_warning, alarm_info})) begin
         for (int n = 0; n < NUM_CLIENTS; n++) begin
           observe($sformatf("cli%0d_req_credit", n), req_credit[n], NUM_CHANNELS);
           observe($sformatf("cli%0d_link_ready", n), link_ready[n], 1);
+          observe($sformatf("cli%0d_req_error", n), req_error[n], 1);
           observe($sformatf("cli%0d_cpl_valid", n), cpl_valid[n], 1);
         end
         for (int c = 0; c < NUM_CHANNELS; c++) begin
