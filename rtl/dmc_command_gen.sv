@@ -67,7 +67,7 @@ module dmc_command_gen
 
   always_comb begin
     if (command_precharge) begin
-      first_word = word({4'b0111, 3'b000}, {3'b000, command_bank});
+      first_word = word(7'b1111000, {3'b000, command_bank});
     end else if (command_activate) begin
       first_word = word({command_row[17:14], 3'b111}, {command_row[13:11], command_bank});
     end else begin
@@ -84,7 +84,8 @@ module dmc_command_gen
     end
   end
 
-  assign all_bank_word = request_precharge_all ? word(7'b1111000, 7'b0000000) : word(7'b1011000, 7'b0000000);
+  // all banks in CA6 of the falling beat
+  assign all_bank_word = request_precharge_all ? word(7'b1111000, 7'b1000000) : word(7'b0111000, 7'b1000000);
   assign cas_word = word(7'b1001100, 7'b0000000);
 
   // The WCK runs from one CAS with WS_FS until low power or reset. While the CAS is wanted,
