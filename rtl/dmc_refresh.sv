@@ -6,6 +6,7 @@ module dmc_refresh
   input  logic [3:0]   refresh_postpone_limit,
   input  logic [12:0]  t_refi,
   input  logic [8:0]   t_rfc,
+  input  logic [5:0]   t_rp,
   input  logic [5:0]   t_ras,
   input  logic [5:0]   t_wr,
   input  logic [5:0]   t_rtp,
@@ -53,6 +54,8 @@ module dmc_refresh
   logic [5:0] column_recovery;
   logic [8:0] row_recovery;
   logic [8:0] recovery_cycles;
+  logic [5:0] precharge_wait;
+  logic precharged;
   logic forced_pending;
   logic forced_window;
   logic [2:0] run_delay;
@@ -151,13 +154,28 @@ module dmc_refresh
     end
   end
 
+  // PREab to REFab
+  // The REFab is timed from the sequence's own PREab and not from the bank trackers, whose
+  // activate wait also holds t_rc from the last ACT-2, which a refresh does not need.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      precharge_wait <= '0;
+    end else if (request_precharge_all) begin
+      precharge_wait <= t_rp;
+    end else if (precharge_wait != '0) begin
+      precharge_wait <= precharge_wait - 1'b1;
+    end
+  end
+
+  assign precharged = precharge_wait <= 6'd2;
+
   // A request waits one cycle after the previous one, until the trackers have loaded it.
   assign requested = request_precharge_all | request_refresh;
   assign start_sequence = start_open & ~target_busy & (forced_window ? forced_pending : owed != '0);
   assign precharge_go = (state == STATE_PRECHARGE) & all_precharge_ready & refresh_ready & ~target_busy
                       & ~quiet & ~requested
                       & (~ready | context_open);
-  assign refresh_go = (state == STATE_REFRESH) & all_activate_ready & refresh_ready & ~quiet & ~requested
+  assign refresh_go = (state == STATE_REFRESH) & precharged & refresh_ready & ~quiet & ~requested
                     & (~ready ? init_left != '0 : context_open & refresh_fits & owed != '0);
 
   // reset recovery and refresh sequence

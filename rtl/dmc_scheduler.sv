@@ -392,6 +392,7 @@ module dmc_scheduler
     .refresh_postpone_limit(timing_fields.refresh_postpone_limit),
     .t_refi               (timing_fields.t_refi),
     .t_rfc                (timing_fields.t_rfc),
+    .t_rp                 (timing_fields.t_rp),
     .t_ras                (timing_fields.t_ras),
     .t_wr                 (timing_fields.t_wr),
     .t_rtp                (timing_fields.t_rtp),
