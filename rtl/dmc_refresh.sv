@@ -58,6 +58,7 @@ module dmc_refresh
   logic precharged;
   logic forced_pending;
   logic forced_window;
+  logic run_forced;
   logic [2:0] run_delay;
   logic run_open;
   logic run_first;
@@ -129,7 +130,7 @@ module dmc_refresh
   // strobe is sampled, because an owner command takes that long to reach DFI. run_left runs
   // out two cycles before the run ends on DFI. A run starts its sequence only in its first
   // open cycle, so that PREab keeps its fixed place, and a refresh owed later waits for the
-  // next run.
+  // next run unless the owed count reaches the limit.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       run_delay <= '0;
@@ -142,7 +143,7 @@ module dmc_refresh
   assign run_first = run_open & ~run_delay[2];
   assign stopped = ~run & ~window_active;
   assign context_open = run_open | forced_window | stopped;
-  assign start_open = run_first | forced_window | stopped;
+  assign start_open = run_first | (run_open & forced_pending) | forced_window | stopped;
 
   always_comb begin
     if (refresh_window) begin
@@ -178,6 +179,15 @@ module dmc_refresh
   assign refresh_go = (state == STATE_REFRESH) & precharged & refresh_ready & ~quiet & ~requested
                     & (~ready ? init_left != '0 : context_open & refresh_fits & owed != '0);
 
+  // forced refresh inside a run
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      run_forced <= 1'b0;
+    end else if (state == STATE_IDLE && start_sequence) begin
+      run_forced <= run_open & ~run_first;
+    end
+  end
+
   // reset recovery and refresh sequence
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -191,7 +201,7 @@ module dmc_refresh
     end else begin
       request_precharge_all <= precharge_go;
       request_refresh <= refresh_go;
-      refresh_forced <= refresh_go & ready & forced_window;
+      refresh_forced <= refresh_go & ready & (forced_window | run_forced);
 
       case (state)
         STATE_PHY: begin
@@ -224,7 +234,7 @@ module dmc_refresh
             end else if (init_left == '0) begin
               state <= STATE_SETTLE;
             end
-          end else if (!context_open || owed == '0 || (forced_window && !forced_pending)) begin
+          end else if (!context_open || owed == '0 || ((forced_window || run_forced) && !forced_pending)) begin
             state <= STATE_IDLE;
           end
         end
@@ -261,7 +271,7 @@ module dmc_refresh
     end
   end
 
-  assign run_idle = ready & (state == STATE_IDLE);
+  assign run_idle = ready & (state == STATE_IDLE) & ~forced_pending;
   assign update_fits = run_left >= 11'(UPDATE_SPAN);
   assign update_open = run_open & run_delay[2] & update_fits & ~target_busy
                      & (request_refresh | run_idle | run_spent);
