@@ -257,7 +257,7 @@ command   operands                                 issued
 ``WR16``  bank[3:0], column[5:0], auto precharge 0 write column access
 ``PRE``   bank[3:0], all banks 0                   precharge of one bank
 ``PREab`` all banks 1                              before a refresh, in the core reset recovery and before low
-                                                   power
+                                                   power while a bank is open
 ``REFab`` all banks 1                              refresh of all banks
 ``CAS``   ``WS_FS`` = 1                            WCK start, after ready and after low power
 ========= ======================================== ===========================================================
@@ -321,12 +321,13 @@ falls. The PHY must lower ``dfiC_phyupd_req`` at most 64 cycles after
 window free.
 
 Low power. While ``CONTROL.lp_request`` is 1, the schedule is stopped and no
-refresh is owed, the block issues ``PREab``, stops the WCK and raises
-``dfiC_lp_ctrl_req``. It issues no command while ``dfiC_lp_ctrl_req`` or
-``dfiC_lp_ctrl_ack`` is 1. When ``lp_request`` falls, ``run`` is set or a
-refresh becomes owed, it lowers ``dfiC_lp_ctrl_req``, waits for
-``dfiC_lp_ctrl_ack`` to fall and restarts the WCK with ``CAS`` before the next
-column command.
+refresh is owed, the block issues ``PREab`` if a bank is open, then stops the
+WCK and raises ``dfiC_lp_ctrl_req``. ``dfiC_wck_en`` is already 0 in the cycle
+in which ``dfiC_lp_ctrl_req`` rises. The block issues no command while
+``dfiC_lp_ctrl_req`` or ``dfiC_lp_ctrl_ack`` is 1. When ``lp_request`` falls,
+``run`` is set or a refresh becomes owed, it lowers ``dfiC_lp_ctrl_req``, waits
+for ``dfiC_lp_ctrl_ack`` to fall and restarts the WCK with ``CAS`` before the
+next column command.
 
 Read-return bus
 ===============

@@ -25,6 +25,7 @@ module dmc_command_gen
   input  logic                                ready,
   input  logic                                quiet,
   input  logic                                low_power,
+  input  logic                                wck_stop,
   input  logic                                refresh_done,
   output logic [13:0]                         dfi_address,
   output logic                                dfi_cs,
@@ -195,7 +196,7 @@ module dmc_command_gen
       dfi_wck_cs <= 1'b1;
       dfi_wck_en <= 1'b1;
       dfi_wck_toggle <= WCK_TOGGLE;
-    end else if (low_power) begin
+    end else if (wck_stop) begin
       dfi_wck_cs <= 1'b0;
       dfi_wck_en <= 1'b0;
       dfi_wck_toggle <= WCK_STATIC_LOW;

@@ -15,6 +15,7 @@ module dmc_dfi_control
   input  logic window_active,
   input  logic target_busy,
   input  logic refresh_idle,
+  input  logic rows_open,
   input  logic update_wanted,
   input  logic phy_update_open,
   input  logic bus_free,
@@ -24,6 +25,8 @@ module dmc_dfi_control
   output logic dfi_lp_ctrl_req,
   output logic init_done,
   output logic update_taken,
+  output logic precharge_wanted,
+  output logic wck_stop,
   output logic quiet
 );
 
@@ -92,7 +95,10 @@ module dmc_dfi_control
   // update and low-power handshakes
   assign idle_stopped = ready & ~run & ~window_active & ~target_busy & refresh_idle;
   assign phy_allowed = ready & ~target_busy & (phy_update_open | idle_stopped);
-  assign low_power_allowed = lp_request & idle_stopped;
+  // Low power waits for a PREab while any bank is open. The refresh block issues it, and the
+  // trackers show every bank closed once the PREab is on DFI.
+  assign precharge_wanted = lp_request & idle_stopped & rows_open;
+  assign low_power_allowed = lp_request & idle_stopped & ~rows_open;
 
   assign update_taken = (state == STATE_IDLE) & update_wanted;
 
@@ -159,6 +165,9 @@ module dmc_dfi_control
       dfi_lp_ctrl_req <= state_next == STATE_LOW_POWER;
     end
   end
+
+  // The WCK stops in the drain cycle, ahead of dfi_lp_ctrl_req.
+  assign wck_stop = ((state == STATE_DRAIN) & (kind == KIND_LOW_POWER)) | (state == STATE_LOW_POWER);
 
   // update kind and controller update count
   always_ff @(posedge clk) begin

@@ -22,6 +22,7 @@ module dmc_refresh
   input  logic         all_activate_ready,
   input  logic         refresh_ready,
   input  logic         update_taken,
+  input  logic         precharge_wanted,
   output logic         ready,
   output logic         refresh_owns,
   output logic         refresh_idle,
@@ -172,7 +173,8 @@ module dmc_refresh
 
   // A request waits one cycle after the previous one, until the trackers have loaded it.
   assign requested = request_precharge_all | request_refresh;
-  assign start_sequence = start_open & ~target_busy & (forced_window ? forced_pending : owed != '0);
+  assign start_sequence = (start_open & ~target_busy & (forced_window ? forced_pending : owed != '0))
+                        | precharge_wanted;
   assign precharge_go = (state == STATE_PRECHARGE) & all_precharge_ready & refresh_ready & ~target_busy
                       & ~quiet & ~requested
                       & (~ready | context_open);

@@ -92,6 +92,7 @@ module dmc_scheduler
   logic rank_miss_fit_write;
   logic all_precharge_ready;
   logic all_activate_ready;
+  logic rows_open;
 
   // stage one results
   logic [HEADS-1:0] eligible;
@@ -137,6 +138,8 @@ module dmc_scheduler
   logic init_done;
   logic quiet;
   logic bus_free;
+  logic precharge_wanted;
+  logic wck_stop;
 
   assign timing_fields = timing;
 
@@ -228,6 +231,13 @@ module dmc_scheduler
 
   assign all_precharge_ready = &precharge_ready;
   assign all_activate_ready = &activate_ready;
+
+  always_comb begin
+    rows_open = 1'b0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      rows_open = rows_open | bank_open[b][0];
+    end
+  end
 
   dmc_rank_tracker u_rank_tracker (
     .clk                 (clk),
@@ -367,6 +377,7 @@ module dmc_scheduler
     .ready                 (ready),
     .quiet                 (quiet),
     .low_power             (dfi_lp_ctrl_req),
+    .wck_stop              (wck_stop),
     .refresh_done          (refresh_done),
     .dfi_address           (dfi_address),
     .dfi_cs                (dfi_cs),
@@ -408,6 +419,7 @@ module dmc_scheduler
     .all_activate_ready   (all_activate_ready),
     .refresh_ready        (rank_refresh_ready),
     .update_taken         (update_taken),
+    .precharge_wanted     (precharge_wanted),
     .ready                (ready),
     .refresh_owns         (refresh_owns),
     .refresh_idle         (refresh_idle),
@@ -433,6 +445,7 @@ module dmc_scheduler
     .window_active    (window_active),
     .target_busy      (target_busy),
     .refresh_idle     (refresh_idle),
+    .rows_open        (rows_open),
     .update_wanted    (update_wanted),
     .phy_update_open  (phy_update_open),
     .bus_free         (bus_free),
@@ -442,6 +455,8 @@ module dmc_scheduler
     .dfi_lp_ctrl_req  (dfi_lp_ctrl_req),
     .init_done        (init_done),
     .update_taken     (update_taken),
+    .precharge_wanted (precharge_wanted),
+    .wck_stop         (wck_stop),
     .quiet            (quiet)
   );
 
