@@ -25,6 +25,7 @@ module dmc_command_gen
   input  logic                                ready,
   input  logic                                quiet,
   input  logic                                low_power,
+  input  logic                                wck_stop,
   input  logic                                refresh_done,
   output logic [13:0]                         dfi_address,
   output logic                                dfi_cs,
@@ -67,7 +68,7 @@ module dmc_command_gen
 
   always_comb begin
     if (command_precharge) begin
-      first_word = word({4'b0111, 3'b000}, {3'b000, command_bank});
+      first_word = word(7'b1111000, {3'b000, command_bank});
     end else if (command_activate) begin
       first_word = word({command_row[17:14], 3'b111}, {command_row[13:11], command_bank});
     end else begin
@@ -84,7 +85,8 @@ module dmc_command_gen
     end
   end
 
-  assign all_bank_word = request_precharge_all ? word(7'b1111000, 7'b0000000) : word(7'b1011000, 7'b0000000);
+  // all banks in CA6 of the falling beat
+  assign all_bank_word = request_precharge_all ? word(7'b1111000, 7'b1000000) : word(7'b0111000, 7'b1000000);
   assign cas_word = word(7'b1001100, 7'b0000000);
 
   // The WCK runs from one CAS with WS_FS until low power or reset. While the CAS is wanted,
@@ -194,7 +196,7 @@ module dmc_command_gen
       dfi_wck_cs <= 1'b1;
       dfi_wck_en <= 1'b1;
       dfi_wck_toggle <= WCK_TOGGLE;
-    end else if (low_power) begin
+    end else if (wck_stop) begin
       dfi_wck_cs <= 1'b0;
       dfi_wck_en <= 1'b0;
       dfi_wck_toggle <= WCK_STATIC_LOW;

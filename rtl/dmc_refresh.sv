@@ -6,6 +6,7 @@ module dmc_refresh
   input  logic [3:0]   refresh_postpone_limit,
   input  logic [12:0]  t_refi,
   input  logic [8:0]   t_rfc,
+  input  logic [5:0]   t_rp,
   input  logic [5:0]   t_ras,
   input  logic [5:0]   t_wr,
   input  logic [5:0]   t_rtp,
@@ -21,6 +22,7 @@ module dmc_refresh
   input  logic         all_activate_ready,
   input  logic         refresh_ready,
   input  logic         update_taken,
+  input  logic         precharge_wanted,
   output logic         ready,
   output logic         refresh_owns,
   output logic         refresh_idle,
@@ -53,8 +55,11 @@ module dmc_refresh
   logic [5:0] column_recovery;
   logic [8:0] row_recovery;
   logic [8:0] recovery_cycles;
+  logic [5:0] precharge_wait;
+  logic precharged;
   logic forced_pending;
   logic forced_window;
+  logic run_forced;
   logic [2:0] run_delay;
   logic run_open;
   logic run_first;
@@ -126,7 +131,7 @@ module dmc_refresh
   // strobe is sampled, because an owner command takes that long to reach DFI. run_left runs
   // out two cycles before the run ends on DFI. A run starts its sequence only in its first
   // open cycle, so that PREab keeps its fixed place, and a refresh owed later waits for the
-  // next run.
+  // next run unless the owed count reaches the limit.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       run_delay <= '0;
@@ -139,7 +144,7 @@ module dmc_refresh
   assign run_first = run_open & ~run_delay[2];
   assign stopped = ~run & ~window_active;
   assign context_open = run_open | forced_window | stopped;
-  assign start_open = run_first | forced_window | stopped;
+  assign start_open = run_first | (run_open & forced_pending) | forced_window | stopped;
 
   always_comb begin
     if (refresh_window) begin
@@ -151,14 +156,39 @@ module dmc_refresh
     end
   end
 
+  // PREab to REFab
+  // The REFab is timed from the sequence's own PREab and not from the bank trackers, whose
+  // activate wait also holds t_rc from the last ACT-2, which a refresh does not need.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      precharge_wait <= '0;
+    end else if (request_precharge_all) begin
+      precharge_wait <= t_rp;
+    end else if (precharge_wait != '0) begin
+      precharge_wait <= precharge_wait - 1'b1;
+    end
+  end
+
+  assign precharged = precharge_wait <= 6'd2;
+
   // A request waits one cycle after the previous one, until the trackers have loaded it.
   assign requested = request_precharge_all | request_refresh;
-  assign start_sequence = start_open & ~target_busy & (forced_window ? forced_pending : owed != '0);
+  assign start_sequence = (start_open & ~target_busy & (forced_window ? forced_pending : owed != '0))
+                        | precharge_wanted;
   assign precharge_go = (state == STATE_PRECHARGE) & all_precharge_ready & refresh_ready & ~target_busy
                       & ~quiet & ~requested
                       & (~ready | context_open);
-  assign refresh_go = (state == STATE_REFRESH) & all_activate_ready & refresh_ready & ~quiet & ~requested
+  assign refresh_go = (state == STATE_REFRESH) & precharged & refresh_ready & ~quiet & ~requested
                     & (~ready ? init_left != '0 : context_open & refresh_fits & owed != '0);
+
+  // forced refresh inside a run
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      run_forced <= 1'b0;
+    end else if (state == STATE_IDLE && start_sequence) begin
+      run_forced <= run_open & ~run_first;
+    end
+  end
 
   // reset recovery and refresh sequence
   always_ff @(posedge clk) begin
@@ -173,7 +203,7 @@ module dmc_refresh
     end else begin
       request_precharge_all <= precharge_go;
       request_refresh <= refresh_go;
-      refresh_forced <= refresh_go & ready & forced_window;
+      refresh_forced <= refresh_go & ready & (forced_window | run_forced);
 
       case (state)
         STATE_PHY: begin
@@ -206,7 +236,7 @@ module dmc_refresh
             end else if (init_left == '0) begin
               state <= STATE_SETTLE;
             end
-          end else if (!context_open || owed == '0 || (forced_window && !forced_pending)) begin
+          end else if (!context_open || owed == '0 || ((forced_window || run_forced) && !forced_pending)) begin
             state <= STATE_IDLE;
           end
         end
@@ -243,7 +273,7 @@ module dmc_refresh
     end
   end
 
-  assign run_idle = ready & (state == STATE_IDLE);
+  assign run_idle = ready & (state == STATE_IDLE) & ~forced_pending;
   assign update_fits = run_left >= 11'(UPDATE_SPAN);
   assign update_open = run_open & run_delay[2] & update_fits & ~target_busy
                      & (request_refresh | run_idle | run_spent);
