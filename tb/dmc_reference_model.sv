@@ -69,10 +69,15 @@ module dmc_reference_model
     record.best_effort = payload[41];
     record.sent = now;
     record.dropped = 1'b0;
+
+    // an uncorrectable request is answered on req_error and gets no completion
     if (double) begin
-      record.status = STATUS_DROPPED_UNCORRECTABLE_REQUEST;
-      record.dropped = 1'b1;
-    end else if (payload[39:ADDR_RANGE_LSB] != '0 || payload[71:50] != '0) begin
+      if (core_in_reset)
+        fail($sformatf("client %0d: request taken while the core is in reset", client));
+      accepted_count[client]++;
+      return;
+    end
+    if (payload[39:ADDR_RANGE_LSB] != '0 || payload[71:50] != '0) begin
       record.status = STATUS_DROPPED_ADDRESS;
       record.dropped = 1'b1;
     end else begin
@@ -117,6 +122,12 @@ module dmc_reference_model
     completion_total++;
     if (core_in_reset)
       fail($sformatf("client %0d: completion during core reset", client));
+
+    if (completion.status == STATUS_DROPPED_UNCORRECTABLE_REQUEST) begin
+      fail($sformatf("client %0d: completion with tag 0x%02h channel %0d and status DROPPED_UNCORRECTABLE_REQUEST, which is answered on req_error alone",
+                     client, completion.tag, completion.channel));
+      return;
+    end
 
     found = -1;
     foreach (outstanding[client][i])

@@ -159,9 +159,11 @@ package dmc_tb_pkg;
   endfunction
 
   // per-client send queues, read by the link drivers
+  // channel is the one the request is sent for, or -1 to take it from the word's address bits
   typedef struct {
     logic [79:0] word;
     longint not_before;
+    int channel;
   } send_item_t;
 
   send_item_t send_queue[NUM_CLIENTS][$];
@@ -178,11 +180,24 @@ package dmc_tb_pkg;
   bit log_credits = 1'b0;
   credit_event_t credit_log[NUM_CLIENTS][$];
 
-  function automatic void send(int client, logic [79:0] word, longint not_before = 0);
+  function automatic void send(int client, logic [79:0] word, longint not_before = 0, int channel = -1);
     send_item_t item;
     item.word = word;
     item.not_before = not_before;
+    item.channel = channel;
     send_queue[client].push_back(item);
+  endfunction
+
+  function automatic int item_channel(send_item_t item);
+    return item.channel >= 0 ? item.channel : word_channel(item.word);
+  endfunction
+
+  function automatic bit word_uncorrectable(logic [79:0] word);
+    logic [71:0] corrected;
+    bit single;
+    bit double;
+    secded_decode(word[71:0], word[79:72], REQ_PAYLOAD_WIDTH, corrected, single, double);
+    return double;
   endfunction
 
   function automatic logic [7:0] take_tag(int client);
