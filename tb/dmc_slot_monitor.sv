@@ -7,6 +7,7 @@ module dmc_slot_monitor
 );
 
   localparam int INTAKE_MARGIN = 0;
+  localparam int BACKFILL_FIRST_CYCLE = 8;
   localparam int CHECK_DELAY = 24;
   localparam int PHASE_SPREAD_MAX = 3;
   localparam longint NEVER = -1000000;
@@ -139,6 +140,9 @@ module dmc_slot_monitor
         void'(owner_columns[retired.channel].pop_front());
     end else begin
       backfills++;
+      if (retired.client == owner)
+        fail($sformatf("channel %0d: client %0d backfilled at cycle %0d in slot %0d, which it owns",
+                       retired.channel, retired.client, retired.column, retired.slot));
       if (!retired.best_effort)
         fail($sformatf("channel %0d: client %0d's request that is not best-effort was backfilled at cycle %0d",
                        retired.channel, retired.client, retired.column));
@@ -161,6 +165,9 @@ module dmc_slot_monitor
         owner_done = 1'b1;
     if (owner_done)
       return;
+    if (phase_low == phase_high && retired.column - start < longint'(BACKFILL_FIRST_CYCLE))
+      fail($sformatf("channel %0d: backfill for client %0d at window cycle %0d of slot %0d, before window cycle %0d with no owner column command",
+                     retired.channel, retired.client, retired.column - start, retired.slot, BACKFILL_FIRST_CYCLE));
     foreach (served[owner][retired.channel][i])
       if (served[owner][retired.channel][i].prompt && served[owner][retired.channel][i].sent <= start - INTAKE_MARGIN
           && served[owner][retired.channel][i].column > retired.column)
