@@ -108,7 +108,10 @@
       "+test=mbist",
       "+test=credits",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=selection",
+      "+test=link_errors",
+      "+test=grant_rate"
     ]
   },
   "spec": "doc/specification.rst",

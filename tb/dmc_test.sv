@@ -2353,6 +2353,385 @@ class dmc_test;
     expect_alarms(32'd0, ALARM_BITS & ~(32'(1) << ALARM_REQUEST_CORRECTED), "random");
   endtask
 
+  // selection, admission and link error cases
+  localparam int STAMP_SPREAD = 358;
+  localparam int LONE_SLOT = 101;
+  localparam int LOW_CREDIT_RECORDS = 25;
+  localparam int LOW_CREDIT_TRIALS = 16;
+
+  function dram_timing_t sparse_refresh_timing();
+    dram_timing_t t;
+    t = RESET_TIMING;
+    t.t_refi = 13'd3124;
+    return t;
+  endfunction
+
+  function dram_timing_t least_timing();
+    dram_timing_t t;
+    t = RESET_TIMING;
+    t.t_rcd = 6'd1;
+    t.t_rp = 6'd1;
+    t.t_ras = 6'd1;
+    t.t_rc = 7'd1;
+    t.t_wr = 6'd1;
+    t.t_rtp = 6'd1;
+    t.t_rrd = 6'd1;
+    t.t_faw = 6'd1;
+    t.t_ccd = 6'd4;
+    t.t_wtr = 6'd4;
+    t.t_rtw = 6'd4;
+    t.t_rfc = 9'(REFRESH_CYCLE_MINIMUM);
+    t.window_length = 8'(minimum_window(t));
+    return t;
+  endfunction
+
+  // the slots of a channel that are not refresh, given to the owners in turn
+  function void assign_owners(int channel, int owners[$]);
+    int count;
+    count = 0;
+    for (int s = 0; s < SLOT_ENTRIES; s++)
+      if (!candidate[s][channel][3]) begin
+        candidate[s][channel] = {1'b0, 3'(owners[count % owners.size()])};
+        count++;
+      end
+  endfunction
+
+  // channel 0 belongs to client 5 but for one slot of client 2, channel 1 is refresh but for slot 0 of client 7
+  function void admission_table(dram_timing_t t);
+    int lone;
+    build_table(t, '1);
+    assign_owners(0, '{5});
+    lone = LONE_SLOT;
+    while (candidate[lone][0][3])
+      lone++;
+    candidate[lone][0] = 4'd2;
+    for (int s = 0; s < SLOT_ENTRIES; s++)
+      candidate[s][1] = 4'b1000;
+    candidate[0][1] = 4'd7;
+  endfunction
+
+  // largest distance in slots between two windows of a client, cyclic, refresh slots counted
+  function int largest_gap(int client, int channel);
+    int first;
+    int previous;
+    int worst;
+    first = -1;
+    previous = -1;
+    worst = 0;
+    for (int s = 0; s < SLOT_ENTRIES; s++)
+      if (!slot_refresh(s, channel) && slot_owner(s, channel) == client) begin
+        if (first < 0)
+          first = s;
+        if (previous >= 0 && s - previous > worst)
+          worst = s - previous;
+        previous = s;
+      end
+    if (first >= 0 && first + SLOT_ENTRIES - previous > worst)
+      worst = first + SLOT_ENTRIES - previous;
+    return worst;
+  endfunction
+
+  function longint sampled_at(int client, logic [7:0] tag);
+    foreach (outstanding[client][i])
+      if (outstanding[client][i].tag == tag)
+        return outstanding[client][i].sent;
+    return -1;
+  endfunction
+
+  // An owner write that arrives after backfill has started is loaded as soon as it is legal,
+  // ahead of a best-effort read that waits out tWTR. The first owner opens the row in the
+  // window before, and two best-effort requests to that row arrive too late to fit there.
+  task owner_after_backfill(input int channel, input int first_owner, input int second_owner, input int reader,
+                            input int writer);
+    longint window;
+    longint start;
+    retire_event_t results[$];
+    window = longint'(timing.window_length);
+    start = next_window(second_owner, channel, bench.cycle + 3 * window);
+    while (slot_refresh(slot_of(start - window), channel) || slot_owner(slot_of(start - window), channel) != first_owner)
+      start = next_window(second_owner, channel, start + 1);
+    scripted_window("owner after backfill has started", channel, start,
+                    '{'{first_owner, 9, 77, 1, 0, 0, -int'(window) - 12}, '{writer, 9, 77, 2, 1, 1, -int'(window) + 90},
+                      '{reader, 9, 77, 3, 0, 1, -int'(window) + 91}, '{second_owner, 9, 77, 0, 1, 0, 12}}, results);
+    note($sformatf("owner after backfill has started: backfill write at window cycle %0d, owner write sampled at %0d served at %0d, backfill read at %0d",
+                   results[1].column - start, results[3].sent - start, results[3].column - start,
+                   results[2].column - start));
+    if (results[3].slot != slot_of(start) || results[3].backfill || results[3].column > results[2].column
+        || results[3].column - results[3].sent > LATENCY_GOAL)
+      fail($sformatf("owner after backfill has started: client %0d's write hit sampled at window cycle %0d of slot %0d was served at cycle %0d from that window start in slot %0d (backfill %0b), client %0d's best-effort read at window cycle %0d",
+                     second_owner, results[3].sent - start, slot_of(start), results[3].column - start,
+                     results[3].slot, results[3].backfill, reader, results[2].column - start));
+  endtask
+
+  // best-effort heads whose stamps lie more than half the stamp range apart
+  task wrapped_stamps(input int channel);
+    longint first;
+    stop_schedule();
+    first = bench.cycle + 20;
+    request(3, channel, 2, 50, 1, 1'b0, 1'b1, first);
+    request(4, channel, 4, 51, 2, 1'b0, 1'b1, first + STAMP_SPREAD);
+    request(5, channel, 6, 52, 3, 1'b0, 1'b1, first + 2 * STAMP_SPREAD);
+    wait_until_cycle(first + 2 * STAMP_SPREAD + 20);
+    start_schedule();
+    wait_drained(FIRST_WINDOW_DELAY + 40 * int'(timing.window_length), "best-effort stamps 358 cycles apart");
+
+    traffic_best_effort_percent = 100;
+    traffic_write_percent = 30;
+    traffic_rows = 4;
+    traffic_banks = 1;
+    traffic_limit = TRACKER_CREDITS;
+    traffic(8'b1101_0100, 4'(1 << channel));
+    wait_cycles(3000);
+    traffic_on = '0;
+    wait_drained(20000, "best-effort queues full on one bank");
+  endtask
+
+  task test_selection();
+    dram_timing_t t;
+
+    // columns at the least gaps, each in a window where it fits
+    t = least_timing();
+    build_table(t, '1);
+    configure(t, $sformatf("least timing, window %0d", t.window_length));
+    set_latency_bounds(32'h3FFFF);
+    start_schedule();
+    anchor_phase(0, 1);
+    traffic_best_effort_percent = 60;
+    traffic_write_percent = 40;
+    traffic_rows = 4;
+    traffic_banks = 8;
+    traffic_limit = 24;
+    traffic('1, '1);
+    wait_cycles(3000);
+    traffic_on = '0;
+    wait_drained(20000, "least timing");
+    expect_alarms(32'd0, ALARM_BITS, "least timing");
+    stop_schedule();
+
+    t = sparse_refresh_timing();
+    build_table(t, '1);
+    assign_owners(0, '{0, 1});
+    configure(t, "clients 0 and 1 in turn on channel 0");
+    start_schedule();
+    anchor_phase(2, 2);
+    owner_after_backfill(0, 0, 1, 6, 7);
+    wrapped_stamps(0);
+    expect_alarms(32'd0, ALARM_BITS, "selection");
+  endtask
+
+  // A request whose channel bits are uncorrectable, sent with a channel-C credit while the
+  // client's records are all held on another channel, so its entries stay taken. Some requests
+  // to the channel of the received bits wait in its entries first.
+  task uncorrectable_channel(input int client, input int channel, input int waiting);
+    int other;
+    int held;
+    string what;
+    logic [79:0] word;
+    other = channel ^ 1;
+    held = channel ^ 2;
+    what = waiting == 0 ? "uncorrectable channel bits" : "uncorrectable channel bits behind full entries";
+    stop_schedule();
+    for (int i = 0; i < TRACKER_CREDITS; i++)
+      request(client, held, i % NUM_BANKS, 7, i, 1'b0, 1'b1);
+    wait_cycles(200);
+    if (outstanding_on(client, held) != TRACKER_CREDITS)
+      fail($sformatf("%s: client %0d holds %0d records on channel %0d, expected %0d", what, client,
+                     outstanding_on(client, held), held, TRACKER_CREDITS));
+    for (int i = 0; i < waiting; i++)
+      request(client, other, 3, 8, i, 1'b0, 1'b1);
+    wait_cycles(40);
+
+    word = request_word(make_address(channel, 5, 9, 1), 1'b0, 1'b0, take_tag(client), '0)
+           ^ ((80'h1 << 11) | (80'h1 << 60));
+    send(client, word, 0, channel);
+    wait_cycles(40);
+    if (link_credits[client][channel] != CREDITS_PER_CHANNEL
+        || link_credits[client][other] != CREDITS_PER_CHANNEL - waiting)
+      fail($sformatf("%s: client %0d holds %0d channel %0d and %0d channel %0d credits after the uncorrectable request, expected %0d and %0d",
+                     what, client, link_credits[client][channel], channel, link_credits[client][other], other,
+                     CREDITS_PER_CHANNEL, CREDITS_PER_CHANNEL - waiting));
+
+    for (int i = 0; i < 3; i++)
+      request(client, other, 3, 8, 10 + i, 1'b0, 1'b1);
+    wait_cycles(40);
+    start_schedule();
+    wait_drained(8000, what);
+  endtask
+
+  // Four corrected requests of client 2 wait for its one window on channel 0, and client 5,
+  // which owns the other windows, sends a corrected read of its own.
+  task corrected_grants();
+    longint window;
+    longint lone;
+    longint sent;
+    longint limit;
+    int gap;
+    int tag;
+    logic [79:0] word;
+    window = longint'(timing.window_length);
+    gap = largest_gap(5, 0);
+    lone = next_window(2, 0, bench.cycle);
+    if (lone - bench.cycle < longint'(gap + 8) * window)
+      wait_until_cycle(lone + window);
+    for (int i = 0; i < 4; i++) begin
+      word = request_word(make_address(0, 8 + i, 20, i), 1'b0, 1'b0, take_tag(2), '0);
+      word[15 + 3 * i] ^= 1'b1;
+      send(2, word);
+    end
+    wait_cycles(40);
+
+    tag = next_tag[5] % 256;
+    retired_by_tag[5].delete(tag);
+    word = request_word(make_address(0, 12, 21, 5), 1'b0, 1'b0, take_tag(5), '0);
+    word[30] ^= 1'b1;
+    send(5, word);
+    wait_cycles(8);
+    sent = sampled_at(5, 8'(tag));
+    if (sent < 0) begin
+      fail("corrected requests: client 5's corrected read was not taken at the port");
+      return;
+    end
+    limit = sent + longint'(gap) * window + longint'(owner_column_limit(timing)) - 1;
+    wait_until_cycle(limit + 16);
+    if (!retired_by_tag[5].exists(tag))
+      fail($sformatf("corrected requests: client 5's corrected read sampled at cycle %0d on channel 0 was not served by cycle %0d, its bound with n 1 and G %0d is cycle %0d",
+                     sent, bench.cycle, gap, limit));
+    else if (retired_by_tag[5][tag].column > limit)
+      fail($sformatf("corrected requests: client 5's corrected read sampled at cycle %0d was served at cycle %0d, after its bound at cycle %0d",
+                     sent, retired_by_tag[5][tag].column, limit));
+    else
+      note($sformatf("corrected requests: client 5's corrected read served %0d cycles after the port, bound %0d",
+                     retired_by_tag[5][tag].column - sent, limit - sent));
+  endtask
+
+  task test_link_errors();
+    dram_timing_t t;
+    t = sparse_refresh_timing();
+    admission_table(t);
+    configure(t, "admission table");
+    set_latency_bounds(32'h3FFFF);
+    start_schedule();
+    uncorrectable_channel(6, 2, 0);
+    uncorrectable_channel(4, 2, 2);
+    expect_alarms(32'(1) << ALARM_REQUEST_UNCORRECTABLE, ALARM_BITS, "uncorrectable channel bits");
+    clear_alarms();
+    anchor_phase(2, 2);
+    corrected_grants();
+    expect_alarms(32'(1) << ALARM_REQUEST_CORRECTED, ALARM_BITS, "corrected requests");
+
+    // client 2's reads wait for its next window a rotation away, so the reset discards them
+    pulse_core_reset(20, "end of the link error cases");
+  endtask
+
+  // Client 5 owns channel 0 and keeps 25 records waiting on channel 2, so it holds fewer than
+  // eight tracker credits when it sends each read to the idle channel 0.
+  task prompt_grants(input int client, input int channel);
+    int held;
+    int largest;
+    retire_event_t retired;
+    bit ok;
+    held = channel ^ 2;
+    largest = 0;
+    for (int trial = 0; trial < LOW_CREDIT_TRIALS; trial++) begin
+      longint start;
+      longint first;
+      int offset;
+      int credits;
+      while (outstanding_on(client, held) + queued(client) < LOW_CREDIT_RECORDS)
+        request(client, held, trial % NUM_BANKS, 30 + trial, trial, 1'b0, 1'b0);
+      wait_cycles(60);
+      credits = TRACKER_CREDITS - outstanding_held(client);
+      offset = trial % 12;
+      start = next_window(client, channel, bench.cycle + 40);
+      serve(client, channel, trial % NUM_BANKS, 700 + trial, trial, 1'b0, 1'b0, start + offset - 1, "low tracker credits",
+            retired, ok);
+      if (!ok)
+        continue;
+      first = first_command_after(channel, retired.sent);
+      if (first - retired.sent > largest)
+        largest = int'(first - retired.sent);
+      if (first - retired.sent > LATENCY_GOAL || retired.slot != slot_of(start) || retired.backfill)
+        fail($sformatf("low tracker credits: client %0d's read sampled at window cycle %0d of slot %0d with %0d tracker credits reached DFI after %0d cycles (goal %0d) and was served in slot %0d",
+                       client, retired.sent - start, slot_of(start), credits, first - retired.sent, LATENCY_GOAL,
+                       retired.slot));
+    end
+    note($sformatf("low tracker credits: first command at most %0d cycles after the port in %0d trials", largest,
+                   LOW_CREDIT_TRIALS));
+  endtask
+
+  // Every client holds 16 records on channel 1, which serves none of them, and then four clients
+  // send to each of channels 0 and 1 while stopped, falling below eight credits on the way.
+  task low_credit_throughput();
+    longint first;
+    int waited;
+    stop_schedule();
+    first = bench.cycle + 20;
+    for (int k = 0; k < 128; k++) begin
+      request(k % NUM_CLIENTS, 0, 4, 9, k % 64, 1'b0, 1'b1, first + k);
+      request((k + 4) % NUM_CLIENTS, 1, k % NUM_BANKS, 3, k % 64, 1'b0, 1'b0, first + k);
+    end
+    wait_until_cycle(first + 128 + 60);
+    for (int n = 0; n < NUM_CLIENTS; n++)
+      for (int c = 0; c < 2; c++)
+        if (outstanding_on(n, c) != 16)
+          fail($sformatf("low credits: client %0d holds %0d records on channel %0d, expected 16", n, outstanding_on(n, c),
+                         c));
+    start_schedule();
+    waited = 0;
+    for (int n = 0; n < NUM_CLIENTS; n++)
+      while (outstanding_on(n, 0) != 0 && waited < 20000) begin
+        wait_cycles(16);
+        waited += 16;
+      end
+    stop_schedule();
+    for (int n = 0; n < NUM_CLIENTS; n++)
+      if (outstanding_on(n, 0) != 0)
+        fail($sformatf("low credits: client %0d still holds %0d records on channel 0", n, outstanding_on(n, 0)));
+
+    clear_credit_log();
+    log_credits = 1'b1;
+    first = bench.cycle + 20;
+    for (int n = 0; n < NUM_CLIENTS; n++)
+      for (int i = 0; i < 16; i++)
+        if (n < 4)
+          request(n, 0, 4, 9, i, 1'b0, 1'b1, first);
+        else
+          request(n, 1, i, 3, 16 + i, 1'b0, 1'b0, first);
+    wait_until_cycle(first + 200);
+    log_credits = 1'b0;
+    for (int c = 0; c < 2; c++) begin
+      longint accepted;
+      int count;
+      accepted = first_credit(c, first);
+      count = accepted < 0 ? 0 : credits_between(c, accepted, accepted + FIGURE_CYCLES);
+      note($sformatf("low credits: channel %0d took %0d requests in the %0d cycles from its first accept", c, count,
+                     FIGURE_CYCLES));
+      if (count < FIGURE_CYCLES)
+        fail($sformatf("low credits: channel %0d took %0d requests in the %0d cycles from its first accept at cycle %0d, expected %0d",
+                       c, count, FIGURE_CYCLES, accepted, FIGURE_CYCLES));
+    end
+  endtask
+
+  task test_grant_rate();
+    dram_timing_t t;
+    t = sparse_refresh_timing();
+    admission_table(t);
+    configure(t, "admission table");
+    set_latency_bounds(32'h3FFFF);
+    start_schedule();
+    anchor_phase(2, 2);
+    prompt_grants(5, 0);
+
+    // client 5's records on channel 2 wait for its windows there, so the reset discards them
+    pulse_core_reset(20, "after the low-credit reads");
+    configure(t, "admission table after the reset");
+    low_credit_throughput();
+    expect_alarms(32'd0, ALARM_BITS, "grant rate");
+
+    // channel 1 serves only client 7, once a rotation, so the reset discards its records
+    pulse_core_reset(20, "end of the grant cases");
+  endtask
+
   task run(input string name, input int seed);
     bring_up();
     case (name)
@@ -2367,6 +2746,9 @@ class dmc_test;
       "mbist": test_mbist();
       "credits": test_credits();
       "random": test_random(seed);
+      "selection": test_selection();
+      "link_errors": test_link_errors();
+      "grant_rate": test_grant_rate();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
