@@ -47,16 +47,16 @@ module dmc_bank_tracker
   logic opening;
   logic accessing;
 
-  logic [6:0] activate_wait;
+  logic [7:0] activate_wait;
   logic [5:0] column_wait;
   logic [6:0] precharge_wait;
-  logic [6:0] activate_decay;
+  logic [7:0] activate_decay;
   logic [5:0] column_decay;
   logic [6:0] precharge_decay;
-  logic [6:0] activate_next;
+  logic [7:0] activate_next;
   logic [5:0] column_next;
   logic [6:0] precharge_next;
-  logic [6:0] activate_closed;
+  logic [7:0] activate_closed;
   logic [6:0] precharge_read;
   logic [6:0] precharge_write;
   logic hit_fit_read;
@@ -68,12 +68,12 @@ module dmc_bank_tracker
   // three for a fit, or two for the owner's head that stage two loads directly.
   assign slack_floor = owner_direct ? 8'd2 : 8'd3;
 
-  function automatic logic inside_slack(input logic [6:0] value, input logic [8:0] slack, input logic [7:0] floor);
-    return slack[8] && (slack[7:0] >= floor) && ({1'b0, value} <= slack[7:0]);
+  function automatic logic inside_slack(input logic [7:0] value, input logic [8:0] slack, input logic [7:0] floor);
+    return slack[8] && (slack[7:0] >= floor) && (value <= slack[7:0]);
   endfunction
 
-  function automatic logic expiring(input logic [6:0] value);
-    return value <= 7'd2;
+  function automatic logic expiring(input logic [7:0] value);
+    return value <= 8'd2;
   endfunction
 
   // idle bank clock gate
@@ -109,7 +109,7 @@ module dmc_bank_tracker
 
   // The counter values for each command are formed from the registers alone, so the command,
   // which arrives late from stage two, only selects among them.
-  assign activate_closed = (activate_decay < {1'b0, t_rp}) ? {1'b0, t_rp} : activate_decay;
+  assign activate_closed = (activate_decay < {2'b00, t_rp}) ? {2'b00, t_rp} : activate_decay;
   assign precharge_read = (precharge_decay < read_to_precharge) ? read_to_precharge : precharge_decay;
   assign precharge_write = (precharge_decay < write_to_precharge) ? write_to_precharge : precharge_decay;
 
@@ -124,10 +124,11 @@ module dmc_bank_tracker
       activate_next = activate_closed;
     end
 
-    // t_rc runs from ACT-2, a cycle after the ACT-1 that loads it
+    // t_rc runs from ACT-2, a cycle after the ACT-1 that loads it, so the counter is a bit wider
+    // than t_rc
     if (opening) begin
       open_next = 1'b1;
-      activate_next = t_rc + 7'd1;
+      activate_next = {1'b0, t_rc} + 8'd1;
       column_next = t_rcd;
       precharge_next = activate_to_precharge;
     end
@@ -174,18 +175,20 @@ module dmc_bank_tracker
   assign bank_open = open_copy[0];
 
   // window fit per access class
-  assign hit_fit_read = inside_slack({1'b0, column_wait}, slack_hit_read, slack_floor) & inside_slack(precharge_wait, slack_recovery, slack_floor);
-  assign hit_fit_write = inside_slack({1'b0, column_wait}, slack_hit_write, slack_floor) & inside_slack(precharge_wait, slack_recovery, slack_floor);
+  assign hit_fit_read = inside_slack({2'b00, column_wait}, slack_hit_read, slack_floor)
+                      & inside_slack({1'b0, precharge_wait}, slack_recovery, slack_floor);
+  assign hit_fit_write = inside_slack({2'b00, column_wait}, slack_hit_write, slack_floor)
+                       & inside_slack({1'b0, precharge_wait}, slack_recovery, slack_floor);
   assign near_fit_read = bank_open ? hit_fit_read : inside_slack(activate_wait, slack_activate_read, slack_floor);
   assign near_fit_write = bank_open ? hit_fit_write : inside_slack(activate_wait, slack_activate_write, slack_floor);
-  assign miss_fit_read = inside_slack(precharge_wait, slack_miss_read, slack_floor)
+  assign miss_fit_read = inside_slack({1'b0, precharge_wait}, slack_miss_read, slack_floor)
                        & inside_slack(activate_wait, slack_activate_read, slack_floor);
-  assign miss_fit_write = inside_slack(precharge_wait, slack_miss_write, slack_floor)
+  assign miss_fit_write = inside_slack({1'b0, precharge_wait}, slack_miss_write, slack_floor)
                         & inside_slack(activate_wait, slack_activate_write, slack_floor);
 
   // readiness two edges ahead
-  assign precharge_ready = expiring(precharge_wait);
+  assign precharge_ready = expiring({1'b0, precharge_wait});
   assign activate_ready = expiring(activate_wait);
-  assign column_ready = expiring({1'b0, column_wait});
+  assign column_ready = expiring({2'b00, column_wait});
 
 endmodule
