@@ -54,6 +54,8 @@ module dmc_slot_sequencer
   logic [8:0] activate_write_cost;
   logic [8:0] miss_read_cost;
   logic [8:0] miss_write_cost;
+  logic [5:0] precharge_to_activate;
+  logic [5:0] activate_to_column;
   logic [6:0] read_access;
   logic [6:0] write_access;
 
@@ -73,8 +75,13 @@ module dmc_slot_sequencer
   endfunction
 
   // access costs, from the committed timing
-  assign read_access = 7'(t_rcd) + 7'(t_rtp) + 7'd1;
-  assign write_access = 7'(t_rcd) + 7'(t_wr) + 7'd1;
+  // Stage two holds back a command to the bank of the one in the command register, and ACT-2
+  // takes the cycle after ACT-1, so inside one access ACT-1 follows PRE and the column command
+  // follows ACT-2 by at least two cycles whatever t_rp and t_rcd are.
+  assign precharge_to_activate = (t_rp < 6'd2) ? 6'd2 : t_rp;
+  assign activate_to_column = (t_rcd < 6'd2) ? 6'd2 : t_rcd;
+  assign read_access = 7'(activate_to_column) + 7'(t_rtp) + 7'd1;
+  assign write_access = 7'(activate_to_column) + 7'(t_wr) + 7'd1;
 
   // Each cost holds one cycle more than the access takes, for the cycle in which a backfill
   // access is chosen ahead of its first command. It is kept DECISION_WAIT cycles short, as a
@@ -92,8 +99,8 @@ module dmc_slot_sequencer
                         + 9'((read_access > 7'(t_ras) + 7'd1) ? read_access : 7'(t_ras) + 7'd1);
     activate_write_cost <= 9'(t_rp) + 9'd1 - 9'(DECISION_WAIT)
                          + 9'((write_access > 7'(t_ras) + 7'd1) ? write_access : 7'(t_ras) + 7'd1);
-    miss_read_cost <= activate_read_cost + 9'(t_rp);
-    miss_write_cost <= activate_write_cost + 9'(t_rp);
+    miss_read_cost <= activate_read_cost + 9'(precharge_to_activate);
+    miss_write_cost <= activate_write_cost + 9'(precharge_to_activate);
   end
 
   // window timing

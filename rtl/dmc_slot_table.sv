@@ -103,6 +103,8 @@ module dmc_slot_table
   logic signed [AVAIL_WIDTH-1:0] avail [NUM_CHANNELS];
   logic [NUM_CHANNELS-1:0] owes;
   logic [NUM_CHANNELS-1:0] owing;
+  logic [5:0] precharge_to_activate;
+  logic [5:0] activate_to_column;
   logic [5:0] row_recovery;
   logic [5:0] recovery;
   logic [5:0] column_recovery;
@@ -236,7 +238,11 @@ module dmc_slot_table
   // four cycles, so any column gap below four is refused. A DFI update runs inside the t_rfc of
   // a REFab, so a t_rfc below REFRESH_MIN_RFC is refused. The timing rules are registered and
   // applied at the end of the check, because the staged timing does not change during it.
-  assign row_recovery = (staged.t_ras > staged.t_rcd) ? staged.t_ras - staged.t_rcd : '0;
+  // Inside one access ACT-1 follows PRE and the column command follows ACT-2 by at least two
+  // cycles, as the slot sequencer counts them.
+  assign precharge_to_activate = (staged.t_rp < 6'd2) ? 6'd2 : staged.t_rp;
+  assign activate_to_column = (staged.t_rcd < 6'd2) ? 6'd2 : staged.t_rcd;
+  assign row_recovery = (staged.t_ras > activate_to_column) ? staged.t_ras - activate_to_column : '0;
 
   always_comb begin
     recovery = staged.t_wr;
@@ -250,11 +256,11 @@ module dmc_slot_table
 
   // An activate late in one window can hold back the next owner's ACT-1 by t_rc, t_rrd or
   // t_faw. The latest ACT-2 that fits leaves open_span + t_rp cycles to the window end, and
-  // open_span is never above t_rcd + recovery, so activate_window does not wrap.
+  // open_span is never above activate_to_column + recovery, so activate_window does not wrap.
   assign column_recovery = (staged.t_rtp < staged.t_wr) ? staged.t_rtp : staged.t_wr;
 
   always_comb begin
-    open_span = 7'(staged.t_rcd) + 7'(column_recovery);
+    open_span = 7'(activate_to_column) + 7'(column_recovery);
     if (7'(staged.t_ras) > open_span) begin
       open_span = 7'(staged.t_ras);
     end
@@ -268,9 +274,9 @@ module dmc_slot_table
   end
 
   always_ff @(posedge clk) begin
-    intake_window <= WINDOW_WIDTH'(9) + WINDOW_WIDTH'(staged.t_rp) + WINDOW_WIDTH'(staged.t_rcd)
-                   + WINDOW_WIDTH'(recovery) + WINDOW_WIDTH'(staged.t_rp);
-    activate_window <= WINDOW_WIDTH'(1) + WINDOW_WIDTH'(staged.t_rcd) + WINDOW_WIDTH'(recovery)
+    intake_window <= WINDOW_WIDTH'(9) + WINDOW_WIDTH'(precharge_to_activate)
+                   + WINDOW_WIDTH'(activate_to_column) + WINDOW_WIDTH'(recovery) + WINDOW_WIDTH'(staged.t_rp);
+    activate_window <= WINDOW_WIDTH'(1) + WINDOW_WIDTH'(activate_to_column) + WINDOW_WIDTH'(recovery)
                      + WINDOW_WIDTH'(activate_gap) - WINDOW_WIDTH'(open_span);
     minimum_window <= (activate_window > intake_window) ? activate_window : intake_window;
     timing_refused <= (WINDOW_WIDTH'(staged.window_length) < minimum_window)
