@@ -77,9 +77,13 @@ module dmc_slot_sequencer
   // access costs, from the committed timing
   // Stage two holds back a command to the bank of the one in the command register, and ACT-2
   // takes the cycle after ACT-1, so inside one access ACT-1 follows PRE and the column command
-  // follows ACT-2 by at least two cycles whatever t_rp and t_rcd are.
-  assign precharge_to_activate = (t_rp < 6'd2) ? 6'd2 : t_rp;
-  assign activate_to_column = (t_rcd < 6'd2) ? 6'd2 : t_rcd;
+  // follows ACT-2 by at least two cycles whatever t_rp and t_rcd are. Both floors are registered
+  // to keep them off the path from the timing port into the costs.
+  always_ff @(posedge clk) begin
+    precharge_to_activate <= (t_rp < 6'd2) ? 6'd2 : t_rp;
+    activate_to_column <= (t_rcd < 6'd2) ? 6'd2 : t_rcd;
+  end
+
   assign read_access = 7'(activate_to_column) + 7'(t_rtp) + 7'd1;
   assign write_access = 7'(activate_to_column) + 7'(t_wr) + 7'd1;
 
