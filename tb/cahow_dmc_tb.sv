@@ -301,7 +301,8 @@ module cahow_dmc_tb;
       .dfi_wck_en(dfi_wck_en[c]),
       .dfi_wck_toggle(dfi_wck_toggle[c]),
       .dfi_rddata_en(dfi_rddata_en[c]),
-      .dfi_wrdata_en(dfi_wrdata_en[c])
+      .dfi_wrdata_en(dfi_wrdata_en[c]),
+      .dfi_lp_ctrl_req(dfi_lp_ctrl_req[c])
     );
   end
 

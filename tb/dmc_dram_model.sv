@@ -14,7 +14,8 @@ module dmc_dram_model
   input  logic        dfi_wck_en,
   input  logic [1:0]  dfi_wck_toggle,
   input  logic        dfi_rddata_en,
-  input  logic        dfi_wrdata_en
+  input  logic        dfi_wrdata_en,
+  input  logic        dfi_lp_ctrl_req
 );
 
   localparam longint NEVER = -1000000;
@@ -47,6 +48,11 @@ module dmc_dram_model
   int refresh_owed;
   int refresh_timer;
 
+  bit low_power_requested;
+  longint running_refresh;
+  int running_refresh_epoch;
+  bit refresh_gap_reported;
+
   function automatic void clear_state();
     for (int b = 0; b < NUM_BANKS; b++) begin
       bank_open[b] = 1'b0;
@@ -69,6 +75,10 @@ module dmc_dram_model
     wck_running = 1'b0;
     refresh_owed = 0;
     refresh_timer = 0;
+    low_power_requested = 1'b0;
+    running_refresh = NEVER;
+    running_refresh_epoch = -1;
+    refresh_gap_reported = 1'b0;
   endfunction
 
   initial
@@ -200,6 +210,11 @@ module dmc_dram_model
           gap(now, closed, timing.t_rp, "PRE to REFab tRP");
         end
         last_refresh = now;
+        if (running && !core_in_reset) begin
+          running_refresh = now;
+          running_refresh_epoch = epoch_serial;
+          refresh_gap_reported = 1'b0;
+        end
         if (!core_in_reset || refresh_owed > 0)
           refresh_owed--;
         refresh_count[CHANNEL]++;
@@ -214,7 +229,8 @@ module dmc_dram_model
         publish(now, kind, 0, 0, 0, 1'b0);
       end
       default: begin
-        fail($sformatf("channel %0d: unknown command word 0x%04h at cycle %0d", CHANNEL, dfi_address, now));
+        fail($sformatf("channel %0d: command word 0x%04h at cycle %0d is %s", CHANNEL, dfi_address, now,
+                       command_word_meaning(dfi_address)));
       end
     endcase
   endfunction
@@ -245,6 +261,33 @@ module dmc_dram_model
     end
 
     if (outputs_valid) begin
+
+      // Low power only with every bank closed and the WCK stopped (interface specification,
+      // Handshakes), checked on the edge at which dfi_lp_ctrl_req rises.
+      if (dfi_lp_ctrl_req && !low_power_requested) begin
+        for (int b = 0; b < NUM_BANKS; b++)
+          if (bank_open[b])
+            fail($sformatf("channel %0d: dfi_lp_ctrl_req rose at cycle %0d with bank %0d open (row 0x%05h), no PREab before low power",
+                           CHANNEL, now, b, bank_row[b]));
+        if (dfi_wck_en)
+          fail($sformatf("channel %0d: dfi_lp_ctrl_req rose at cycle %0d with the WCK running", CHANNEL, now));
+      end
+      low_power_requested = dfi_lp_ctrl_req;
+
+      // While running, the owed count reaches refresh_postpone_limit at most limit x tREFI after
+      // a REFab, and the forced REFab then takes the next window (specification, Refresh). One
+      // window more is allowed for the pipeline.
+      if (running && !core_in_reset && running_refresh_epoch == epoch_serial && !refresh_gap_reported) begin
+        longint bound;
+        bound = longint'(timing.refresh_postpone_limit) * longint'(timing.t_refi)
+                + 2 * longint'(timing.window_length) + longint'(REFRESH_RUN_LEAD) + longint'(timing.t_rp);
+        if (now - running_refresh > bound) begin
+          fail($sformatf("channel %0d: no REFab from cycle %0d to %0d while running, limit %0d x tREFI %0d + 2 x W %0d + %0d + tRP %0d",
+                         CHANNEL, running_refresh, now, timing.refresh_postpone_limit, timing.t_refi,
+                         timing.window_length, REFRESH_RUN_LEAD, timing.t_rp));
+          refresh_gap_reported = 1'b1;
+        end
+      end
 
       // data enables in the two cycles after a column command
       read_burst = now - last_read == 1 || now - last_read == 2;

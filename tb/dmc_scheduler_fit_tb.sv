@@ -162,7 +162,8 @@ module dmc_scheduler_fit_tb;
     .dfi_wck_en       (dfi_wck_en),
     .dfi_wck_toggle   (dfi_wck_toggle),
     .dfi_rddata_en    (dfi_rddata_en),
-    .dfi_wrdata_en    (dfi_wrdata_en)
+    .dfi_wrdata_en    (dfi_wrdata_en),
+    .dfi_lp_ctrl_req  (dfi_lp_ctrl_req)
   );
 
   // queue heads as the partition keeps them, oldest at entry 0

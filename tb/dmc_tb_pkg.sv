@@ -394,6 +394,13 @@ package dmc_tb_pkg;
   } command_event_t;
 
   // LPDDR5 command truth table, BL16, bank-group mode: CA[6:0] of the rising beat in [6:0], falling beat in [13:7]
+  localparam logic [6:0] RISE_PRECHARGE = 7'b1111000;
+  localparam logic [6:0] RISE_REFRESH = 7'b0111000;
+  localparam logic [6:0] RISE_MODE_WRITE_1 = 7'b1011000;
+  localparam logic [6:0] RISE_CAS_FULL_SYNC = 7'b1001100;
+
+  // Words that the truth table gives another meaning, or options the block never sets (auto
+  // precharge, per-bank refresh, RFM, the CAS options other than WS_FS), decode as unknown.
   function automatic void decode_command(input logic [13:0] word, output command_kind_t kind, output int bank,
                                          output int row_part, output int column);
     logic [6:0] rise;
@@ -404,7 +411,7 @@ package dmc_tb_pkg;
     bank = int'(fall[3:0]);
     row_part = 0;
     column = 0;
-    casez (rise[2:0])
+    case (rise[2:0])
       3'b111: begin
         kind = COMMAND_ACTIVATE_1;
         row_part = (int'(rise[6:3]) << 14) | (int'(fall[6:4]) << 11);
@@ -415,29 +422,47 @@ package dmc_tb_pkg;
         bank = 0;
       end
       3'b001: begin
-        kind = COMMAND_READ;
         column = int'({rise[6:4], fall[5:4], rise[3]});
-        if (fall[6])
-          kind = COMMAND_UNKNOWN;
+        if (!fall[6])
+          kind = COMMAND_READ;
       end
       3'b110: begin
-        kind = COMMAND_WRITE;
         column = int'({rise[6:4], fall[5:4], rise[3]});
-        if (fall[6])
-          kind = COMMAND_UNKNOWN;
+        if (!fall[6])
+          kind = COMMAND_WRITE;
       end
-      3'b000: begin
-        if (rise[5:3] == 3'b111)
-          kind = rise[6] ? COMMAND_PRECHARGE_ALL : COMMAND_PRECHARGE;
-        else if (rise[5:3] == 3'b011 && rise[6])
-          kind = COMMAND_REFRESH_ALL;
-      end
-      3'b100: begin
-        if (rise[3] && rise[6])
+      default: begin
+        if (rise == RISE_PRECHARGE) begin
+          kind = fall[6] ? COMMAND_PRECHARGE_ALL : COMMAND_PRECHARGE;
+        end else if (rise == RISE_REFRESH) begin
+          if (fall[6] && !fall[3])
+            kind = COMMAND_REFRESH_ALL;
+        end else if (rise == RISE_CAS_FULL_SYNC && fall == 7'd0) begin
           kind = COMMAND_CAS;
+        end
+        if (kind inside {COMMAND_PRECHARGE_ALL, COMMAND_REFRESH_ALL, COMMAND_CAS})
+          bank = 0;
       end
-      default: ;
     endcase
+  endfunction
+
+  // what the truth table makes of a word that the block must not send
+  function automatic string command_word_meaning(logic [13:0] word);
+    logic [6:0] rise;
+    logic [6:0] fall;
+    rise = word[6:0];
+    fall = word[13:7];
+    if (rise[2:0] inside {3'b001, 3'b110} && fall[6])
+      return "a column command with auto precharge";
+    if (rise == RISE_REFRESH && !fall[6])
+      return $sformatf("REF with AB 0, a per-bank refresh (BA %0d)", fall[2:0]);
+    if (rise == RISE_REFRESH && fall[3])
+      return "REF with RFM 1, a refresh management command";
+    if (rise == RISE_MODE_WRITE_1)
+      return "MRW-1, a mode register write";
+    if (rise[3:0] == RISE_CAS_FULL_SYNC[3:0])
+      return $sformatf("CAS with options %07b %07b, not WS_FS alone", rise, fall);
+    return $sformatf("rising CA %07b, falling CA %07b (CA6 first), no command of the block", rise, fall);
   endfunction
 
   // dfi update handshakes seen by the phy model
