@@ -40,6 +40,7 @@ module dmc_slot_monitor
   int serial_seen = 0;
   longint exact_from = -1;
   bit controller_runs[NUM_CHANNELS][longint];
+  longint run_precharge[NUM_CHANNELS];
 
   function automatic void clear_banks();
     for (int c = 0; c < NUM_CHANNELS; c++) begin
@@ -51,6 +52,7 @@ module dmc_slot_monitor
         bank_precharge[c][b] = NEVER;
       end
       last_refresh[c] = NEVER;
+      run_precharge[c] = NEVER;
       controller_runs[c].delete();
       owner_columns[c].delete();
     end
@@ -234,6 +236,16 @@ module dmc_slot_monitor
     int slot_low;
     int slot_high;
     bit refresh_slot;
+    // a run's PREab means a refresh is owed, so the next command is its first REFab
+    if (run_precharge[command.channel] != NEVER) begin
+      if (command.kind != COMMAND_REFRESH_ALL
+          || command.cycle != run_precharge[command.channel] + longint'(timing.t_rp))
+        fail($sformatf("channel %0d: refresh run PREab at cycle %0d followed by %s at cycle %0d, expected REFab at %0d (tRP %0d)",
+                       command.channel, run_precharge[command.channel], command.kind.name(), command.cycle,
+                       run_precharge[command.channel] + longint'(timing.t_rp), timing.t_rp));
+      run_precharge[command.channel] = NEVER;
+    end
+
     slot_low = slot_at(phase_low, command.cycle);
     slot_high = slot_at(phase_high, command.cycle);
     if (slot_low != slot_high)
@@ -260,6 +272,8 @@ module dmc_slot_monitor
       if (command.kind == COMMAND_PRECHARGE_ALL && offset != longint'(REFRESH_RUN_LEAD))
         fail($sformatf("channel %0d: PREab at cycle %0d, %0d cycles into the refresh run from %0d, expected %0d",
                        command.channel, command.cycle, offset, start, REFRESH_RUN_LEAD));
+      if (command.kind == COMMAND_PRECHARGE_ALL && offset == longint'(REFRESH_RUN_LEAD))
+        run_precharge[command.channel] = command.cycle;
       if (command.kind == COMMAND_REFRESH_ALL
           && (offset < first || (offset - first) % longint'(timing.t_rfc) != 0
               || offset + longint'(timing.t_rfc) > span))
@@ -349,6 +363,7 @@ module dmc_slot_monitor
       for (int c = 0; c < NUM_CHANNELS; c++) begin
         owner_columns[c].delete();
         controller_runs[c].delete();
+        run_precharge[c] = NEVER;
       end
     end
 
