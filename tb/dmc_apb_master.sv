@@ -34,6 +34,11 @@ class dmc_apb_master;
     read_data = bench.apb_prdata;
     error = bench.apb_pslverr;
 
+    // a refused read returns 0, whatever refused it
+    if (error && !write && read_data != '0)
+      dmc_tb_pkg::fail($sformatf("apb: read of 0x%03h refused with pslverr returned 0x%08h, expected 0", address,
+                                 read_data));
+
     // leave the bus idle unless the next transfer starts on the coming falling edge
     #1;
     bench.apb_psel = 1'b0;
