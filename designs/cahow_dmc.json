@@ -108,7 +108,10 @@
       "+test=mbist",
       "+test=credits",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=run_control",
+      "+test=timing_limits",
+      "+test=commit_status"
     ]
   },
   "spec": "doc/specification.rst",

@@ -86,7 +86,10 @@
       "+test=mbist",
       "+test=credits",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=run_control",
+      "+test=timing_limits",
+      "+test=commit_status"
     ],
     "instance": "dut.u_ch0"
   },

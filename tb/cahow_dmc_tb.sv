@@ -13,7 +13,7 @@ module cahow_dmc_tb;
   initial
     void'($value$plusargs("period_ns=%f", period_ns));
 
-  always #(period_ns / 2.0) clk = ~clk;
+  always #((period_ns + bench.clock_stretch_ns) / 2.0) clk = ~clk;
   always #5 pclk = ~pclk;
   always #20 tck = ~tck;
 

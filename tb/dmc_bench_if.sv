@@ -36,6 +36,9 @@ interface dmc_bench_if
   logic tms = 1'b1;
   logic tdi = 1'b0;
 
+  // added to the clk period while a test moves clk against pclk
+  real clock_stretch_ns = 0.0;
+
   bit [NUM_CHANNELS-1:0] phy_update = '0;
   int controller_update_cycles = 12;
 

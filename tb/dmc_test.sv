@@ -50,6 +50,11 @@ class dmc_test;
   localparam int LATE_READ_OFFSETS[8] = '{18, 20, 21, 22, 23, 24, 26, 28};
   localparam int LONE_REQUESTS = 192;
   localparam int LONE_CREDIT_DELAY = 4;
+  localparam real CLOCK_PERIOD_NS = 1.25;
+  localparam int COMMIT_SHIFTS = 48;
+  localparam real APB_PERIOD_NS = 10.0;
+  localparam int COMMIT_SHIFT_PCLK = 16;
+  localparam int COMMIT_SHIFT_CYCLES = 128;
 
   virtual dmc_bench_if bench;
   dmc_apb_master apb;
@@ -2353,6 +2358,367 @@ class dmc_test;
     expect_alarms(32'd0, ALARM_BITS & ~(32'(1) << ALARM_REQUEST_CORRECTED), "random");
   endtask
 
+  // first cycle of the next refresh run of a channel, at or after a cycle
+  function longint next_run_start(int channel, longint after);
+    longint window;
+    longint start;
+    window = longint'(timing.window_length);
+    start = phase_high + ((after - phase_high + window - 1) / window) * window;
+    for (int i = 0; i < 2 * SLOT_ENTRIES; i++) begin
+      if (slot_refresh(slot_of(start), channel) && !slot_refresh(slot_of(start) + SLOT_ENTRIES - 1, channel))
+        return start;
+      start += window;
+    end
+    return -1;
+  endfunction
+
+  function longint logged_command(int channel, command_kind_t kind, int bank, longint from, longint to);
+    foreach (command_log[channel][i])
+      if (command_log[channel][i].kind == kind && command_log[channel][i].cycle >= from
+          && command_log[channel][i].cycle < to && (bank < 0 || command_log[channel][i].bank == bank))
+        return command_log[channel][i].cycle;
+    return -1;
+  endfunction
+
+  // run cleared and set again inside one window, low power after a stop, commit results, and APB
+  // reads refused during a core reset
+  task test_run_control();
+    dram_timing_t t;
+    longint window;
+    t = RESET_TIMING;
+    t.window_length = 8'd200;
+    t.t_refi = 13'd8000;
+    window = longint'(t.window_length);
+    build_table(t, '1, 5);
+    configure(t, "run control table");
+    set_latency_bounds(32'h3FFFF);
+    start_schedule();
+    anchor_phase(0, 1);
+    wait_drained(4000, "run control probe");
+
+    // the probe's row is left open, so the next probe would be a row hit
+    request(2, 0, NUM_BANKS - 1, 4100, 0, 1'b0, 1'b1);
+    wait_drained(4000, "probe row closed");
+
+    // STATUS.running stays 1 until the window in which run was cleared ends, and the new
+    // schedule's slot 0 follows that window
+    begin
+      logic [31:0] status;
+      longint start;
+      longint set_again;
+      start = next_window(2, 0, bench.cycle + 2 * window);
+      wait_until_cycle(start);
+      running = 1'b0;
+      run_bit = 1'b0;
+      write_control();
+      restart_epoch(bench.cycle);
+      note($sformatf("run cleared by cycle %0d, window cycle %0d of slot %0d", bench.cycle, bench.cycle - start,
+                     slot_of(start)));
+      do begin
+        read_status(status);
+        if (bench.cycle < start + window && !status[0])
+          fail($sformatf("run cleared: STATUS read 0x%08h at cycle %0d, window cycle %0d, running 0 before the window ends at %0d",
+                         status, bench.cycle, bench.cycle - start, start + window));
+      end while (bench.cycle < start + 60);
+      start_schedule();
+      set_again = bench.cycle;
+      if (set_again >= start + window)
+        fail($sformatf("run cleared: run set again at cycle %0d, after the window end at %0d, so the case was not reached",
+                       set_again, start + window));
+      anchor_phase(0, 3);
+      note($sformatf("run set again by window cycle %0d, new slot 0 at cycle %0d, window cycle %0d of the old window",
+                     set_again - start, phase_high, phase_high - start));
+      if (phase_known && phase_high < start + window)
+        fail($sformatf("run set again: slot 0 began at cycle %0d, %0d cycles into the window from %0d in which run was cleared, expected from its end at %0d",
+                       phase_high, phase_high - start, start, start + window));
+      wait_drained(8000, "after run was set again");
+    end
+
+    // Stopped, a REFab is issued as soon as one is owed, so the next is a whole tREFI away while
+    // one request per client opens a row on each channel and the channel is stopped again.
+    begin
+      int refreshes[NUM_CHANNELS];
+      int waited;
+      int activates[NUM_CHANNELS];
+      longint opened;
+      longint requested;
+      stop_schedule();
+
+      // repay what was owed at the stop, then wait for the next refresh to fall due
+      for (int i = 0; i < 16; i++) begin
+        bit quiet;
+        for (int c = 0; c < NUM_CHANNELS; c++)
+          refreshes[c] = refresh_count[c];
+        wait_cycles(int'(t.t_rfc) + 50);
+        quiet = 1'b1;
+        for (int c = 0; c < NUM_CHANNELS; c++)
+          if (refresh_count[c] != refreshes[c])
+            quiet = 1'b0;
+        if (quiet)
+          break;
+      end
+      waited = 0;
+      while (waited < int'(t.t_refi) + 600) begin
+        bit all_refreshed;
+        all_refreshed = 1'b1;
+        for (int c = 0; c < NUM_CHANNELS; c++)
+          if (refresh_count[c] == refreshes[c])
+            all_refreshed = 1'b0;
+        if (all_refreshed)
+          break;
+        wait_cycles(1);
+        waited++;
+      end
+      wait_cycles(int'(t.t_rfc));
+      for (int c = 0; c < NUM_CHANNELS; c++) begin
+        if (refresh_count[c] == refreshes[c])
+          fail($sformatf("low power: channel %0d issued no REFab within %0d cycles while stopped", c, waited));
+        refreshes[c] = refresh_count[c];
+      end
+      opened = bench.cycle;
+      start_schedule();
+      for (int n = 0; n < NUM_CLIENTS; n++)
+        for (int c = 0; c < NUM_CHANNELS; c++)
+          request(n, c, n, 300 + n, n, 1'b0, 1'b1);
+      wait_drained(8000, "rows opened before low power");
+      stop_schedule();
+      wait_cycles(3 * int'(window));
+      lp_bit = 1'b1;
+      write_control();
+      requested = bench.cycle;
+      waited = 0;
+      while (bench.dfi_lp_ctrl_req != '1 && waited < 1000) begin
+        wait_cycles(1);
+        waited++;
+      end
+      for (int c = 0; c < NUM_CHANNELS; c++) begin
+        activates[c] = 0;
+        foreach (command_log[c][i])
+          if (command_log[c][i].kind == COMMAND_ACTIVATE_1 && command_log[c][i].cycle >= opened)
+            activates[c]++;
+        note($sformatf("low power: channel %0d opened %0d rows after cycle %0d, lp_request by cycle %0d, dfi_lp_ctrl_req %0b",
+                       c, activates[c], opened, requested, bench.dfi_lp_ctrl_req[c]));
+        if (!bench.dfi_lp_ctrl_req[c])
+          fail($sformatf("low power: channel %0d did not raise dfi_lp_ctrl_req within %0d cycles of lp_request", c,
+                         waited));
+        if (refresh_count[c] != refreshes[c] || activates[c] == 0)
+          fail($sformatf("low power: channel %0d had %0d REFab and %0d ACT since cycle %0d, so no row was open when low power was requested",
+                         c, refresh_count[c] - refreshes[c], activates[c], opened));
+      end
+      lp_bit = 1'b0;
+      write_control();
+      wait_cycles(100);
+    end
+
+    // a refused read returns 0: from idle while the core is in reset, and when the reset arrives
+    // while the access waits for the core
+    begin
+      logic [31:0] data;
+      bit error;
+      apb.write(ADDRESS_LATENCY_BOUND + 12'd4, 32'h4D2);
+      apb.expect_read(ADDRESS_LATENCY_BOUND + 12'd4, 32'h4D2, '1, "LATENCY_BOUND1 before the core reset");
+      fork
+        pulse_core_reset(400, "core reset with an ID read");
+        begin
+          wait_cycles(100);
+          apb.transfer(1'b0, ADDRESS_ID, '0, data, error);
+          if (!error || data != '0)
+            fail($sformatf("core reset: ID read during the reset ended with pslverr %0b and data 0x%08h, expected pslverr 1 and data 0",
+                           error, data));
+        end
+      join
+
+      apb.write(ADDRESS_LATENCY_BOUND + 12'd4, 32'h4D2);
+      apb.expect_read(ADDRESS_LATENCY_BOUND + 12'd4, 32'h4D2, '1, "LATENCY_BOUND1 after the core reset");
+      fork
+        apb.transfer(1'b0, ADDRESS_LATENCY_BOUND + 12'd4, '0, data, error);
+        begin
+          wait (bench.apb_psel);
+          pulse_core_reset(400, "core reset as an APB read starts");
+        end
+      join
+      if (!error || data != '0)
+        fail($sformatf("core reset: LATENCY_BOUND1 read started with the reset ended with pslverr %0b and data 0x%08h, expected pslverr 1 and data 0",
+                       error, data));
+    end
+  endtask
+
+  // STATUS polled back to back through passing and refused commits. In the first pclk cycles of
+  // check i, clk runs slow enough to lose i cycles against pclk, so that over all checks the
+  // polls, six pclk cycles apart, meet every clk cycle around the end of the check.
+  task test_commit_status();
+    dram_timing_t t;
+    dram_timing_t refused;
+    t = short_timing();
+    refused = t;
+    refused.t_ccd = 6'd3;
+    build_table(t, '1);
+    configure(t, "commit status table");
+    for (int i = 0; i < COMMIT_SHIFTS; i++) begin
+      logic [31:0] status;
+      int polls;
+      int busy_reads;
+      string what;
+      what = $sformatf("commit %0d of %0d", i + 1, COMMIT_SHIFTS);
+      write_timing(i % 2 == 0 ? t : refused);
+      write_control(1'b1);
+      bench.clock_stretch_ns = real'(COMMIT_SHIFT_PCLK) * APB_PERIOD_NS / real'(COMMIT_SHIFT_CYCLES - i) - CLOCK_PERIOD_NS;
+      repeat (COMMIT_SHIFT_PCLK)
+        @(posedge bench.pclk);
+      bench.clock_stretch_ns = 0.0;
+      polls = 0;
+      busy_reads = 0;
+      do begin
+        read_status(status);
+        polls++;
+        if (status[1])
+          busy_reads++;
+      end while (status[1] && polls < 200);
+      if (status[1])
+        fail($sformatf("%s: commit still busy after %0d status reads", what, polls));
+      else if (busy_reads == 0)
+        fail($sformatf("%s: commit_busy already 0 at the first status read", what));
+      else if (status[2] == status[3])
+        fail($sformatf("%s: first STATUS read with commit_busy 0 after %0d busy reads gave 0x%08h, commit_ok %0b and commit_error %0b",
+                       what, busy_reads, status, status[2], status[3]));
+      else if (status[2] != (i % 2 == 0))
+        fail($sformatf("%s: commit %s, expected it to be %s", what, status[2] ? "accepted" : "refused",
+                       i % 2 == 0 ? "accepted" : "refused"));
+    end
+    write_timing(t);
+  endtask
+
+  // refresh against tRC and the postponement limit, and a tRC of 127
+  task test_timing_limits();
+    dram_timing_t t;
+
+    // Owner reads open a closed bank late in the window before a refresh run, so that ACT-2 + tRC
+    // falls after the run's first REFab edge.
+    t = RESET_TIMING;
+    t.t_rc = 7'd100;
+    t.window_length = 8'd122;
+    build_table(t, '1);
+    configure(t, "tRC 100 at the shortest window");
+    set_latency_bounds(32'h3FFFF);
+    start_schedule();
+    anchor_phase(0, 1);
+    wait_drained(4000, "tRC 100 probe");
+    begin
+      int owed;
+      owed = 0;
+      for (int i = 0; i < 6; i++) begin
+        longint run;
+        longint window;
+        longint activate;
+        longint precharge;
+        longint refresh;
+        retire_event_t results[$];
+        int owner;
+        window = longint'(timing.window_length);
+        run = next_run_start(0, bench.cycle + 3 * window);
+        owner = slot_owner(slot_of(run - window), 0);
+        scripted_window($sformatf("read before refresh run %0d", i), 0, run - window,
+                        '{'{owner, 1 + i, 200 + i, i, 1'b0, 1'b0, 45}}, results);
+        wait_until_cycle(run + 2 * window);
+        activate = logged_command(0, COMMAND_ACTIVATE_1, 1 + i, run - window, run);
+        precharge = logged_command(0, COMMAND_PRECHARGE_ALL, -1, run, run + window);
+        refresh = logged_command(0, COMMAND_REFRESH_ALL, -1, run, run + 2 * window);
+        note($sformatf("refresh run from cycle %0d: ACT-2 of bank %0d at window cycle %0d before it, PREab at run cycle %0d, REFab at %0d",
+                       run, 1 + i, activate < 0 ? -1 : activate + 1 - run + window, precharge < 0 ? -1 : precharge - run,
+                       refresh < 0 ? -1 : refresh - run));
+        if (activate < 0 || activate + 1 + longint'(t.t_rc) <= run + REFRESH_RUN_LEAD + longint'(t.t_rp))
+          fail($sformatf("read before refresh run %0d: ACT of bank %0d not late enough for tRC to reach into the run",
+                         i, 1 + i));
+        if (precharge >= 0)
+          owed++;
+      end
+      if (owed == 0)
+        fail("tRC 100: no refresh run owed a refresh, so no REFab was checked against tRC");
+    end
+    stop_schedule();
+
+    // A 50-slot run repays what it owes with its first REFab, and the refreshes that fall due
+    // after that reach the postponement limit inside the run.
+    t = RESET_TIMING;
+    t.t_refi = 13'd500;
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      int count;
+      count = c;
+      for (int slot = 0; slot < SLOT_ENTRIES; slot++) begin
+        if (slot < 4 || (slot >= 5 && slot < 55) || (slot >= 100 && slot < 172)) begin
+          candidate[slot][c] = 4'b1000;
+        end else begin
+          candidate[slot][c] = {1'b0, 3'(count % NUM_CLIENTS)};
+          count++;
+        end
+      end
+    end
+    configure(t, "tREFI 500 with a 50-slot refresh run");
+    refresh_forced_expected = 1'b1;
+    start_schedule();
+    wait_cycles(FIRST_WINDOW_DELAY + 60 * int'(t.window_length));
+    begin
+      string line;
+      line = "tREFI 500: REFab on channel 0 at";
+      foreach (command_log[0][i])
+        if (command_log[0][i].kind == COMMAND_REFRESH_ALL && command_log[0][i].cycle >= epoch_start)
+          line = {line, $sformatf(" %0d", command_log[0][i].cycle)};
+      note(line);
+    end
+    stop_schedule();
+    refresh_forced_expected = 1'b0;
+    clear_alarms();
+
+    // The first owner writes to a closed bank as late as it fits, and the next window's owner
+    // reads another row of that bank from its window start, held back by tRC alone.
+    t.t_rcd = 6'd63;
+    t.t_rp = 6'd1;
+    t.t_ras = 6'd57;
+    t.t_rc = 7'd127;
+    t.t_wr = 6'd2;
+    t.t_rtp = 6'd62;
+    t.t_ccd = 6'd57;
+    t.t_wtr = 6'd58;
+    t.t_rtw = 6'd18;
+    t.t_rrd = 6'd61;
+    t.t_faw = 6'd57;
+    t.t_rfc = 9'd75;
+    t.t_refi = 13'd780;
+    t.window_length = 8'd188;
+    build_table(t, 8'b0000_0011);
+    configure(t, "tRC 127");
+    start_schedule();
+    anchor_phase(0, 0);
+    wait_drained(4000, "tRC 127 probe");
+    for (int i = 0; i < 2; i++) begin
+      int slot;
+      longint start;
+      longint window;
+      longint activates[$];
+      retire_event_t results[$];
+      window = longint'(timing.window_length);
+      slot = slot_of(bench.cycle + 4 * window);
+      while (slot == SLOT_ENTRIES - 1 || slot_refresh(slot, 0) || slot_refresh(slot + 1, 0))
+        slot = (slot + 1) % SLOT_ENTRIES;
+      start = next_slot_start(slot, bench.cycle + 3 * window);
+      scripted_window($sformatf("tRC 127 pair %0d", i), 0, start,
+                      '{'{slot_owner(slot, 0), 4 + i, 60, 1, 1'b1, 1'b0, 110},
+                        '{slot_owner(slot + 1, 0), 4 + i, 61, 2, 1'b0, 1'b0, int'(window) - 12}}, results);
+      foreach (command_log[0][j])
+        if (command_log[0][j].kind == COMMAND_ACTIVATE_1 && command_log[0][j].bank == 4 + i
+            && command_log[0][j].cycle >= start && command_log[0][j].cycle < start + 2 * window)
+          activates.push_back(command_log[0][j].cycle);
+      if (activates.size() != 2)
+        fail($sformatf("tRC 127 pair %0d: %0d ACT to bank %0d in slots %0d and %0d, expected 2", i, activates.size(),
+                       4 + i, slot, slot + 1));
+      else
+        note($sformatf("tRC 127 pair %0d: ACT-1 at window cycles %0d and %0d of slots %0d and %0d, ACT-2 to ACT-1 %0d cycles",
+                       i, activates[0] - start, activates[1] - start - window, slot, slot + 1,
+                       activates[1] - activates[0] - 1));
+    end
+    stop_schedule();
+  endtask
+
   task run(input string name, input int seed);
     bring_up();
     case (name)
@@ -2367,6 +2733,9 @@ class dmc_test;
       "mbist": test_mbist();
       "credits": test_credits();
       "random": test_random(seed);
+      "run_control": test_run_control();
+      "timing_limits": test_timing_limits();
+      "commit_status": test_commit_status();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
