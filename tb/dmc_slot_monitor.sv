@@ -236,8 +236,8 @@ module dmc_slot_monitor
     int slot_low;
     int slot_high;
     bit refresh_slot;
-    // a run's PREab means a refresh is owed, so the next command is its first REFab
-    if (run_precharge[command.channel] != NEVER) begin
+    // a run's PREab means a refresh is owed, so the next command other than a CAS is its first REFab
+    if (run_precharge[command.channel] != NEVER && command.kind != COMMAND_CAS) begin
       if (command.kind != COMMAND_REFRESH_ALL
           || command.cycle != run_precharge[command.channel] + longint'(timing.t_rp))
         fail($sformatf("channel %0d: refresh run PREab at cycle %0d followed by %s at cycle %0d, expected REFab at %0d (tRP %0d)",
