@@ -111,7 +111,10 @@
       "+test=random +seed=2",
       "+test=selection",
       "+test=link_errors",
-      "+test=grant_rate"
+      "+test=grant_rate",
+      "+test=run_control",
+      "+test=timing_limits",
+      "+test=commit_status"
     ]
   },
   "spec": "doc/specification.rst",

@@ -13,7 +13,7 @@ module cahow_dmc_tb;
   initial
     void'($value$plusargs("period_ns=%f", period_ns));
 
-  always #(period_ns / 2.0) clk = ~clk;
+  always #((period_ns + bench.clock_stretch_ns) / 2.0) clk = ~clk;
   always #5 pclk = ~pclk;
   always #20 tck = ~tck;
 
@@ -311,7 +311,8 @@ module cahow_dmc_tb;
       .dfi_wck_en(dfi_wck_en[c]),
       .dfi_wck_toggle(dfi_wck_toggle[c]),
       .dfi_rddata_en(dfi_rddata_en[c]),
-      .dfi_wrdata_en(dfi_wrdata_en[c])
+      .dfi_wrdata_en(dfi_wrdata_en[c]),
+      .dfi_lp_ctrl_req(dfi_lp_ctrl_req[c])
     );
   end
 
