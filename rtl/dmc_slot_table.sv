@@ -381,7 +381,7 @@ module dmc_slot_table
   // entry 0 and ends on that entry one table later.
   assign window_cycles = AVAIL_WIDTH'(staged.window_length);
   assign refresh_cycles = AVAIL_WIDTH'(staged.t_rfc);
-  assign run_cycles = window_cycles - AVAIL_WIDTH'(staged.t_rp) - AVAIL_WIDTH'(REFRESH_RUN_LEAD);
+  assign run_cycles = window_cycles - AVAIL_WIDTH'(precharge_to_activate) - AVAIL_WIDTH'(REFRESH_RUN_LEAD);
   assign window_slack = -SLACK_WIDTH'(staged.window_length);
   assign refresh_slack = SLACK_WIDTH'(staged.t_refi);
 
