@@ -411,9 +411,9 @@ queue SRAM of channel ``inject channel`` (data bit 0, or bits 0 and 1) and
 channel 0's field). Each inject field reads its kind until the injection is
 made and then clears.
 
-STATUS. ``running`` is 1 from the first window after ``run`` is set until the
-window in which it is cleared ends, and stays 1 when ``run`` is set again
-before that end. ``commit_busy`` is 1 during the check
+STATUS. ``running`` is 1 from the cycle after ``run`` is set with a committed
+table, while the first window's entries are read, until the window in which
+``run`` is cleared ends, and stays 1 when ``run`` is set again before that end. ``commit_busy`` is 1 during the check
 (about 260 cycles). ``commit_ok`` and ``commit_error`` give the result of the
 last commit and clear when a commit starts. A read that shows
 ``commit_busy`` = 0 after a commit also shows its result. On ``commit_ok`` the
