@@ -202,7 +202,6 @@ module cahow_dmc
   // steering, tracker and partitions
   logic [NUM_CHANNELS-1:0] record_valid;
   logic [1:0][RECORD_WIDTH-2:0] offer_word;
-  logic [NUM_CHANNELS-1:0] corrected_space;
   logic [NUM_CHANNELS-1:0] demand;
   logic [NUM_CHANNELS-1:0] request_valid;
   logic [NUM_CHANNELS-1:0][2:0] request_client;
@@ -402,7 +401,6 @@ module cahow_dmc
     .owner              (slot_owner),
     .record_valid       (record_valid),
     .offer_word         (offer_word),
-    .corrected_space    (corrected_space),
     .demand             (demand),
     .queue_return       (queue_return),
     .retire_valid       (event_valid),
@@ -426,7 +424,6 @@ module cahow_dmc
     .demand              (demand),
     .record_valid        (record_valid),
     .offer_word          (offer_word),
-    .corrected_space     (corrected_space),
     .request_valid       (request_valid),
     .request_client      (request_client),
     .request             (request),

@@ -19,7 +19,6 @@ module dmc_steering
 
   input  logic [NUM_CHANNELS-1:0]                                    record_valid,
   input  logic [1:0][RECORD_WIDTH-2:0]                               offer_word,
-  input  logic [NUM_CHANNELS-1:0]                                    corrected_space,
   output logic [NUM_CHANNELS-1:0]                                    demand,
 
   input  logic [NUM_CHANNELS-1:0][NUM_CLIENTS-1:0]                   queue_return,
@@ -163,7 +162,6 @@ module dmc_steering
       assign eligible[c][n] = candidate_valid[c][n]
                             & queue_ok[c][n]
                             & tracker_ok[c][n]
-                            & (~candidate_corrected[c][n] | corrected_space[c])
                             & record_valid[c];
     end
 

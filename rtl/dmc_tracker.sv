@@ -12,7 +12,6 @@ module dmc_tracker
   input  logic [NUM_CHANNELS-1:0]                       demand,
   output logic [NUM_CHANNELS-1:0]                       record_valid,
   output logic [1:0][RECORD_WIDTH-2:0]                  offer_word,
-  output logic [NUM_CHANNELS-1:0]                       corrected_space,
 
   input  logic [NUM_CHANNELS-1:0]                       request_valid,
   input  logic [NUM_CHANNELS-1:0][2:0]                  request_client,
@@ -40,7 +39,6 @@ module dmc_tracker
   localparam int LOCAL_WIDTH = RECORD_WIDTH - 1;
   localparam int GROUP_SIZE = 8;
   localparam int GROUPS = WORDS / GROUP_SIZE;
-  localparam int CORRECTED_ENTRIES = 4;
   localparam int QUEUE_ENTRIES = 2;
   localparam int POINTER_WIDTH = $clog2(QUEUE_ENTRIES);
 
@@ -76,6 +74,7 @@ module dmc_tracker
   queued_t [NUM_CHANNELS-1:0] head;
   logic [NUM_CHANNELS-1:0] pop;
   logic [NUM_CLIENTS-1:0][NUM_CHANNELS-1:0] pick;
+  logic [RAMS-1:0][2*WORDS-1:0] record_corrected;
 
   // Lowest word with a flag set, as {found, index}: the first group of eight words with a
   // flag is found, then the first word inside it.
@@ -213,6 +212,7 @@ module dmc_tracker
     logic [WORD_WIDTH-1:0] previous_word;
     logic [NUM_CHANNELS-1:0][1:0] hit;
     logic [1:0] half_write;
+    logic [1:0] half_corrected;
 
     logic write_enable;
     logic [63:0] write_mask;
@@ -265,9 +265,11 @@ module dmc_tracker
 
     always_comb begin
       half_write = '0;
+      half_corrected = '0;
       write_data = '0;
       for (int c = 0; c < NUM_CHANNELS; c++) begin
         half_write = half_write | hit[c];
+        half_corrected = half_corrected | (hit[c] & {2{request_corrected[c]}});
         write_data[31:0] = write_data[31:0] | ({32{hit[c][0]}} & written[c]);
         write_data[63:32] = write_data[63:32] | ({32{hit[c][1]}} & written[c]);
       end
@@ -295,6 +297,15 @@ module dmc_tracker
         valid <= '0;
       end else begin
         valid <= (valid | set) & ~clear;
+      end
+    end
+
+    // corrected link error, read when the record retires
+    always_ff @(posedge clk) begin
+      for (int r = 0; r < 2*WORDS; r++) begin
+        if (set[r]) begin
+          record_corrected[s][r] <= half_corrected[r % 2];
+        end
       end
     end
 
@@ -361,12 +372,7 @@ module dmc_tracker
 
   // completion events and queues
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_channel
-    logic [CORRECTED_ENTRIES-1:0] corrected_valid;
-    logic [CORRECTED_ENTRIES-1:0][RECORD_WIDTH-1:0] corrected_record;
-    logic [CORRECTED_ENTRIES-1:0] match;
-    logic [CORRECTED_ENTRIES-1:0] free_first;
-    logic [$clog2(CORRECTED_ENTRIES):0] free_count;
-    logic insert;
+    logic corrected;
     queued_t arriving;
 
     queued_t [QUEUE_ENTRIES-1:0] queue;
@@ -376,42 +382,12 @@ module dmc_tracker
     logic full;
     logic push;
 
-    // Requests served after a corrected link error are rare, so their records are kept in a
-    // small table per channel instead of a flag per record. A corrected request waits in
-    // ingress while the table is full.
-    assign insert = request_valid[c] & request_corrected[c];
-    assign free_first = ~corrected_valid & (corrected_valid + 1'b1);
-
-    always_comb begin
-      free_count = '0;
-      for (int k = 0; k < CORRECTED_ENTRIES; k++) begin
-        free_count = free_count + ($clog2(CORRECTED_ENTRIES) + 1)'(~corrected_valid[k]);
-        match[k] = event_valid[c] & corrected_valid[k] & (corrected_record[k] == event_data[c].record);
-      end
-    end
-
-    assign corrected_space[c] = (free_count >= 2) | ((free_count == 1) & ~insert);
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        corrected_valid <= '0;
-      end else begin
-        corrected_valid <= (corrected_valid & ~match) | ({CORRECTED_ENTRIES{insert}} & free_first);
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      for (int k = 0; k < CORRECTED_ENTRIES; k++) begin
-        if (insert && free_first[k]) begin
-          corrected_record[k] <= request[c].record;
-        end
-      end
-    end
+    assign corrected = record_corrected[event_data[c].record[LOCAL_WIDTH]][event_data[c].record[LOCAL_WIDTH-1:0]];
 
     always_comb begin
       arriving.client = event_data[c].client;
       arriving.completion = event_data[c].completion;
-      if (|match && event_data[c].completion.status == STATUS_DONE) begin
+      if (corrected && event_data[c].completion.status == STATUS_DONE) begin
         arriving.completion.status = STATUS_DONE_CORRECTED_REQUEST;
       end
     end
