@@ -651,6 +651,8 @@ one client, different addresses in one channel                order free: a head
 one client, different channels                                order free
 different clients, one address                                order free, as the schedule gives it
 requests of several clients for one channel in one cycle      the window's owner is granted first, the others round-robin, one per cycle
+one client's requests on more channels than tracker credits   granted on as many channels as it has credits, which take its requests in a
+                                                              turn that moves one channel every cycle
 completions of one client from several channels in one cycle  queued and sent one per cycle in the order of the channel turn
 several channels allocating records in one cycle              distinct records: the accepting channels take the halves of the words offered by
                                                               the two SRAMs in channel order, and when one SRAM offers a word only two

@@ -35,11 +35,11 @@ module dmc_steering
   localparam int SOURCE_ENTRY1 = 1;
   localparam int SOURCE_BYPASS = 2;
   localparam int QUEUE_CREDITS = QUEUE_DEPTH + HEAD_ENTRIES;
-  localparam int HIGH_CREDITS = 2 * NUM_CHANNELS;
-  localparam int LOW_CREDITS = NUM_CHANNELS + 1;
+  localparam int CREDIT_LEVELS = 2 * NUM_CHANNELS;
 
   logic [NUM_CHANNELS-1:0][NUM_CLIENTS-1:0] sent;
   logic [NUM_CHANNELS-1:0][NUM_CLIENTS-1:0] queue_ok;
+  logic [NUM_CHANNELS-1:0][NUM_CLIENTS-1:0] asking;
   logic [NUM_CHANNELS-1:0][NUM_CLIENTS-1:0] tracker_ok;
   logic [NUM_CHANNELS-1:0][NUM_CLIENTS-1:0] eligible;
   logic [NUM_CHANNELS-1:0] accepted;
@@ -47,10 +47,7 @@ module dmc_steering
   logic [NUM_CHANNELS-1:0][1:0] rank;
   logic [NUM_CHANNELS-1:0][RECORD_WIDTH-1:0] record;
   logic [1:0] turn;
-
-  logic [NUM_CLIENTS-1:0] tracker_high;
-  logic [NUM_CLIENTS-1:0] tracker_five;
-  logic [NUM_CLIENTS-1:0] tracker_any;
+  logic [NUM_CHANNELS-1:0][NUM_CHANNELS-1:0] ahead;
 
   // queue space in the partitions, per client and channel
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_queue_credit
@@ -88,22 +85,26 @@ module dmc_steering
     end
   end
 
+  for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_ahead
+    for (genvar k = 0; k < NUM_CHANNELS; k++) begin : g_other
+      assign ahead[c][k] = 2'(k - turn) < 2'(c - turn);
+    end
+  end
+
   for (genvar n = 0; n < NUM_CLIENTS; n++) begin : g_tracker_credit
     logic [5:0] count;
     logic [5:0] count_next;
     logic [2:0] sent_count;
     logic [2:0] retire_count;
-    logic any_sent;
-    logic low_ok;
+    logic [CREDIT_LEVELS:1] at_least;
+    logic [NUM_CHANNELS-1:0] available;
 
     always_comb begin
       sent_count = '0;
       retire_count = '0;
-      any_sent = 1'b0;
       for (int c = 0; c < NUM_CHANNELS; c++) begin
         sent_count = sent_count + 3'(sent[c][n]);
         retire_count = retire_count + 3'(retire_valid[c] & (retire_client[c] == n));
-        any_sent = any_sent | sent[c][n];
       end
     end
 
@@ -112,24 +113,38 @@ module dmc_steering
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         count <= 6'(TRACK_PER_CLIENT);
-        tracker_high[n] <= 1'b1;
-        tracker_five[n] <= 1'b1;
-        tracker_any[n] <= 1'b1;
+        at_least <= '1;
       end else begin
         count <= count_next;
-        tracker_high[n] <= count_next >= 6'(HIGH_CREDITS);
-        tracker_five[n] <= count_next >= 6'(LOW_CREDITS);
-        tracker_any[n] <= count_next >= 6'd1;
+        for (int k = 1; k <= CREDIT_LEVELS; k++) begin
+          at_least[k] <= count_next >= 6'(k);
+        end
       end
     end
 
-    // With at least eight records left, up to four sent and four new requests fit. Below
-    // that a client is served on one channel a cycle, taking turns, so that the requests
-    // still in the steering register need not be subtracted in the arbitration cycle.
-    assign low_ok = tracker_five[n] | (tracker_any[n] & ~any_sent);
+    // The count does not yet hold the requests in the steering register, so each threshold
+    // is taken that many places up. Bit k is set while k + 1 records are left for new grants.
+    always_comb begin
+      for (int k = 0; k < NUM_CHANNELS; k++) begin
+        available[k] = 1'b0;
+        for (int s = 0; s <= NUM_CHANNELS; s++) begin
+          available[k] = available[k] | ((sent_count == 3'(s)) & at_least[k + s + 1]);
+        end
+      end
+    end
 
+    // A channel may grant while the client has a record for it and for each request of the
+    // client on a channel ahead in the turn, so that the four arbiters together never grant
+    // more than the records left.
     for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_channel
-      assign tracker_ok[c][n] = tracker_high[n] | (low_ok & (turn == c));
+      always_comb begin
+        logic [1:0] earlier;
+        earlier = '0;
+        for (int k = 0; k < NUM_CHANNELS; k++) begin
+          earlier = earlier + 2'(asking[k][n] & ahead[c][k]);
+        end
+        tracker_ok[c][n] = available[earlier];
+      end
     end
   end
 
@@ -159,10 +174,8 @@ module dmc_steering
 
     // arbitration
     for (genvar n = 0; n < NUM_CLIENTS; n++) begin : g_eligible
-      assign eligible[c][n] = candidate_valid[c][n]
-                            & queue_ok[c][n]
-                            & tracker_ok[c][n]
-                            & record_valid[c];
+      assign asking[c][n] = candidate_valid[c][n] & queue_ok[c][n];
+      assign eligible[c][n] = asking[c][n] & tracker_ok[c][n] & record_valid[c];
     end
 
     dmc_owner_arbiter u_arbiter (

@@ -135,8 +135,7 @@ module dmc_tracker
   // holds a tracker credit. With only one SRAM offering a word, two channels share it.
   // When an SRAM has no other free word, its word on offer is offered again, although it may
   // have been taken on this edge; the repeated offer is withdrawn in the next cycle if it was.
-  // Without this a nearly full tracker would offer only every other cycle, which can lock step
-  // with the one-channel-a-cycle turn of a client low on credits.
+  // Without this a nearly full tracker would offer only every other cycle.
   always_comb begin
     logic [1:0] count;
     logic [1:0] channel;
