@@ -336,22 +336,31 @@ module cahow_dmc_tb;
   );
 
   // TAP controller followed from tms, for tdo_en
+  localparam int TAP_RELEASE_EDGES = 2;
+
   tap_state_t tap_state = TAP_TEST_LOGIC_RESET;
+  int tap_release_edges = 0;
   realtime tck_fell = -1.0;
 
   always @(negedge tck)
     tck_fell = $realtime;
 
+  // The TAP stays in Test-Logic-Reset for the first two rising edges after trst_n rises. The
+  // bench releases trst_n far from a rising edge, so the TAP follows tms from the third.
   always @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       tap_state <= TAP_TEST_LOGIC_RESET;
+      tap_release_edges <= 0;
     end else begin
       if (outputs_valid) begin
         if (tdo_en !== tap_shifting(tap_state))
           fail($sformatf("tap: tdo_en %b in %s", tdo_en, tap_state.name()));
         tap_states_checked[tap_state] = 1'b1;
       end
-      tap_state <= tap_next(tap_state, tms);
+      if (tap_release_edges < TAP_RELEASE_EDGES)
+        tap_release_edges <= tap_release_edges + 1;
+      else
+        tap_state <= tap_next(tap_state, tms);
     end
   end
 

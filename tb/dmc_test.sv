@@ -2092,15 +2092,49 @@ class dmc_test;
       fail("mbist: no done after 40 status reads");
   endtask
 
-  task pulse_tap_reset();
+  // trst_n is released 2 ns after a rising tck edge, far outside the recovery time
+  task hold_tap_reset();
     @(negedge bench.tck);
     #3;
+    bench.tms = 1'b1;
     bench.trst_n = 1'b0;
     repeat (3)
       @(posedge bench.tck);
     #2;
     bench.trst_n = 1'b1;
+  endtask
+
+  // tms stays high for three rising edges after the release, as the SoC must hold it
+  task pulse_tap_reset();
+    hold_tap_reset();
+    repeat (3)
+      tap.step(1'b1);
     tap.step(1'b0);
+  endtask
+
+  // The TAP ignores tms at the first two rising edges after the release and follows it from the
+  // third. The first pattern reaches Shift-DR only if those two edges are ignored, the second
+  // only if the third is followed.
+  task check_tap_release();
+    logic [63:0] data;
+    hold_tap_reset();
+    tap.step(1'b0);
+    tap.step(1'b0);
+    tap.step(1'b1);
+    tap.step(1'b0);
+    tap.shift_dr('0, 32, data);
+    if (data[31:0] != IDCODE_VALUE)
+      fail($sformatf("tap: tms 0 at the first two edges after the TAP reset was followed (IDCODE read 0x%08h)",
+                     data[31:0]));
+
+    hold_tap_reset();
+    tap.step(1'b1);
+    tap.step(1'b1);
+    tap.step(1'b0);
+    tap.shift_dr('0, 32, data);
+    if (data[31:0] != IDCODE_VALUE)
+      fail($sformatf("tap: tms 0 at the third edge after the TAP reset was not followed (IDCODE read 0x%08h)",
+                     data[31:0]));
   endtask
 
   task expect_idcode(input string what);
@@ -2134,6 +2168,7 @@ class dmc_test;
     if (data[0] != 1'b0 || data[8:1] != 8'h3C)
       fail($sformatf("tap: an unused instruction did not select bypass (0x%03h)", data[8:0]));
     expect_idcode("tap");
+    check_tap_release();
 
     // clean run on every SRAM
     run_mbist(status, 1'b1);
