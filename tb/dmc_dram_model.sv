@@ -280,11 +280,11 @@ module dmc_dram_model
       if (running && !core_in_reset && running_refresh_epoch == epoch_serial && !refresh_gap_reported) begin
         longint bound;
         bound = longint'(timing.refresh_postpone_limit) * longint'(timing.t_refi)
-                + 2 * longint'(timing.window_length) + longint'(REFRESH_RUN_LEAD) + longint'(timing.t_rp);
+                + 2 * longint'(timing.window_length) + longint'(REFRESH_RUN_LEAD) + longint'(precharge_gap(timing));
         if (now - running_refresh > bound) begin
-          fail($sformatf("channel %0d: no REFab from cycle %0d to %0d while running, limit %0d x tREFI %0d + 2 x W %0d + %0d + tRP %0d",
+          fail($sformatf("channel %0d: no REFab from cycle %0d to %0d while running, limit %0d x tREFI %0d + 2 x W %0d + %0d + %0d",
                          CHANNEL, running_refresh, now, timing.refresh_postpone_limit, timing.t_refi,
-                         timing.window_length, REFRESH_RUN_LEAD, timing.t_rp));
+                         timing.window_length, REFRESH_RUN_LEAD, precharge_gap(timing)));
           refresh_gap_reported = 1'b1;
         end
       end

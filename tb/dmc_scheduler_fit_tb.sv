@@ -257,16 +257,17 @@ module dmc_scheduler_fit_tb;
 
   // Need from the issue cycle of the head's next command, with every gap elapsed: cycles until
   // its column command can issue, the recovery it leaves (t_ras from its ACT-2, t_wr after a
-  // write, t_rtp after a read), then t_rp.
+  // write, t_rtp after a read), then t_rp. PRE to ACT-1 and ACT-2 to column take at least two
+  // cycles each.
   function automatic int need(dram_timing_t t, access_class_t kind);
     int recovery;
     int closed;
     recovery = is_write(kind) ? int'(t.t_wr) : int'(t.t_rtp);
-    closed = 1 + maximum(int'(t.t_rcd) + recovery, int'(t.t_ras)) + int'(t.t_rp);
+    closed = 1 + maximum(activate_gap(t) + recovery, int'(t.t_ras)) + int'(t.t_rp);
     case (kind)
       HIT_READ, HIT_WRITE: return recovery + int'(t.t_rp) + need_offset;
       CLOSED_READ, CLOSED_WRITE: return closed + need_offset;
-      default: return int'(t.t_rp) + closed + need_offset;
+      default: return precharge_gap(t) + closed + need_offset;
     endcase
   endfunction
 
@@ -274,8 +275,8 @@ module dmc_scheduler_fit_tb;
   function automatic int column_cycle(dram_timing_t t, access_class_t kind, int first);
     case (kind)
       HIT_READ, HIT_WRITE: return first;
-      CLOSED_READ, CLOSED_WRITE: return first + 1 + int'(t.t_rcd);
-      default: return first + int'(t.t_rp) + 1 + int'(t.t_rcd);
+      CLOSED_READ, CLOSED_WRITE: return first + 1 + activate_gap(t);
+      default: return first + precharge_gap(t) + 1 + activate_gap(t);
     endcase
   endfunction
 
@@ -294,7 +295,7 @@ module dmc_scheduler_fit_tb;
     end
     if (access.kind inside {MISS_READ, MISS_WRITE}) begin
       expected.push_back('{first, COMMAND_PRECHARGE, access.bank, 0, 0});
-      activate = first + int'(t.t_rp);
+      activate = first + precharge_gap(t);
     end
     if (!(access.kind inside {HIT_READ, HIT_WRITE})) begin
       expected.push_back('{activate, COMMAND_ACTIVATE_1, access.bank, access.row, 0});

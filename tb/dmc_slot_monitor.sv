@@ -246,10 +246,10 @@ module dmc_slot_monitor
     // a run's PREab means a refresh is owed, so the next command other than a CAS is its first REFab
     if (run_precharge[command.channel] != NEVER && command.kind != COMMAND_CAS) begin
       if (command.kind != COMMAND_REFRESH_ALL
-          || command.cycle != run_precharge[command.channel] + longint'(timing.t_rp))
-        fail($sformatf("channel %0d: refresh run PREab at cycle %0d followed by %s at cycle %0d, expected REFab at %0d (tRP %0d)",
+          || command.cycle != run_precharge[command.channel] + longint'(precharge_gap(timing)))
+        fail($sformatf("channel %0d: refresh run PREab at cycle %0d followed by %s at cycle %0d, expected REFab at %0d (max(tRP %0d, 2))",
                        command.channel, run_precharge[command.channel], command.kind.name(), command.cycle,
-                       run_precharge[command.channel] + longint'(timing.t_rp), timing.t_rp));
+                       run_precharge[command.channel] + longint'(precharge_gap(timing)), timing.t_rp));
       run_precharge[command.channel] = NEVER;
     end
 
@@ -275,7 +275,7 @@ module dmc_slot_monitor
       start = run_start(command.channel, command.cycle);
       span = run_span(command.channel, start);
       offset = command.cycle - start;
-      first = longint'(REFRESH_RUN_LEAD) + longint'(timing.t_rp);
+      first = longint'(REFRESH_RUN_LEAD) + longint'(precharge_gap(timing));
       if (command.kind == COMMAND_PRECHARGE_ALL && offset != longint'(REFRESH_RUN_LEAD))
         fail($sformatf("channel %0d: PREab at cycle %0d, %0d cycles into the refresh run from %0d, expected %0d",
                        command.channel, command.cycle, offset, start, REFRESH_RUN_LEAD));
@@ -314,9 +314,9 @@ module dmc_slot_monitor
       if (controller_runs[c].exists(start))
         fail($sformatf("channel %0d: second controller update at cycle %0d in the refresh run from %0d", c,
                        update.cycle, start));
-      if (offset != longint'(REFRESH_RUN_LEAD) && offset != longint'(REFRESH_RUN_LEAD) + longint'(timing.t_rp) + 1)
+      if (offset != longint'(REFRESH_RUN_LEAD) && offset != longint'(REFRESH_RUN_LEAD) + longint'(precharge_gap(timing)) + 1)
         fail($sformatf("channel %0d: controller update at cycle %0d, %0d cycles into the refresh run from %0d, expected %0d or %0d",
-                       c, update.cycle, offset, start, REFRESH_RUN_LEAD, REFRESH_RUN_LEAD + int'(timing.t_rp) + 1));
+                       c, update.cycle, offset, start, REFRESH_RUN_LEAD, REFRESH_RUN_LEAD + precharge_gap(timing) + 1));
       controller_runs[c][start] = 1'b1;
     end else begin
       if (!controller_runs[c].exists(start))

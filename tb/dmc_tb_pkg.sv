@@ -269,6 +269,15 @@ package dmc_tb_pkg;
     window_length: 8'd98
   };
 
+  // PRE to ACT-1 and ACT-2 to column inside one access, never below two cycles
+  function automatic int precharge_gap(dram_timing_t t);
+    return t.t_rp > 6'd2 ? int'(t.t_rp) : 2;
+  endfunction
+
+  function automatic int activate_gap(dram_timing_t t);
+    return t.t_rcd > 6'd2 ? int'(t.t_rcd) : 2;
+  endfunction
+
   // Window cycle by which an owner row miss sampled at its window start is on DFI: after the
   // intake, or after an activate of the window before that holds its ACT-1 back by tRC, tRRD or tFAW.
   function automatic int owner_column_limit(dram_timing_t t);
@@ -276,7 +285,7 @@ package dmc_tb_pkg;
     int hold;
     int column_recovery;
     column_recovery = t.t_rtp < t.t_wr ? int'(t.t_rtp) : int'(t.t_wr);
-    open_span = int'(t.t_rcd) + column_recovery;
+    open_span = activate_gap(t) + column_recovery;
     if (int'(t.t_ras) > open_span)
       open_span = int'(t.t_ras);
     hold = int'(t.t_rc);
@@ -285,9 +294,9 @@ package dmc_tb_pkg;
     if (int'(t.t_faw) > hold)
       hold = int'(t.t_faw);
     hold = hold - int'(t.t_rp) - open_span;
-    if (8 + int'(t.t_rp) > hold)
-      hold = 8 + int'(t.t_rp);
-    return 1 + int'(t.t_rcd) + hold;
+    if (8 + precharge_gap(t) > hold)
+      hold = 8 + precharge_gap(t);
+    return 1 + activate_gap(t) + hold;
   endfunction
 
   // committed configuration

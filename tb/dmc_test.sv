@@ -178,7 +178,7 @@ class dmc_test;
   // slot tables
   function int refreshes_repaid(dram_timing_t t, int length);
     int cycles;
-    cycles = length * int'(t.window_length) - REFRESH_RUN_LEAD - int'(t.t_rp);
+    cycles = length * int'(t.window_length) - REFRESH_RUN_LEAD - precharge_gap(t);
     return cycles < 0 ? 0 : cycles / int'(t.t_rfc);
   endfunction
 
@@ -229,8 +229,8 @@ class dmc_test;
     recovery = int'(t.t_wr);
     if (int'(t.t_rtp) > recovery)
       recovery = int'(t.t_rtp);
-    if (int'(t.t_ras) - int'(t.t_rcd) > recovery)
-      recovery = int'(t.t_ras) - int'(t.t_rcd);
+    if (int'(t.t_ras) - activate_gap(t) > recovery)
+      recovery = int'(t.t_ras) - activate_gap(t);
     return owner_column_limit(t) + recovery + int'(t.t_rp);
   endfunction
 
@@ -884,7 +884,7 @@ class dmc_test;
                      start));
       return;
     end
-    expected = precharge + longint'(timing.t_rp);
+    expected = precharge + longint'(precharge_gap(timing));
     if (activates[0] + 1 + longint'(timing.t_rc) > expected)
       expected = activates[0] + 1 + longint'(timing.t_rc);
     if (activates[1] != expected)
@@ -1216,9 +1216,9 @@ class dmc_test;
     first = slot_owner(slot, channel);
     second = slot_owner(slot + 1, channel);
     start = next_slot_start(slot, bench.cycle + 3 * window);
-    need = 1 + int'(timing.t_rcd) + int'(timing.t_rp)
-           + (int'(timing.t_rtp) > int'(timing.t_ras) - int'(timing.t_rcd) ? int'(timing.t_rtp)
-                                                                         : int'(timing.t_ras) - int'(timing.t_rcd));
+    need = 1 + activate_gap(timing) + int'(timing.t_rp)
+           + (int'(timing.t_rtp) > int'(timing.t_ras) - activate_gap(timing) ? int'(timing.t_rtp)
+                                                                             : int'(timing.t_ras) - activate_gap(timing));
     scripted_window(name, channel, start,
                     '{'{first, bank, row, 1, 0, 0, int'(window) - need - 7},
                       '{second, bank, row + 1, 2, 0, 0, int'(window) - 12}}, results);
@@ -1680,7 +1680,7 @@ class dmc_test;
     t = short_timing();
     t.t_refi = 13'd384;
     build_table(t, '1);
-    t.t_rfc = 9'(refresh_run_length(t) * int'(t.window_length) - REFRESH_RUN_LEAD - int'(t.t_rp));
+    t.t_rfc = 9'(refresh_run_length(t) * int'(t.window_length) - REFRESH_RUN_LEAD - precharge_gap(t));
 
     refused = t;
     refused.t_rfc = 9'(REFRESH_CYCLE_MINIMUM - 1);
@@ -3040,7 +3040,7 @@ class dmc_test;
         note($sformatf("refresh run from cycle %0d: ACT-2 of bank %0d at window cycle %0d before it, PREab at run cycle %0d, REFab at %0d",
                        run, 1 + i, activate < 0 ? -1 : activate + 1 - run + window, precharge < 0 ? -1 : precharge - run,
                        refresh < 0 ? -1 : refresh - run));
-        if (activate < 0 || activate + 1 + longint'(t.t_rc) <= run + REFRESH_RUN_LEAD + longint'(t.t_rp))
+        if (activate < 0 || activate + 1 + longint'(t.t_rc) <= run + REFRESH_RUN_LEAD + longint'(precharge_gap(t)))
           fail($sformatf("read before refresh run %0d: ACT of bank %0d not late enough for tRC to reach into the run",
                          i, 1 + i));
         if (precharge >= 0)
