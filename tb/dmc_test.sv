@@ -2529,8 +2529,17 @@ class dmc_test;
   task test_selection();
     dram_timing_t t;
 
-    // columns at the least gaps, each in a window where it fits
+    // the commit check refuses a window one cycle below the least that the window rule allows
     t = least_timing();
+    begin
+      dram_timing_t short_window;
+      short_window = t;
+      short_window.window_length = t.window_length - 8'd1;
+      build_table(short_window, '1);
+      configure(short_window, $sformatf("least timing, window %0d, one cycle short", short_window.window_length));
+    end
+
+    // columns at the least gaps, each in a window where it fits
     build_table(t, '1);
     configure(t, $sformatf("least timing, window %0d", t.window_length));
     set_latency_bounds(32'h3FFFF);
