@@ -178,7 +178,7 @@ class dmc_test;
   // slot tables
   function int refreshes_repaid(dram_timing_t t, int length);
     int cycles;
-    cycles = length * int'(t.window_length) - REFRESH_RUN_LEAD - int'(t.t_rp);
+    cycles = length * int'(t.window_length) - REFRESH_RUN_LEAD - precharge_gap(t);
     return cycles < 0 ? 0 : cycles / int'(t.t_rfc);
   endfunction
 
@@ -229,8 +229,8 @@ class dmc_test;
     recovery = int'(t.t_wr);
     if (int'(t.t_rtp) > recovery)
       recovery = int'(t.t_rtp);
-    if (int'(t.t_ras) - int'(t.t_rcd) > recovery)
-      recovery = int'(t.t_ras) - int'(t.t_rcd);
+    if (int'(t.t_ras) - activate_gap(t) > recovery)
+      recovery = int'(t.t_ras) - activate_gap(t);
     return owner_column_limit(t) + recovery + int'(t.t_rp);
   endfunction
 
@@ -884,7 +884,7 @@ class dmc_test;
                      start));
       return;
     end
-    expected = precharge + longint'(timing.t_rp);
+    expected = precharge + longint'(precharge_gap(timing));
     if (activates[0] + 1 + longint'(timing.t_rc) > expected)
       expected = activates[0] + 1 + longint'(timing.t_rc);
     if (activates[1] != expected)
@@ -1216,9 +1216,9 @@ class dmc_test;
     first = slot_owner(slot, channel);
     second = slot_owner(slot + 1, channel);
     start = next_slot_start(slot, bench.cycle + 3 * window);
-    need = 1 + int'(timing.t_rcd) + int'(timing.t_rp)
-           + (int'(timing.t_rtp) > int'(timing.t_ras) - int'(timing.t_rcd) ? int'(timing.t_rtp)
-                                                                         : int'(timing.t_ras) - int'(timing.t_rcd));
+    need = 1 + activate_gap(timing) + int'(timing.t_rp)
+           + (int'(timing.t_rtp) > int'(timing.t_ras) - activate_gap(timing) ? int'(timing.t_rtp)
+                                                                             : int'(timing.t_ras) - activate_gap(timing));
     scripted_window(name, channel, start,
                     '{'{first, bank, row, 1, 0, 0, int'(window) - need - 7},
                       '{second, bank, row + 1, 2, 0, 0, int'(window) - 12}}, results);
@@ -1680,7 +1680,7 @@ class dmc_test;
     t = short_timing();
     t.t_refi = 13'd384;
     build_table(t, '1);
-    t.t_rfc = 9'(refresh_run_length(t) * int'(t.window_length) - REFRESH_RUN_LEAD - int'(t.t_rp));
+    t.t_rfc = 9'(refresh_run_length(t) * int'(t.window_length) - REFRESH_RUN_LEAD - precharge_gap(t));
 
     refused = t;
     refused.t_rfc = 9'(REFRESH_CYCLE_MINIMUM - 1);
@@ -2092,15 +2092,49 @@ class dmc_test;
       fail("mbist: no done after 40 status reads");
   endtask
 
-  task pulse_tap_reset();
+  // trst_n is released 2 ns after a rising tck edge, far outside the recovery time
+  task hold_tap_reset();
     @(negedge bench.tck);
     #3;
+    bench.tms = 1'b1;
     bench.trst_n = 1'b0;
     repeat (3)
       @(posedge bench.tck);
     #2;
     bench.trst_n = 1'b1;
+  endtask
+
+  // tms stays high for three rising edges after the release, as the SoC must hold it
+  task pulse_tap_reset();
+    hold_tap_reset();
+    repeat (3)
+      tap.step(1'b1);
     tap.step(1'b0);
+  endtask
+
+  // The TAP ignores tms at the first two rising edges after the release and follows it from the
+  // third. The first pattern reaches Shift-DR only if those two edges are ignored, the second
+  // only if the third is followed.
+  task check_tap_release();
+    logic [63:0] data;
+    hold_tap_reset();
+    tap.step(1'b0);
+    tap.step(1'b0);
+    tap.step(1'b1);
+    tap.step(1'b0);
+    tap.shift_dr('0, 32, data);
+    if (data[31:0] != IDCODE_VALUE)
+      fail($sformatf("tap: tms 0 at the first two edges after the TAP reset was followed (IDCODE read 0x%08h)",
+                     data[31:0]));
+
+    hold_tap_reset();
+    tap.step(1'b1);
+    tap.step(1'b1);
+    tap.step(1'b0);
+    tap.shift_dr('0, 32, data);
+    if (data[31:0] != IDCODE_VALUE)
+      fail($sformatf("tap: tms 0 at the third edge after the TAP reset was not followed (IDCODE read 0x%08h)",
+                     data[31:0]));
   endtask
 
   task expect_idcode(input string what);
@@ -2134,6 +2168,7 @@ class dmc_test;
     if (data[0] != 1'b0 || data[8:1] != 8'h3C)
       fail($sformatf("tap: an unused instruction did not select bypass (0x%03h)", data[8:0]));
     expect_idcode("tap");
+    check_tap_release();
 
     // clean run on every SRAM
     run_mbist(status, 1'b1);
@@ -2494,8 +2529,17 @@ class dmc_test;
   task test_selection();
     dram_timing_t t;
 
-    // columns at the least gaps, each in a window where it fits
+    // the commit check refuses a window one cycle below the least that the window rule allows
     t = least_timing();
+    begin
+      dram_timing_t short_window;
+      short_window = t;
+      short_window.window_length = t.window_length - 8'd1;
+      build_table(short_window, '1);
+      configure(short_window, $sformatf("least timing, window %0d, one cycle short", short_window.window_length));
+    end
+
+    // columns at the least gaps, each in a window where it fits
     build_table(t, '1);
     configure(t, $sformatf("least timing, window %0d", t.window_length));
     set_latency_bounds(32'h3FFFF);
@@ -3005,7 +3049,7 @@ class dmc_test;
         note($sformatf("refresh run from cycle %0d: ACT-2 of bank %0d at window cycle %0d before it, PREab at run cycle %0d, REFab at %0d",
                        run, 1 + i, activate < 0 ? -1 : activate + 1 - run + window, precharge < 0 ? -1 : precharge - run,
                        refresh < 0 ? -1 : refresh - run));
-        if (activate < 0 || activate + 1 + longint'(t.t_rc) <= run + REFRESH_RUN_LEAD + longint'(t.t_rp))
+        if (activate < 0 || activate + 1 + longint'(t.t_rc) <= run + REFRESH_RUN_LEAD + longint'(precharge_gap(t)))
           fail($sformatf("read before refresh run %0d: ACT of bank %0d not late enough for tRC to reach into the run",
                          i, 1 + i));
         if (precharge >= 0)
