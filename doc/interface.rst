@@ -414,7 +414,7 @@ made and then clears.
 STATUS. ``running`` is 1 from the cycle after ``run`` is set with a committed
 table, while the first window's entries are read, until the window in which
 ``run`` is cleared ends, and stays 1 when ``run`` is set again before that end. ``commit_busy`` is 1 during the check
-(about 260 cycles). ``commit_ok`` and ``commit_error`` give the result of the
+(about 1,650 cycles at the reset timing). ``commit_ok`` and ``commit_error`` give the result of the
 last commit and clear when a commit starts. A read that shows
 ``commit_busy`` = 0 after a commit also shows its result. On ``commit_ok`` the
 staged timing
