@@ -76,23 +76,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency",
-      "+test=reclaim",
-      "+test=tracker",
-      "+test=core_reset",
+      "+test=latency,commit_status",
+      "+test=reclaim,selection",
+      "+test=tracker,grant_rate",
+      "+test=core_reset,run_control",
       "+test=apb_reset",
-      "+test=refresh",
-      "+test=ecc",
+      "+test=refresh,timing_limits",
+      "+test=ecc,link_errors",
       "+test=mbist",
       "+test=credits",
       "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=selection",
-      "+test=link_errors",
-      "+test=grant_rate",
-      "+test=run_control",
-      "+test=timing_limits",
-      "+test=commit_status"
+      "+test=random +seed=2"
     ],
     "instance": "dut.u_ch0"
   },

@@ -3142,8 +3142,40 @@ class dmc_test;
     stop_schedule();
   endtask
 
+  // A run may name several tests, separated by commas, each from its own power-on, since
+  // sign-off takes at most 12 runs of the bench.
   task run(input string name, input int seed);
-    bring_up();
+    string tests[$];
+    int start;
+    start = 0;
+    for (int i = 0; i <= name.len(); i++) begin
+      if (i == name.len() || name[i] == ",") begin
+        tests.push_back(name.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+    foreach (tests[i]) begin
+      test_name = tests[i];
+      note($sformatf("test %s", test_name));
+      if (i > 0) begin
+        traffic_on = '0;
+        running = 1'b0;
+        run_bit = 1'b0;
+        for (int n = 0; n < NUM_CLIENTS; n++)
+          send_queue[n].delete();
+        discard_outstanding();
+        restart_epoch(bench.cycle);
+        refresh_forced_expected = 1'b0;
+        reset_asserted = bench.cycle;
+        timing = RESET_TIMING;
+        staged = RESET_TIMING;
+      end
+      bring_up();
+      run_one(test_name, seed);
+    end
+  endtask
+
+  task run_one(input string name, input int seed);
     case (name)
       "workload": test_workload();
       "latency": test_latency();
