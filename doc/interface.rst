@@ -413,18 +413,18 @@ made and then clears.
 
 STATUS. ``running`` is 1 from the cycle after ``run`` is set with a committed
 table, while the first window's entries are read, until the window in which
-``run`` is cleared ends, and stays 1 when ``run`` is set again before that end. ``commit_busy`` is 1 during the check
-(about 1,650 cycles at the reset timing). ``commit_ok`` and ``commit_error`` give the result of the
-last commit and clear when a commit starts. A read that shows
-``commit_busy`` = 0 after a commit also shows its result. On ``commit_ok`` the
-staged timing
-becomes the committed timing. A commit fails when a channel has no refresh run
-or its runs are too far apart, when ``window_length`` is below the minimum of
-the specification's window rule (which counts ``t_rc``, ``t_rrd`` and
-``t_faw``), when ``t_ccd``, ``t_rtw`` or ``t_wtr`` is below 4, or when ``t_rfc``
-is below 69. A failed commit raises no alarm and leaves the committed timing in
-force. A timing write itself is never refused while stopped, and reads back as
-written. ``link_ready`` is 1 while the links are up.
+``run`` is cleared ends, and stays 1 when ``run`` is set again before that end.
+``commit_busy`` is 1 during the check (about 1,650 cycles at the reset timing).
+``commit_ok`` and ``commit_error`` give the result of the last commit and clear
+when a commit starts. A read that shows ``commit_busy`` = 0 after a commit also
+shows its result. On ``commit_ok`` the staged timing becomes the committed
+timing. A commit fails when a channel has no refresh run or its runs are too far
+apart, when ``window_length`` is below the minimum of the specification's window
+rule (which counts ``t_rc``, ``t_rrd`` and ``t_faw``), when ``t_ccd``, ``t_rtw``
+or ``t_wtr`` is below 4, or when ``t_rfc`` is below 69. A failed commit raises
+no alarm and leaves the committed timing in force. A timing write itself is
+never refused while stopped, and reads back as written. ``link_ready`` is 1
+while the links are up.
 
 TIMING0 to TIMING4. Gaps are in cycles, counted from the cycle of the first
 command to the cycle of the second (from ``ACT-2`` for a gap that starts at an
