@@ -1926,7 +1926,7 @@ class dmc_test;
     if (bench.alarm_info)
       fail("alarm_info still high after its status was cleared");
 
-    // six corrected requests to channel 1 at once fill its four corrected-record entries
+    // six corrected requests to channel 1 at once, each marked in its own record
     for (int i = 0; i < 6; i++) begin
       word = request_word(make_address(1, i, 5, i), 1'b0, 1'b1, take_tag(3 + i % 3), '0);
       word[3 * i + 1] ^= 1'b1;
