@@ -27,14 +27,14 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [power]
-# The priced load is the heavier of the two that the specification names: MBIST on all 19 SRAMs
-# draws more than four channels commanding every cycle (make checks, power/heavier), so sign-off
-# prices the first, clean MBIST run of test=mbist, from its start instruction to its first status
-# read, as the bench prints them.
-workload = "test=mbist"
-mode = "mbist"
-from_ns = "mbist_from_ns"
-to_ns = "mbist_to_ns"
+# The priced load is the heavier of the two that the specification names: four channels
+# commanding every cycle draw more than MBIST on all 19 SRAMs (make checks, power/heavier), so
+# sign-off prices the sustained traffic of test=workload, over the window in which the bench
+# counts accepts, as the bench prints it.
+workload = "test=workload"
+mode = "func"
+from_ns = "workload_from_ns"
+to_ns = "workload_to_ns"
 
 [[mode]]
 name = "func"

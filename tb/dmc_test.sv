@@ -623,8 +623,10 @@ class dmc_test;
     anchor_phase(0, 1);
     wait_drained(4000, "workload probe");
 
+    // the sustained traffic is the window over which sign-off prices the commanding load
     clear_credit_log();
     log_credits = 1'b1;
+    $display("FIGURE workload_from_ns %0d", $time);
     traffic_best_effort_percent = 50;
     traffic_write_percent = 30;
     traffic_rows = 4;
@@ -646,6 +648,7 @@ class dmc_test;
     end
     $display("FIGURE accept_per_kcycle %0d", lowest * 1000 / FIGURE_CYCLES);
     log_credits = 1'b0;
+    $display("FIGURE workload_to_ns %0d", $time);
 
     // one grant per channel and cycle, and no drops in this traffic
     for (int c = 0; c < NUM_CHANNELS; c++)
