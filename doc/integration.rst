@@ -10,11 +10,11 @@ west edge. The ports and registers are specified in the interface
 specification and the design in the specification. These notes give what the
 SoC needs to place, supply, clock, constrain and test the block.
 
-Release 1.2 is a metal-only ECO at both levels on the layout of release 1.1
-(commit d8615d7, tag v1.1), and the README names its commit and lists what
-stays open. Figures below come from the clean build of release 1.1 unless a
-table or paragraph names another run; Changes in release 1.2 gives what the
-ECOs move. Every figure that rests on the typical-only SRAM
+Release 1.3 is a new layout of both levels, placed and routed from the
+corrected RTL of this release, and it replaces the ECO layouts of release 1.2.
+Figures below come from the build of commit bae917e unless a table or
+paragraph names another run. Changes in release 1.3 gives what the SoC must
+know of the corrections. Every figure that rests on the typical-only SRAM
 models is an estimate (see Estimates).
 
 Outline and orientation
@@ -42,7 +42,7 @@ only from outside the edge.
 Pins
 ====
 
-The block has 2,210 signal pins, all on the north, south and west edges. The
+The block has 2,218 signal pins, all on the north, south and west edges. The
 pin placer keeps each group inside its span below and chooses the position of
 every bit, so the order of bits within a group follows no index. The LEF and
 the DEF give each pin's position. Pins on the north and south edges use M5 and
@@ -53,12 +53,12 @@ pins on one layer are at least one routing track apart (0.048 um on M4 and M5,
 ===== ================================================= ======= ==================== ===================== =====================
 edge  ports                                             signals layers               span along the edge   pins placed
 ===== ================================================= ======= ==================== ===================== =====================
-north ``cli0_*`` to ``cli3_*`` (4 x 111)                444     M5, M7               x 86.772 to 110.772   x 86.796 to 110.748
+north ``cli0_*`` to ``cli3_*`` (4 x 112)                448     M5, M7               x 86.772 to 110.772   x 98.508 to 110.748
 north ``rdbus_out_valid``, ``rdbus_out_data``           513     M5, M7               x 110.772 to 128.772  x 110.796 to 128.748
-north ``cli4_*`` to ``cli7_*`` (4 x 111)                444     M5, M7               x 128.772 to 152.772  x 128.784 to 152.748
+north ``cli4_*`` to ``cli7_*`` (4 x 112)                448     M5, M7               x 128.772 to 152.772  x 128.784 to 152.748
 south ``dfi0_*``, ``dfi1_*`` (2 x 30)                   60      ``dfi0`` M5,         x 4.16 to 90.772      x 15.612 to 90.704
                                                                 ``dfi1`` M7
-south ``rdbus_in_valid``, ``rdbus_in_data``             513     M5, M7               x 92.772 to 146.772   x 93.136 to 145.808
+south ``rdbus_in_valid``, ``rdbus_in_data``             513     M5, M7               x 92.772 to 146.772   x 93.18 to 145.644
 south ``dfi2_*``, ``dfi3_*`` (2 x 30)                   60      ``dfi2`` M5,         x 148.772 to 235.384  x 148.86 to 223.952
                                                                 ``dfi3`` M7
 west  ``scan_out[20]`` to ``[29]`` (``u_ch2``)          10      M4, M6               y 1.08 to 3.81        y 3.564 to 3.804
@@ -84,10 +84,8 @@ each partition's chains lie on the outer channel on that partition's side, south
 of the south partitions and north of the north ones. The spans are set by
 ``flow/cahow_dmc/pins.tcl`` from the partition outline and, on the west edge,
 from the placed partitions. The pin count, the layers and the range of pin
-centres in each group (all in um) were read from the routed DEF of the clean
-build of commit d8615d7; only the ``rdbus_in`` group's centres differ from
-release 1.0 (x 99.984 to 136.572 there), and the west rows are those of the run
-in the West pin plan record.
+centres in each group (all in um) were read from the routed DEF of the build
+of commit bae917e.
 
 Power
 =====
@@ -141,33 +139,37 @@ Supply current
 The static IR drop inside the block is budgeted at 2.4% of the supply at the
 sign-off load, shared between the partitions and the top as derived in the
 specification (Routing layers and power), and the SoC's own budget ends at the
-bumps. The currents below are power / 0.7 V, at the typical corner, from the
-whole sign-off runs and the power comparison of ``make checks`` on the clean
-build of commit d8615d7 (``runs/excerpts/cahow_dmc_signoff_1.1_release.txt``
-and ``runs/excerpts/dmc_channel_signoff_1.1_release.txt``).
+bumps. The currents below are power / 0.7 V, at the typical corner. The two
+loads of the power comparison come from ``make checks`` on the build of commit
+bae917e. The sign-off command has not been run on the release 1.3 layout, so
+the sign-off rows are those of the whole sign-off runs on the clean build of
+release 1.1, commit d8615d7
+(``runs/excerpts/cahow_dmc_signoff_1.1_release.txt`` and
+``runs/excerpts/dmc_channel_signoff_1.1_release.txt``).
 
-=================================================== ======== ========
-load                                                power    current
-=================================================== ======== ========
-the whole block, sign-off power of ``test=mbist``   157.3 mW 224.6 mA
-one partition, within the above                     30.60 mW 43.7 mA
-the top's own cells, within the above               16.2 mW  23.1 mA
-the top's three SRAMs, within the above             18.7 mW  26.7 mA
-four channels commanding every cycle                111.4 mW 159.1 mA
-all 19 SRAMs in MBIST                               112.3 mW 160.4 mA
-=================================================== ======== ========
+=================================================== ======== ======== ===============================
+load                                                power    current  run
+=================================================== ======== ======== ===============================
+four channels commanding every cycle                114.4 mW 163.4 mA power comparison, commit bae917e
+all 19 SRAMs in MBIST                               113.3 mW 161.9 mA power comparison, commit bae917e
+the whole block, sign-off power of ``test=mbist``   157.3 mW 224.6 mA sign-off, release 1.1
+one partition, within the above                     30.60 mW 43.7 mA  sign-off, release 1.1
+the top's own cells, within the above               16.2 mW  23.1 mA  sign-off, release 1.1
+the top's three SRAMs, within the above             18.7 mW  26.7 mA  sign-off, release 1.1
+=================================================== ======== ======== ===============================
 
-Sign-off prices the heavier of the two loads, which on release 1.1 is MBIST
-(the specification, Routing layers and power): the first, clean MBIST run of
-``test=mbist``, over 2,599 cycles of ``clk``. It counts each SRAM at its Liberty
-power in that run plus 2.5 mW, where the power comparison of the two loads
-counts exactly 2.5 mW for each of the 19 SRAMs. The sign-off figure is therefore
-the larger, and bounds both loads. Release 1.0 priced the commanding workload,
-at 155.3 mW, when it was the heavier by 0.1 mW.
+Sign-off must price the heavier of the two loads (the specification, Routing
+layers and power). On the release 1.3 layout that is the commanding workload,
+by 1.1 mW. The sign-off configuration prices the first, clean MBIST run of
+``test=mbist``, over 2,599 cycles of ``clk``, so the power comparison of
+``make checks`` fails on the build of commit bae917e. Sign-off counts each SRAM
+at its Liberty power in the priced run plus 2.5 mW, where the comparison counts
+exactly 2.5 mW for each of the 19 SRAMs, so the sign-off figure lies above the
+comparison's.
 
-The sign-off command measured a static drop of 0.377% in the partition and of
-1.22% on ``VDD`` and 1.29% on ``VSS`` in the top, against 0.7% and 1.7%, on the
-same build.
+In the release 1.1 runs the sign-off command measured a static drop of 0.377%
+in the partition and of 1.22% on ``VDD`` and 1.29% on ``VSS`` in the top,
+against 0.7% and 1.7%.
 
 Clocks
 ======
@@ -364,9 +366,15 @@ runs through a segment in the top and then through chain k of partition
 latches (``DLLx1`` to ``DLLx3`` of any threshold voltage, as sized in the
 layout) sit wherever a chain crosses a partition edge or changes clock. The
 TAP is not on the chains. The chain trace of ``make checks``
-(``checks/scan/chains.tcl``), run on the routed databases, traced 40 chains of
-554 to 556 cells (0.36% apart), each a top segment of 190 or 191 cells and a
-partition segment of 364 or 365, with 43 lockup latches in all.
+(``checks/scan/chains.tcl``), run on the routed databases of the build of
+commit bae917e, traced 40 chains of 569 to 570 cells (0.18% apart), each with
+199 cells in the top and a partition segment of 370 or 371, and 43 lockup
+latches in all: one where each chain enters its partition and three where a
+top segment changes between ``clk`` and ``pclk``. The shift simulation of
+``make checks`` passed through all 40 chains on the routed netlists of that
+build. The top's scan stitching cuts each scan input from the net that placement
+buffered towards the partition's pin and removes the buffers left on it, so
+each ``scan_in`` port drives one load, the input buffer of its chain.
 
 The chain definitions are built by ``make handoff`` from the routed databases
 into ``build/handoff/chains/dmc_channel.chains`` and
@@ -381,11 +389,12 @@ record                                                     meaning
 ``generator``, ``source``                                  the script and the routed database it read
 ``signal scan_en SHIFT CAPTURE``                           value of ``scan_en`` in shift and in capture
 ``signal test_mode 1 1``                                   value of ``test_mode`` in both
-``shift_clocks clk pclk``                                  the clocks pulsed in phase during shift
+``clocks clk pclk``                                        the clocks of the chain cells, pulsed in phase
+                                                           during shift
 ``chain K IN OUT LENGTH LATCHES INVERSION``                chain K, its ports, its cells, its lockup latches
                                                            and whether it inverts from input to output
 ``segment K OWNER CLOCK FIRST LAST``                       cells FIRST to LAST of chain K lie in OWNER
-                                                           (``top`` or ``u_ch``\ p) on CLOCK
+                                                           (the level or ``u_ch``\ p) on CLOCK
 ``cell K POSITION NAME CLOCK INVERSION``                   scan cell at POSITION (1 at ``scan_in``), its
                                                            instance, clock (``~`` for the falling edge) and
                                                            inversion from ``scan_in``
@@ -403,14 +412,18 @@ The TAP follows IEEE 1149.1 without a boundary register. Its instructions,
 IDCODE and the status word are given in the interface specification (TAP and
 MBIST). ``tdo`` and ``tdo_en`` change on the falling edge of ``tck``.
 ``tdo_en`` is 1 only in Shift-IR and Shift-DR, and the SoC's TAP chain or pad
-drives ``tdo`` off the die only while it is 1.
+drives ``tdo`` off the die only while it is 1. After ``trst_n`` rises the TAP
+stays in Test-Logic-Reset for two or three rising edges of ``tck`` (see
+Resets).
 
 The BIST access sequence is built by ``make handoff`` into
 ``build/handoff/bist/cahow_dmc_mbist.seq``. It needs ``clk`` at 800 MHz, the
 core out of reset and the schedule stopped. In 195 ``tck`` cycles (7.8 us) it
-resets the TAP by ``tms``, reads and compares IDCODE, loads MBIST_CONTROL and
-shifts in the start bit, waits 100 cycles in Run-Test/Idle, then loads
-MBIST_STATUS and reads the 21-bit status, bit 0 first. A clean run reads
+resets the TAP by ``tms``, which it holds at 1 for the first five cycles, so it
+can start at the release of ``trst_n``. It then reads and compares IDCODE,
+loads MBIST_CONTROL and shifts in the start bit, waits 100 cycles in
+Run-Test/Idle, then loads MBIST_STATUS and reads the 21-bit status, bit 0
+first. A clean run reads
 ``0x000003`` (done and pass). A run overwrites every SRAM, so the SoC applies
 a core reset and writes and commits the slot table before the schedule starts
 again.
@@ -440,17 +453,16 @@ bit 2 + 4 c + k being ``u_ch``\ c/``g_queue[k].u_queue_ram.u_ram``, bit 18 the
 slot table and bits 19 and 20 the two tracker SRAMs. The generator reads the
 instruction codes and register lengths from the RTL and fails when any SRAM
 behind a flag is missing from the routed netlists. The netlist MBIST check of
-``make checks`` replays this file on the routed netlists. On the clean build
-of commit d8615d7 the clean run passed and each of the 19 fail flags failed,
+``make checks`` replays this file on the routed netlists. On the build of
+commit bae917e the clean run passed and each of the 19 fail flags failed,
 alone, with a fault planted in its SRAM.
 
 Views
 =====
 
 ``make handoff`` writes every view into ``build/handoff/`` from the routed
-build as it stands: the top's ECO layout (``make eco-cahow_dmc``) and the
-routed partition. It never rebuilds a level, so both must be current before it
-runs.
+layout of each level as it stands in ``build/pnr/``. It never rebuilds a
+level, so both must be current before it runs.
 
 ======================================== ====================================================================
 file under ``build/handoff/``            contents
@@ -482,44 +494,58 @@ constraints (within 1 ps) and give no looser slack on any output. Each timing
 model, timed with the func constraints of its corner, must give every port the
 slack of the routed layout within 10 ps.
 
-Changes in release 1.2
+Changes in release 1.3
 ======================
 
-Release 1.2 fixes the owner's direct-load fit test inside each partition, from
-ten of the partition's spare gates, and cuts 40 chains of dead repair buffers
-(111 buffers) from the west scan inputs at the top, tying each chain's first
-input low. For the SoC:
+Release 1.3 is placed and routed anew at both levels, so every view differs
+from release 1.2: the GDS in all layers, the abstract by the eight new pins and
+the positions of the pins, and the timing models, netlists,
+parasitics and constraints of the hand-off. The outline, the partition
+placement, the supply mesh and bumps, the clocks and the port budgets are
+unchanged. The changes that the SoC sees at the ports are specified in the
+interface specification:
 
-============================ ===========================================================
-view                         change
-============================ ===========================================================
-GDS                          the partition's M1 to M6 and V1 to V5 (11 masks) and the
-                             top's M1 to M7 and V1 to V6 (13 masks); base layers, V0 and
-                             the layers above those at each level, M8, M9 and the pad
-                             layer unchanged
-LEF                          unchanged, byte for byte, at both levels
-Liberty                      rebuilt from the ECO layouts; the models give the routed
-                             block's port timing within 4.9 ps at SS, 5.1 ps at TT and
-                             4.2 ps at FF (tolerance 10 ps), as on release 1.1
-netlist                      the partition: ten spare gates take their inputs from
-                             function nets and drive the seven slack floors; the top: 40
-                             buffer inputs move from their scan-input nets to low ties;
-                             no cell is added, moved, resized or removed at either level
-SPEF                         the 36 rerouted nets of the partition and 42 of the top
-SDC, pins, outline, currents unchanged
-============================ ===========================================================
+============================== ===============================================================
+change                         what the SoC sees
+============================== ===============================================================
+``cliN_req_error``             A new ``clk`` output on each client link. An uncorrectable
+                               request takes no ingress entry, returns no credit and gets no
+                               completion. For a request sampled at edge n,
+                               ``cliN_req_error`` is high for one cycle after edge n + 1, and
+                               the client takes the request as dropped
+                               (``DROPPED_UNCORRECTABLE_REQUEST``) and puts back the credit
+                               that it spent on that channel. No completion carries status 4.
+DFI command words              ``PRE``, ``PREab`` and ``REFab`` carry the opcodes of the
+                               LPDDR5 command truth table for BL16 in bank-group mode
+                               (``dfiC_address`` 0x0078 with the bank in bits [10:7], 0x2078
+                               and 0x2038).
+low-power entry                The block closes any open row with ``PREab`` and stops the WCK
+                               before it raises ``dfiC_lp_ctrl_req``.
+``STATUS.running``             Rises in the cycle after ``run`` is set with a committed table,
+                               before the first window. When ``run`` is cleared the current
+                               window runs to its end, and when ``run`` is set again before
+                               that end, ``running`` stays 1 and slot 0 follows.
+``STATUS.commit_busy``         Lasts about 1,650 cycles at the reset timing, and the first read
+                               that shows it at 0 after a commit also shows the result.
+refused APB access             Every access that ends with ``apb_pslverr`` = 1 returns read
+                               data 0, also during a core reset.
+TAP reset                      ``trst_n`` resets the TAP at once and is released on ``tck``
+                               through a two-stage synchroniser, so ``tms`` must be held at 1
+                               for at least three rising edges of ``tck`` after the release.
+least ``window_length``        The commit check counts at least two cycles from ``PRE`` to
+                               ``ACT-1`` and from ``ACT-2`` to the column command. At the
+                               least timing that it accepts, it refuses a ``window_length``
+                               below 15 cycles.
+``row_hit``                    0 when the column command is the first to its row since the
+                               row's ``ACT``, whichever access issued that ``ACT``, and 1
+                               otherwise.
+corrected requests             A request whose link error was corrected is granted like any
+                               other, up to the tracker credits of its client, with no limit
+                               per channel.
+============================== ===============================================================
 
-The partition's fix is internal: no port arc passes through the patched gates,
-and the port arcs of its timing models differ from those of release 1.1 by
-0.15 ps at most (``make views-compare-dmc_channel``, which leaves out one table
-of the typical model whose index size differs); the slow model's minimum clock
-period rises from 1,173.1 ps to 1,206.7 ps, under the 1,250 ps of the clock. Its worst internal setup at SS falls from +92.8 ps to +71.9 ps
-(sign-off), and flat timing across the hierarchy from +74 ps to +44 ps in func
-and mbist, on a path from the intake count through the patch. The scan inputs'
-own wire falls from 1,946 um to 379 um over the 40 cut nets, so each west scan
-input drives one load. The worst hold at FF inside the block falls from +8.1
-ps to +7.5 ps, on ``scan_in[37]``, whose net lost its dead chain's load; the
-budgets of the scan ports are unchanged.
+The other corrections of the release change only the scheduling inside the
+block, as the specification gives it, and need nothing of the SoC.
 
 Estimates
 =========
