@@ -194,25 +194,25 @@ delay below.
 ======== ================================= ========= ================= ========= =================
 clock    registers                         SS mean   SS range          FF mean   FF range
 ======== ================================= ========= ================= ========= =================
-``clk``  all 22,135, top and partitions    389.9 ps  372.3 to 417.1 ps 215.6 ps  204.9 to 232.2 ps
-``clk``  7,551 of the top                  396.6 ps  384.5 to 417.1 ps 216.7 ps  209.2 to 232.2 ps
-``pclk`` all 86                            137.4 ps  136.4 to 138.5 ps 71.1 ps   70.0 to 72.5 ps
-``tck``  all 50 on the rising edge         173.9 ps  173.5 to 174.5 ps 97.3 ps   96.8 to 97.7 ps
+``clk``  all 22,704, top and partitions    380.3 ps  360.3 to 420.4 ps 208.8 ps  194.2 to 230.5 ps
+``clk``  7,880 of the top                  396.3 ps  378.8 to 420.4 ps 213.2 ps  202.9 to 230.5 ps
+``pclk`` all 86                            132.0 ps  131.3 to 132.6 ps 70.6 ps   69.7 to 71.8 ps
+``tck``  all 50 on the rising edge         148.4 ps  147.9 to 148.8 ps 84.6 ps   83.7 to 85.0 ps
 ======== ================================= ========= ================= ========= =================
 
 =================== =============== ========= ================= =================
 ports               clock           registers SS range          FF range
 =================== =============== ========= ================= =================
-``cliN_*``          ``clk``         881       384.5 to 402.0 ps 210.2 to 224.8 ps
-``dfiC_*``          ``clk``         132       379.3 to 395.7 ps 206.4 to 220.7 ps
-``rdbus_in_*``      ``clk``         513       391.4 to 402.1 ps 212.2 to 223.7 ps
-``rdbus_out_*``     ``clk``         513       389.7 to 396.8 ps 209.2 to 214.1 ps
-``alarm_*``         ``clk``         3         396.7 to 396.7 ps 217.4 to 217.4 ps
-``scan_in``         ``clk``         40        385.9 to 416.3 ps 211.8 to 227.6 ps
-``scan_out``        ``clk``         40        373.6 to 388.9 ps 205.8 to 217.6 ps
-``apb_*``           ``pclk``        80        136.4 to 138.5 ps 70.0 to 72.5 ps
-``tms``, ``tdi``    ``tck``         9         173.6 to 174.5 ps 96.9 to 97.7 ps
-``tdo``, ``tdo_en`` ``tck`` falling 2         190.9 to 191.1 ps 98.3 to 98.4 ps
+``cliN_*``          ``clk``         889       378.8 to 401.5 ps 202.9 to 221.5 ps
+``dfiC_*``          ``clk``         132       365.0 to 385.8 ps 198.9 to 214.5 ps
+``rdbus_in_*``      ``clk``         513       391.4 to 410.6 ps 210.3 to 219.9 ps
+``rdbus_out_*``     ``clk``         513       387.1 to 397.5 ps 204.2 to 213.6 ps
+``alarm_*``         ``clk``         3         396.4 to 396.4 ps 210.3 to 210.4 ps
+``scan_in``         ``clk``         40        387.6 to 419.5 ps 204.8 to 230.1 ps
+``scan_out``        ``clk``         40        360.8 to 383.8 ps 194.8 to 214.6 ps
+``apb_*``           ``pclk``        80        131.3 to 132.6 ps 69.7 to 71.8 ps
+``tms``, ``tdi``    ``tck``         9         148.1 to 148.6 ps 84.1 to 84.8 ps
+``tdo``, ``tdo_en`` ``tck`` falling 2         164.2 to 164.2 ps 88.5 to 88.5 ps
 =================== =============== ========= ================= =================
 
 The insertion delay is the clock arrival at the register clock pins, from the
@@ -223,18 +223,17 @@ first registers reached from a port through its buffers and logic, inside the
 partitions as well (the timing fan-out of an input and the fan-in of an
 output). ``tdo`` and ``tdo_en`` are launched on the falling edge of ``tck``,
 so their figure counts from that edge. The figures come from
-``make clock-figures`` (``doc/clock_figures.tcl``) on the record build of
-commit 6baee26, whose routed DEF of each level equals that of the release
-build of commit d8615d7. It runs one OpenSTA session per corner on the routed netlists,
-flat with the routed partition netlist in all four places, the extracted
-parasitics of both levels and the func constraints, loaded as the flat timing
-check of ``make checks`` loads them.
+``make clock-figures`` (``doc/clock_figures.tcl``) on the build of commit
+bae917e. It runs one OpenSTA session per corner on the routed netlists, flat
+with the routed partition netlist in all four places, the extracted parasitics
+of both levels and the func constraints, loaded as the flat timing check of
+``make checks`` loads them.
 
 The core skew across the hierarchy is the spread of ``clk`` over all its
-registers, the range of the first row. It is 44.8 ps at SS and 27.3 ps at FF,
+registers, the range of the first row. It is 60.1 ps at SS and 36.3 ps at FF,
 against the specification's limit of 100 ps. The flat timing check of
 ``make checks`` measures the same spread on the same build and reports it in
-ns, as 0.045 at SS and 0.027 at FF.
+ns, as 0.060 at SS and 0.036 at FF.
 
 Resets
 ======
