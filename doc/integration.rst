@@ -498,10 +498,9 @@ Changes in release 1.3
 
 Release 1.3 is placed and routed anew at both levels, so every view differs
 from release 1.2: the GDS in all layers, the abstract by the eight new pins and
-the positions of the pins, and the timing models, netlists,
-parasitics and constraints of the hand-off. The outline, the partition
-placement, the supply mesh and bumps, the clocks and the port budgets are
-unchanged. The changes that the SoC sees at the ports are specified in the
+the positions of the client link and bus input pins, and the timing models,
+netlists, parasitics and constraints of the hand-off. The outline, the partition placement, the supply
+mesh and bumps, the clocks and the port budgets are unchanged. The changes that the SoC sees at the ports are specified in the
 interface specification:
 
 ============================== ===============================================================
