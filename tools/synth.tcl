@@ -23,7 +23,13 @@ set_design_rules -same_polarity
 
 read_sdc -read_dir /opt/signoff constraints/$top/func.sdc
 
-synthesize -stages $out/stages
+# The partition is built at the highest effort, whose smaller netlist keeps its layout within the
+# 54% utilisation that its outline is set for.
+if {$top eq "dmc_channel"} {
+  synthesize -effort max -stages $out/stages
+} else {
+  synthesize -stages $out/stages
+}
 
 # reports
 report_results > $out/results.txt
