@@ -8,9 +8,10 @@ export FLOW_SDC_FILE = $(SDC_FILE)
 export CTS_ARGS = -buf_list BUFx12_ASAP7_75t_R -root_buf BUFx12_ASAP7_75t_R -max_skew 40 -max_sink_slew 60
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# flat timing across the top reads hold inside the partition 4 to 6 ps worse than alone, and the
-# first routed partition kept only 6.7 ps of hold, so repair aims 10 ps past the constraints
-export HOLD_SLACK_MARGIN = 10
+# Flat timing across the top reads hold inside the partition 4 to 6 ps worse than alone, so repair
+# aims 6 ps past the constraints. Each further picosecond costs hold buffers on the short scan
+# paths, and at 10 ps they took 0.2 points of the partition's utilisation.
+export HOLD_SLACK_MARGIN = 6
 
 # fillers without the decaps, whose M1 shapes can break spacing to wires routed before them
 export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
