@@ -54,14 +54,14 @@ reason = "the APB reset, asserted at once and released through a two-stage synch
 [[crossing]]
 scheme = "reset"
 from = ["trst_n"]
-to = ["u_control.u_tap.u_reset_sync.meta", "u_control.u_tap.u_reset_sync.released", "u_control.u_tap.u_done_sync.meta", "u_control.u_tap.u_done_sync.q"]
-reason = "the TAP reset, asserted at once and released on tck through a two-stage synchroniser, whose output also clears the MBIST done synchroniser on tck"
+to = ["u_control.u_tap.u_reset_sync.meta", "u_control.u_tap.u_reset_sync.released"]
+reason = "the TAP reset, asserted at once and released on tck through a two-stage synchroniser"
 
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]
-to = ["u_control.u_tap.state*", "u_control.u_tap.instruction*", "u_control.u_tap.data_shift*", "u_control.u_tap.mbist_start", "u_control.u_tap.mbist_abort", "u_control.u_tap.tdo", "u_control.u_tap.tdo_en"]
-reason = "the TAP's registers take the TAP reset synchroniser's output as an asynchronous reset, so that trst_n clears them at once without tck, as IEEE 1149.1 asks; that output is released on the second rising tck edge, so their release is synchronous to tck"
+to = ["u_control.u_tap.state*", "u_control.u_tap.instruction*", "u_control.u_tap.data_shift*", "u_control.u_tap.mbist_start", "u_control.u_tap.mbist_abort", "u_control.u_tap.tdo", "u_control.u_tap.tdo_en", "u_control.u_tap.u_done_sync.meta", "u_control.u_tap.u_done_sync.q"]
+reason = "the TAP's registers take the TAP reset synchroniser's output as an asynchronous reset, so that trst_n clears them at once without tck, as IEEE 1149.1 asks, and the MBIST done synchroniser takes it as a synchronous clear; that output is released on the second rising tck edge, so every release is synchronous to tck, and the done synchroniser is clear before any register that reads it leaves reset"
 
 [[crossing]]
 scheme = "other"
