@@ -58,7 +58,7 @@ north ``rdbus_out_valid``, ``rdbus_out_data``           513     M5, M7          
 north ``cli4_*`` to ``cli7_*`` (4 x 112)                448     M5, M7               x 128.772 to 152.772  x 128.784 to 152.748
 south ``dfi0_*``, ``dfi1_*`` (2 x 30)                   60      ``dfi0`` M5,         x 4.16 to 90.772      x 15.612 to 90.704
                                                                 ``dfi1`` M7
-south ``rdbus_in_valid``, ``rdbus_in_data``             513     M5, M7               x 92.772 to 146.772   x 93.18 to 145.644
+south ``rdbus_in_valid``, ``rdbus_in_data``             513     M5, M7               x 92.772 to 146.772   x 93.136 to 145.808
 south ``dfi2_*``, ``dfi3_*`` (2 x 30)                   60      ``dfi2`` M5,         x 148.772 to 235.384  x 148.86 to 223.952
                                                                 ``dfi3`` M7
 west  ``scan_out[20]`` to ``[29]`` (``u_ch2``)          10      M4, M6               y 1.08 to 3.81        y 3.564 to 3.804
@@ -85,7 +85,7 @@ of the south partitions and north of the north ones. The spans are set by
 ``flow/cahow_dmc/pins.tcl`` from the partition outline and, on the west edge,
 from the placed partitions. The pin count, the layers and the range of pin
 centres in each group (all in um) were read from the routed DEF of the build
-of commit bae917e.
+of commit db446e1.
 
 Power
 =====
