@@ -141,7 +141,7 @@ sign-off load, shared between the partitions and the top as derived in the
 specification (Routing layers and power), and the SoC's own budget ends at the
 bumps. The currents below are power / 0.7 V, at the typical corner. The two
 loads of the power comparison come from ``make checks`` on the build of commit
-bae917e. The sign-off command has not been run on the release 1.3 layout, so
+db446e1. The sign-off command has not been run on the release 1.3 layout, so
 the sign-off rows are those of the whole sign-off runs on the clean build of
 release 1.1, commit d8615d7
 (``runs/excerpts/cahow_dmc_signoff_1.1_release.txt`` and
@@ -150,8 +150,8 @@ release 1.1, commit d8615d7
 =================================================== ======== ======== ===============================
 load                                                power    current  run
 =================================================== ======== ======== ===============================
-four channels commanding every cycle                114.4 mW 163.4 mA power comparison, commit bae917e
-all 19 SRAMs in MBIST                               113.3 mW 161.9 mA power comparison, commit bae917e
+four channels commanding every cycle                113.4 mW 162.0 mA power comparison, commit db446e1
+all 19 SRAMs in MBIST                               112.3 mW 160.4 mA power comparison, commit db446e1
 the whole block, sign-off power of ``test=mbist``   157.3 mW 224.6 mA sign-off, release 1.1
 one partition, within the above                     30.60 mW 43.7 mA  sign-off, release 1.1
 the top's own cells, within the above               16.2 mW  23.1 mA  sign-off, release 1.1
@@ -160,12 +160,13 @@ the top's three SRAMs, within the above             18.7 mW  26.7 mA  sign-off, 
 
 Sign-off must price the heavier of the two loads (the specification, Routing
 layers and power). On the release 1.3 layout that is the commanding workload,
-by 1.1 mW. The sign-off configuration prices the first, clean MBIST run of
-``test=mbist``, over 2,599 cycles of ``clk``, so the power comparison of
-``make checks`` fails on the build of commit bae917e. Sign-off counts each SRAM
-at its Liberty power in the priced run plus 2.5 mW, where the comparison counts
-exactly 2.5 mW for each of the 19 SRAMs, so the sign-off figure lies above the
-comparison's.
+by 1.1 mW. The sign-off configuration prices the sustained traffic of
+``test=workload``, over the window in which the bench counts accepts, so the
+power comparison of ``make checks`` passes on the build of commit db446e1.
+Sign-off counts each SRAM at its Liberty power in the priced run plus 2.5 mW,
+where the comparison counts exactly 2.5 mW for each of the 19 SRAMs, so the
+sign-off figure lies above the comparison's. The release 1.1 rows price
+``test=mbist``, which was the heavier load on that layout.
 
 In the release 1.1 runs the sign-off command measured a static drop of 0.377%
 in the partition and of 1.22% on ``VDD`` and 1.29% on ``VSS`` in the top,
