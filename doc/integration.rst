@@ -367,9 +367,9 @@ latches (``DLLx1`` to ``DLLx3`` of any threshold voltage, as sized in the
 layout) sit wherever a chain crosses a partition edge or changes clock. The
 TAP is not on the chains. The chain trace of ``make checks``
 (``checks/scan/chains.tcl``), run on the routed databases of the build of
-commit bae917e, traced 40 chains of 569 to 570 cells (0.18% apart), each with
-199 cells in the top and a partition segment of 370 or 371, and 43 lockup
-latches in all: one where each chain enters its partition and three where a
+commit db446e1, traced 40 chains of 569 to 570 cells (0.18% apart), each with
+199 cells in the top and a partition segment of 370 or 371, and 45 lockup
+latches in all: one where each chain enters its partition and five where a
 top segment changes between ``clk`` and ``pclk``. The shift simulation of
 ``make checks`` passed through all 40 chains on the routed netlists of that
 build. The top's scan stitching cuts each scan input from the net that placement
@@ -454,7 +454,7 @@ slot table and bits 19 and 20 the two tracker SRAMs. The generator reads the
 instruction codes and register lengths from the RTL and fails when any SRAM
 behind a flag is missing from the routed netlists. The netlist MBIST check of
 ``make checks`` replays this file on the routed netlists. On the build of
-commit bae917e the clean run passed and each of the 19 fail flags failed,
+commit db446e1 the clean run passed and each of the 19 fail flags failed,
 alone, with a fault planted in its SRAM.
 
 Views
