@@ -499,7 +499,7 @@ Changes in release 1.3
 
 Release 1.3 is placed and routed anew at both levels, so every view differs
 from release 1.2: the GDS in all layers, the abstract by the eight new pins and
-the positions of the client link and bus input pins, and the timing models,
+the positions of the pins within their groups, and the timing models,
 netlists, parasitics and constraints of the hand-off. The outline, the partition placement, the supply
 mesh and bumps, the clocks and the port budgets are unchanged. The changes that the SoC sees at the ports are specified in the
 interface specification:
@@ -541,6 +541,10 @@ least ``window_length``        The commit check counts at least two cycles from 
 corrected requests             A request whose link error was corrected is granted like any
                                other, up to the tracker credits of its client, with no limit
                                per channel.
+tracker credits                A client with requests on more channels than it has tracker
+                               credits is granted on as many channels as its credits cover,
+                               and those channels take its requests in a turn that moves one
+                               channel every cycle.
 ============================== ===============================================================
 
 The other corrections of the release change only the scheduling inside the
