@@ -12,7 +12,7 @@ SoC needs to place, supply, clock, constrain and test the block.
 
 Release 1.3 is a new layout of both levels, placed and routed from the
 corrected RTL of this release, and it replaces the ECO layouts of release 1.2.
-Figures below come from the build of commit bae917e unless a table or
+Figures below come from the build of commit db446e1 unless a table or
 paragraph names another run. Changes in release 1.3 gives what the SoC must
 know of the corrections. Every figure that rests on the typical-only SRAM
 models is an estimate (see Estimates).
@@ -195,25 +195,25 @@ delay below.
 ======== ================================= ========= ================= ========= =================
 clock    registers                         SS mean   SS range          FF mean   FF range
 ======== ================================= ========= ================= ========= =================
-``clk``  all 22,704, top and partitions    380.3 ps  360.3 to 420.4 ps 208.8 ps  194.2 to 230.5 ps
-``clk``  7,880 of the top                  396.3 ps  378.8 to 420.4 ps 213.2 ps  202.9 to 230.5 ps
-``pclk`` all 86                            132.0 ps  131.3 to 132.6 ps 70.6 ps   69.7 to 71.8 ps
-``tck``  all 50 on the rising edge         148.4 ps  147.9 to 148.8 ps 84.6 ps   83.7 to 85.0 ps
+``clk``  all 22,704, top and partitions    401.2 ps  381.8 to 423.3 ps 221.9 ps  210.4 to 237.5 ps
+``clk``  7,880 of the top                  412.0 ps  395.1 to 423.3 ps 225.8 ps  213.7 to 237.5 ps
+``pclk`` all 86                            134.7 ps  133.5 to 136.1 ps 70.4 ps   68.9 to 71.3 ps
+``tck``  all 50 on the rising edge         207.5 ps  205.2 to 208.1 ps 116.6 ps  115.8 to 117.0 ps
 ======== ================================= ========= ================= ========= =================
 
 =================== =============== ========= ================= =================
 ports               clock           registers SS range          FF range
 =================== =============== ========= ================= =================
-``cliN_*``          ``clk``         889       378.8 to 401.5 ps 202.9 to 221.5 ps
-``dfiC_*``          ``clk``         132       365.0 to 385.8 ps 198.9 to 214.5 ps
-``rdbus_in_*``      ``clk``         513       391.4 to 410.6 ps 210.3 to 219.9 ps
-``rdbus_out_*``     ``clk``         513       387.1 to 397.5 ps 204.2 to 213.6 ps
-``alarm_*``         ``clk``         3         396.4 to 396.4 ps 210.3 to 210.4 ps
-``scan_in``         ``clk``         40        387.6 to 419.5 ps 204.8 to 230.1 ps
-``scan_out``        ``clk``         40        360.8 to 383.8 ps 194.8 to 214.6 ps
-``apb_*``           ``pclk``        80        131.3 to 132.6 ps 69.7 to 71.8 ps
-``tms``, ``tdi``    ``tck``         9         148.1 to 148.6 ps 84.1 to 84.8 ps
-``tdo``, ``tdo_en`` ``tck`` falling 2         164.2 to 164.2 ps 88.5 to 88.5 ps
+``cliN_*``          ``clk``         889       397.2 to 414.9 ps 216.0 to 230.0 ps
+``dfiC_*``          ``clk``         132       386.7 to 402.7 ps 213.2 to 223.1 ps
+``rdbus_in_*``      ``clk``         513       409.6 to 417.8 ps 225.1 to 233.9 ps
+``rdbus_out_*``     ``clk``         513       405.7 to 411.4 ps 217.9 to 223.0 ps
+``alarm_*``         ``clk``         3         410.0 to 410.3 ps 222.0 to 227.6 ps
+``scan_in``         ``clk``         40        398.7 to 422.8 ps 217.1 to 237.3 ps
+``scan_out``        ``clk``         40        384.7 to 407.6 ps 212.0 to 227.1 ps
+``apb_*``           ``pclk``        80        133.5 to 136.1 ps 68.9 to 71.3 ps
+``tms``, ``tdi``    ``tck``         9         207.4 to 208.1 ps 116.4 to 117.0 ps
+``tdo``, ``tdo_en`` ``tck`` falling 2         202.9 to 202.9 ps 108.3 to 108.3 ps
 =================== =============== ========= ================= =================
 
 The insertion delay is the clock arrival at the register clock pins, from the
@@ -225,16 +225,16 @@ partitions as well (the timing fan-out of an input and the fan-in of an
 output). ``tdo`` and ``tdo_en`` are launched on the falling edge of ``tck``,
 so their figure counts from that edge. The figures come from
 ``make clock-figures`` (``doc/clock_figures.tcl``) on the build of commit
-bae917e. It runs one OpenSTA session per corner on the routed netlists, flat
+db446e1. It runs one OpenSTA session per corner on the routed netlists, flat
 with the routed partition netlist in all four places, the extracted parasitics
 of both levels and the func constraints, loaded as the flat timing check of
 ``make checks`` loads them.
 
 The core skew across the hierarchy is the spread of ``clk`` over all its
-registers, the range of the first row. It is 60.1 ps at SS and 36.3 ps at FF,
+registers, the range of the first row. It is 41.5 ps at SS and 27.1 ps at FF,
 against the specification's limit of 100 ps. The flat timing check of
 ``make checks`` measures the same spread on the same build and reports it in
-ns, as 0.060 at SS and 0.036 at FF.
+ns, as 0.041 at SS and 0.027 at FF.
 
 Resets
 ======
