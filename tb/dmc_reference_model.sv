@@ -157,7 +157,7 @@ module dmc_reference_model
       if (!record.late_drop && now - record.sent > drop_latency_largest)
         drop_latency_largest = now - record.sent;
       if (!record.late_drop)
-        port_drops[client].push_back('{record.tag, record.sent + DROP_INGRESS_LATENCY, now});
+        port_drops[client].push_back('{record.tag, record.sent + DROP_INGRESS_LATENCY, now, turn_epoch});
       dropped_count[client]++;
     end else begin
       retire(record, completion, now);
@@ -194,7 +194,7 @@ module dmc_reference_model
     columns[record.channel][match].claimed = 1'b1;
     command = columns[record.channel][match].command;
     completion_residency[record.channel].push_back('{command.cycle, now});
-    port_columns[record.client].push_back('{record.channel, command.cycle, now});
+    port_columns[record.client].push_back('{record.channel, command.cycle, now, turn_epoch});
 
     if (completion.row_hit != !command.opened)
       fail($sformatf("client %0d tag 0x%02h: row_hit %0b, but the row was %s", record.client, record.tag,

@@ -701,13 +701,18 @@ package dmc_tb_pkg;
     int channel;
     longint column;
     longint port;
+    int epoch;
   } port_column_t;
 
   typedef struct {
     bit [7:0] tag;
     longint ready;
     longint port;
+    int epoch;
   } port_drop_t;
+
+  // core resets seen, since each restarts the turn
+  int turn_epoch = 0;
 
   port_column_t port_columns[NUM_CLIENTS][$];
   port_drop_t port_drops[NUM_CLIENTS][$];
@@ -775,6 +780,105 @@ package dmc_tb_pkg;
     end
     note($sformatf("drop turn: %0d drops sent ahead of a waiting head, %0d later cycles of waiting checked", passed,
                    checked));
+    check_turn_phase(shortest);
+  endfunction
+
+  // The turn moves one channel in every cycle from the end of a core reset, so between two core
+  // resets one phase (turn = cycle + phase, modulo 4) must explain every column completion sent,
+  // every drop sent ahead of a head, and every later cycle in which a drop waits behind a head.
+  function automatic void check_turn_phase(longint shortest);
+    int fitted;
+    fitted = 0;
+    for (int e = 0; e <= turn_epoch; e++) begin
+      longint misfit_cycle[NUM_CHANNELS];
+      string misfit[NUM_CHANNELS];
+      int best;
+      foreach (misfit_cycle[p])
+        misfit_cycle[p] = -1;
+
+      for (int n = 0; n < NUM_CLIENTS; n++) begin
+        bit [NUM_CHANNELS-1:0] heads[longint];
+        int sent[longint];
+        bit held[longint];
+
+        // heads, port traffic and waiting drops of this reset
+        foreach (port_columns[n][i]) begin
+          if (port_columns[n][i].epoch != e)
+            continue;
+          for (longint t = port_columns[n][i].column + shortest; t <= port_columns[n][i].port; t++) begin
+            if (!heads.exists(t))
+              heads[t] = '0;
+            heads[t][port_columns[n][i].channel] = 1'b1;
+          end
+          sent[port_columns[n][i].port] = port_columns[n][i].channel;
+        end
+        foreach (port_drops[n][i]) begin
+          if (port_drops[n][i].epoch != e)
+            continue;
+          sent[port_drops[n][i].port] = -1;
+          for (longint t = port_drops[n][i].ready; t < port_drops[n][i].port; t++)
+            held[t] = 1'b1;
+        end
+
+        foreach (sent[t]) begin
+          bit [NUM_CHANNELS-1:0] waiting;
+          bit waited;
+          waiting = heads.exists(t) ? heads[t] : '0;
+          waited = held.exists(t - 1);
+          if (sent[t] < 0 && waiting == '0)
+            continue;
+          if (sent[t] >= 0 && !(waited && held.exists(t)))
+            waited = 1'b0;
+          for (int p = 0; p < NUM_CHANNELS; p++) begin
+            int turn;
+            int first;
+            string text;
+            if (misfit_cycle[p] >= 0 && misfit_cycle[p] <= t)
+              continue;
+            turn = int'((t + p) % NUM_CHANNELS);
+            text = "";
+            if (sent[t] < 0) begin
+              if (!waited)
+                text = $sformatf("client %0d sent a drop at cycle %0d, in its first cycle of waiting, ahead of heads %b", n,
+                                 t, waiting);
+              else if (waiting[turn])
+                text = $sformatf("client %0d sent a drop at cycle %0d although the turn's channel %0d held a head", n, t,
+                                 turn);
+            end else begin
+              first = -1;
+              for (int k = NUM_CHANNELS - 1; k >= 0; k--)
+                if (waiting[(turn + k) % NUM_CHANNELS])
+                  first = (turn + k) % NUM_CHANNELS;
+              if (first != sent[t])
+                text = $sformatf("client %0d sent channel %0d's completion at cycle %0d with the turn on channel %0d and heads %b",
+                                 n, sent[t], t, turn, waiting);
+              else if (waited && !waiting[turn])
+                text = $sformatf("client %0d held a drop at cycle %0d after a cycle of waiting, with no head on the turn's channel %0d (heads %b)",
+                                 n, t, turn, waiting);
+            end
+            if (text != "") begin
+              misfit_cycle[p] = t;
+              misfit[p] = text;
+            end
+          end
+        end
+      end
+
+      best = -1;
+      for (int p = 0; p < NUM_CHANNELS; p++)
+        if (misfit_cycle[p] < 0)
+          best = p;
+      if (best >= 0) begin
+        fitted++;
+        continue;
+      end
+      best = 0;
+      for (int p = 1; p < NUM_CHANNELS; p++)
+        if (misfit_cycle[p] > misfit_cycle[best])
+          best = p;
+      fail($sformatf("turn phase: no phase fits the ports after core reset %0d, at best %0d: %s", e, best, misfit[best]));
+    end
+    note($sformatf("turn phase: %0d of %0d core resets fitted", fitted, turn_epoch + 1));
   endfunction
 
   // every accepted request has completed
@@ -788,6 +892,7 @@ package dmc_tb_pkg;
 
   // a core reset discards every queued and outstanding request without a completion
   function automatic void discard_outstanding();
+    turn_epoch++;
     for (int n = 0; n < NUM_CLIENTS; n++) begin
       outstanding[n].delete();
       leaked_records[n] = 0;

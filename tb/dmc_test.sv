@@ -2337,6 +2337,22 @@ class dmc_test;
       end
       wait_drained(20000, "lone requests");
     end
+
+    // Client 0 reads open rows on channels 0 and 2 alone, so its heads often wait on two
+    // opposite channels, where a drop that has waited one cycle must pass the second head.
+    // The drops go to channel 1 at gaps of 11 to 13 cycles to meet every phase of the reads.
+    traffic_rows = 1;
+    traffic_limit = TRACKER_CREDITS;
+    traffic(8'b0000_0001, 4'b0101);
+    wait_cycles(200);
+    for (int i = 0; i < 60; i++) begin
+      send(0, request_word(make_address(1, 2, 1, i) | (40'h1 << 37), 1'b0, 1'b0, take_tag(0), '0));
+      wait_cycles(11 + i % 3);
+    end
+    traffic_on = '0;
+    wait_drained(20000, "drops beside two channels");
+    expect_alarms(32'(1) << ALARM_ADDRESS_ERROR, ALARM_BITS, "drops beside two channels");
+    clear_alarms();
   endtask
 
   function dram_timing_t random_timing();
