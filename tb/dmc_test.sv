@@ -2173,6 +2173,14 @@ class dmc_test;
     expect_idcode("tap");
     check_tap_release();
 
+    // a TAP reset in Shift-DR, where tdo_en must fall with trst_n and not at the next tck edge
+    tap.step(1'b1);
+    tap.step(1'b0);
+    tap.step(1'b0);
+    tap.step(1'b0);
+    pulse_tap_reset();
+    expect_idcode("TAP reset in Shift-DR");
+
     // clean run on every SRAM
     run_mbist(status, 1'b1);
     if (status != 21'b11)
