@@ -3140,30 +3140,34 @@ class dmc_test;
     start_schedule();
     anchor_phase(0, 0);
     wait_drained(4000, "tRC 127 probe");
-    for (int i = 0; i < 2; i++) begin
+    for (int i = 0; i < 2 * NUM_CHANNELS; i++) begin
+      int channel;
+      int bank;
       int slot;
       longint start;
       longint window;
       longint activates[$];
       retire_event_t results[$];
+      channel = i / 2;
+      bank = 4 + i % 2;
       window = longint'(timing.window_length);
       slot = slot_of(bench.cycle + 4 * window);
-      while (slot == SLOT_ENTRIES - 1 || slot_refresh(slot, 0) || slot_refresh(slot + 1, 0))
+      while (slot == SLOT_ENTRIES - 1 || slot_refresh(slot, channel) || slot_refresh(slot + 1, channel))
         slot = (slot + 1) % SLOT_ENTRIES;
       start = next_slot_start(slot, bench.cycle + 3 * window);
-      scripted_window($sformatf("tRC 127 pair %0d", i), 0, start,
-                      '{'{slot_owner(slot, 0), 4 + i, 60, 1, 1'b1, 1'b0, 110},
-                        '{slot_owner(slot + 1, 0), 4 + i, 61, 2, 1'b0, 1'b0, int'(window) - 12}}, results);
-      foreach (command_log[0][j])
-        if (command_log[0][j].kind == COMMAND_ACTIVATE_1 && command_log[0][j].bank == 4 + i
-            && command_log[0][j].cycle >= start && command_log[0][j].cycle < start + 2 * window)
-          activates.push_back(command_log[0][j].cycle);
+      scripted_window($sformatf("tRC 127 pair %0d", i), channel, start,
+                      '{'{slot_owner(slot, channel), bank, 60, 1, 1'b1, 1'b0, 110},
+                        '{slot_owner(slot + 1, channel), bank, 61, 2, 1'b0, 1'b0, int'(window) - 12}}, results);
+      foreach (command_log[channel][j])
+        if (command_log[channel][j].kind == COMMAND_ACTIVATE_1 && command_log[channel][j].bank == bank
+            && command_log[channel][j].cycle >= start && command_log[channel][j].cycle < start + 2 * window)
+          activates.push_back(command_log[channel][j].cycle);
       if (activates.size() != 2)
-        fail($sformatf("tRC 127 pair %0d: %0d ACT to bank %0d in slots %0d and %0d, expected 2", i, activates.size(),
-                       4 + i, slot, slot + 1));
+        fail($sformatf("tRC 127 pair %0d: %0d ACT to channel %0d bank %0d in slots %0d and %0d, expected 2", i,
+                       activates.size(), channel, bank, slot, slot + 1));
       else
-        note($sformatf("tRC 127 pair %0d: ACT-1 at window cycles %0d and %0d of slots %0d and %0d, ACT-2 to ACT-1 %0d cycles",
-                       i, activates[0] - start, activates[1] - start - window, slot, slot + 1,
+        note($sformatf("tRC 127 pair %0d: channel %0d bank %0d, ACT-1 at window cycles %0d and %0d of slots %0d and %0d, ACT-2 to ACT-1 %0d cycles",
+                       i, channel, bank, activates[0] - start, activates[1] - start - window, slot, slot + 1,
                        activates[1] - activates[0] - 1));
     end
     stop_schedule();
