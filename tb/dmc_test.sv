@@ -2422,6 +2422,8 @@ class dmc_test;
 
   // selection, admission and link error cases
   localparam int STAMP_SPREAD = 358;
+  localparam int STAMP_RANGE = 1024;
+  localparam int STAMP_ORDER_SPREAD = 150;
   localparam int LONE_SLOT = 101;
   localparam int LOW_CREDIT_RECORDS = 25;
   localparam int LOW_CREDIT_TRIALS = 16;
@@ -2553,6 +2555,49 @@ class dmc_test;
     wait_drained(20000, "best-effort queues full on one bank");
   endtask
 
+  // Best-effort heads of three clients that own no window wait on every channel while the
+  // schedule is stopped, and the oldest must take the first command. The four trials lie a
+  // quarter of the stamp range apart in phase, so that the stamps of one of them span a wrap
+  // of the stamp counter.
+  task stamp_order();
+    longint first_trial;
+    first_trial = 0;
+    for (int trial = 0; trial < 4; trial++) begin
+      longint first;
+      longint begun[NUM_CHANNELS][3];
+      stop_schedule();
+      first = bench.cycle + 20;
+      if (trial == 0)
+        first_trial = first;
+      else
+        first = first_trial + ((first - first_trial) / STAMP_RANGE + 1) * STAMP_RANGE + trial * STAMP_RANGE / 4;
+      for (int c = 0; c < NUM_CHANNELS; c++) begin
+        request(3, c, 2, 50, 1, 1'b0, 1'b1, first);
+        request(4, c, 4, 51, 2, 1'b0, 1'b1, first + STAMP_ORDER_SPREAD);
+        request(5, c, 6, 52, 3, 1'b0, 1'b1, first + 2 * STAMP_ORDER_SPREAD);
+      end
+      wait_until_cycle(first + 2 * STAMP_ORDER_SPREAD + 20);
+      start_schedule();
+      wait_drained(FIRST_WINDOW_DELAY + 40 * int'(timing.window_length), "best-effort stamps in age order");
+
+      // first command of each access
+      for (int c = 0; c < NUM_CHANNELS; c++) begin
+        foreach (begun[c][k]) begin
+          begun[c][k] = -1;
+          foreach (command_log[c][i])
+            if (begun[c][k] < 0 && command_log[c][i].cycle > first && command_log[c][i].bank == 2 + 2 * k
+                && command_log[c][i].kind inside {COMMAND_PRECHARGE, COMMAND_ACTIVATE_1, COMMAND_READ})
+              begun[c][k] = command_log[c][i].cycle;
+        end
+        if (!(begun[c][0] >= 0 && begun[c][0] < begun[c][1] && begun[c][1] < begun[c][2]))
+          fail($sformatf("best-effort stamps, trial %0d: channel %0d began the accesses of clients 3, 4 and 5, sent in that order %0d cycles apart from cycle %0d, at cycles %0d, %0d and %0d",
+                         trial, c, STAMP_ORDER_SPREAD, first, begun[c][0], begun[c][1], begun[c][2]));
+      end
+      note($sformatf("best-effort stamps, trial %0d: sent from cycle %0d, oldest begun %0d cycles after it on channel 0",
+                     trial, first, begun[0][0] - first));
+    end
+  endtask
+
   task test_selection();
     dram_timing_t t;
 
@@ -2587,11 +2632,14 @@ class dmc_test;
     t = sparse_refresh_timing();
     build_table(t, '1);
     assign_owners(0, '{0, 1});
-    configure(t, "clients 0 and 1 in turn on channel 0");
+    for (int c = 1; c < NUM_CHANNELS; c++)
+      assign_owners(c, '{0, 1, 2});
+    configure(t, "clients 0 and 1 in turn on channel 0, 0 to 2 on the others");
     start_schedule();
     anchor_phase(2, 2);
     owner_after_backfill(0, 0, 1, 6, 7);
     wrapped_stamps(0);
+    stamp_order();
     expect_alarms(32'd0, ALARM_BITS, "selection");
   endtask
 
