@@ -2173,6 +2173,14 @@ class dmc_test;
     expect_idcode("tap");
     check_tap_release();
 
+    // a TAP reset in Shift-DR, where tdo_en must fall with trst_n and not at the next tck edge
+    tap.step(1'b1);
+    tap.step(1'b0);
+    tap.step(1'b0);
+    tap.step(1'b0);
+    pulse_tap_reset();
+    expect_idcode("TAP reset in Shift-DR");
+
     // clean run on every SRAM
     run_mbist(status, 1'b1);
     if (status != 21'b11)
@@ -2337,6 +2345,22 @@ class dmc_test;
       end
       wait_drained(20000, "lone requests");
     end
+
+    // Client 0 reads open rows on channels 0 and 2 alone, so its heads often wait on two
+    // opposite channels, where a drop that has waited one cycle must pass the second head.
+    // The drops go to channel 1 at gaps of 11 to 13 cycles to meet every phase of the reads.
+    traffic_rows = 1;
+    traffic_limit = TRACKER_CREDITS;
+    traffic(8'b0000_0001, 4'b0101);
+    wait_cycles(200);
+    for (int i = 0; i < 60; i++) begin
+      send(0, request_word(make_address(1, 2, 1, i) | (40'h1 << 37), 1'b0, 1'b0, take_tag(0), '0));
+      wait_cycles(11 + i % 3);
+    end
+    traffic_on = '0;
+    wait_drained(20000, "drops beside two channels");
+    expect_alarms(32'(1) << ALARM_ADDRESS_ERROR, ALARM_BITS, "drops beside two channels");
+    clear_alarms();
   endtask
 
   function dram_timing_t random_timing();
@@ -2398,6 +2422,8 @@ class dmc_test;
 
   // selection, admission and link error cases
   localparam int STAMP_SPREAD = 358;
+  localparam int STAMP_RANGE = 1024;
+  localparam int STAMP_ORDER_SPREAD = 150;
   localparam int LONE_SLOT = 101;
   localparam int LOW_CREDIT_RECORDS = 25;
   localparam int LOW_CREDIT_TRIALS = 16;
@@ -2529,6 +2555,49 @@ class dmc_test;
     wait_drained(20000, "best-effort queues full on one bank");
   endtask
 
+  // Best-effort heads of three clients that own no window wait on every channel while the
+  // schedule is stopped, and the oldest must take the first command. The four trials lie a
+  // quarter of the stamp range apart in phase, so that the stamps of one of them span a wrap
+  // of the stamp counter.
+  task stamp_order();
+    longint first_trial;
+    first_trial = 0;
+    for (int trial = 0; trial < 4; trial++) begin
+      longint first;
+      longint begun[NUM_CHANNELS][3];
+      stop_schedule();
+      first = bench.cycle + 20;
+      if (trial == 0)
+        first_trial = first;
+      else
+        first = first_trial + ((first - first_trial) / STAMP_RANGE + 1) * STAMP_RANGE + trial * STAMP_RANGE / 4;
+      for (int c = 0; c < NUM_CHANNELS; c++) begin
+        request(3, c, 2, 50, 1, 1'b0, 1'b1, first);
+        request(4, c, 4, 51, 2, 1'b0, 1'b1, first + STAMP_ORDER_SPREAD);
+        request(5, c, 6, 52, 3, 1'b0, 1'b1, first + 2 * STAMP_ORDER_SPREAD);
+      end
+      wait_until_cycle(first + 2 * STAMP_ORDER_SPREAD + 20);
+      start_schedule();
+      wait_drained(FIRST_WINDOW_DELAY + 40 * int'(timing.window_length), "best-effort stamps in age order");
+
+      // first command of each access
+      for (int c = 0; c < NUM_CHANNELS; c++) begin
+        foreach (begun[c][k]) begin
+          begun[c][k] = -1;
+          foreach (command_log[c][i])
+            if (begun[c][k] < 0 && command_log[c][i].cycle > first && command_log[c][i].bank == 2 + 2 * k
+                && command_log[c][i].kind inside {COMMAND_PRECHARGE, COMMAND_ACTIVATE_1, COMMAND_READ})
+              begun[c][k] = command_log[c][i].cycle;
+        end
+        if (!(begun[c][0] >= 0 && begun[c][0] < begun[c][1] && begun[c][1] < begun[c][2]))
+          fail($sformatf("best-effort stamps, trial %0d: channel %0d began the accesses of clients 3, 4 and 5, sent in that order %0d cycles apart from cycle %0d, at cycles %0d, %0d and %0d",
+                         trial, c, STAMP_ORDER_SPREAD, first, begun[c][0], begun[c][1], begun[c][2]));
+      end
+      note($sformatf("best-effort stamps, trial %0d: sent from cycle %0d, oldest begun %0d cycles after it on channel 0",
+                     trial, first, begun[0][0] - first));
+    end
+  endtask
+
   task test_selection();
     dram_timing_t t;
 
@@ -2563,11 +2632,14 @@ class dmc_test;
     t = sparse_refresh_timing();
     build_table(t, '1);
     assign_owners(0, '{0, 1});
-    configure(t, "clients 0 and 1 in turn on channel 0");
+    for (int c = 1; c < NUM_CHANNELS; c++)
+      assign_owners(c, '{0, 1, 2});
+    configure(t, "clients 0 and 1 in turn on channel 0, 0 to 2 on the others");
     start_schedule();
     anchor_phase(2, 2);
     owner_after_backfill(0, 0, 1, 6, 7);
     wrapped_stamps(0);
+    stamp_order();
     expect_alarms(32'd0, ALARM_BITS, "selection");
   endtask
 
@@ -3116,30 +3188,34 @@ class dmc_test;
     start_schedule();
     anchor_phase(0, 0);
     wait_drained(4000, "tRC 127 probe");
-    for (int i = 0; i < 2; i++) begin
+    for (int i = 0; i < 2 * NUM_CHANNELS; i++) begin
+      int channel;
+      int bank;
       int slot;
       longint start;
       longint window;
       longint activates[$];
       retire_event_t results[$];
+      channel = i / 2;
+      bank = 4 + i % 2;
       window = longint'(timing.window_length);
       slot = slot_of(bench.cycle + 4 * window);
-      while (slot == SLOT_ENTRIES - 1 || slot_refresh(slot, 0) || slot_refresh(slot + 1, 0))
+      while (slot == SLOT_ENTRIES - 1 || slot_refresh(slot, channel) || slot_refresh(slot + 1, channel))
         slot = (slot + 1) % SLOT_ENTRIES;
       start = next_slot_start(slot, bench.cycle + 3 * window);
-      scripted_window($sformatf("tRC 127 pair %0d", i), 0, start,
-                      '{'{slot_owner(slot, 0), 4 + i, 60, 1, 1'b1, 1'b0, 110},
-                        '{slot_owner(slot + 1, 0), 4 + i, 61, 2, 1'b0, 1'b0, int'(window) - 12}}, results);
-      foreach (command_log[0][j])
-        if (command_log[0][j].kind == COMMAND_ACTIVATE_1 && command_log[0][j].bank == 4 + i
-            && command_log[0][j].cycle >= start && command_log[0][j].cycle < start + 2 * window)
-          activates.push_back(command_log[0][j].cycle);
+      scripted_window($sformatf("tRC 127 pair %0d", i), channel, start,
+                      '{'{slot_owner(slot, channel), bank, 60, 1, 1'b1, 1'b0, 110},
+                        '{slot_owner(slot + 1, channel), bank, 61, 2, 1'b0, 1'b0, int'(window) - 12}}, results);
+      foreach (command_log[channel][j])
+        if (command_log[channel][j].kind == COMMAND_ACTIVATE_1 && command_log[channel][j].bank == bank
+            && command_log[channel][j].cycle >= start && command_log[channel][j].cycle < start + 2 * window)
+          activates.push_back(command_log[channel][j].cycle);
       if (activates.size() != 2)
-        fail($sformatf("tRC 127 pair %0d: %0d ACT to bank %0d in slots %0d and %0d, expected 2", i, activates.size(),
-                       4 + i, slot, slot + 1));
+        fail($sformatf("tRC 127 pair %0d: %0d ACT to channel %0d bank %0d in slots %0d and %0d, expected 2", i,
+                       activates.size(), channel, bank, slot, slot + 1));
       else
-        note($sformatf("tRC 127 pair %0d: ACT-1 at window cycles %0d and %0d of slots %0d and %0d, ACT-2 to ACT-1 %0d cycles",
-                       i, activates[0] - start, activates[1] - start - window, slot, slot + 1,
+        note($sformatf("tRC 127 pair %0d: channel %0d bank %0d, ACT-1 at window cycles %0d and %0d of slots %0d and %0d, ACT-2 to ACT-1 %0d cycles",
+                       i, channel, bank, activates[0] - start, activates[1] - start - window, slot, slot + 1,
                        activates[1] - activates[0] - 1));
     end
     stop_schedule();
