@@ -40,4 +40,11 @@ fb371bb    ``cahow_dmc``   routed       +42.8 ps  0        n/a      n/a      0  
 d8615d7    ``dmc_channel`` routed       +77.2 ps  0        +9.5 ps  n/a      0     5,647 um2     2026-12-22-release-1.1.rst
 d8615d7    ``cahow_dmc``   routed       +74.5 ps  0        +9.4 ps  n/a      0     79.6% of core 2026-12-22-release-1.1.rst
 86549b8    ``cahow_dmc``   ECO          +74.5 ps  0        +8.2 ps  n/a      0     79.6% of core 2026-12-23-release-1.2.rst
+e91d9b6    ``dmc_channel`` routed       +68.8 ps  0        n/a      n/a      0     n/a           2026-12-24-release-1.3.rst
+e91d9b6    ``cahow_dmc``   routed       +53.1 ps  0        n/a      n/a      0     n/a           2026-12-24-release-1.3.rst
+f20e2a0    ``dmc_channel`` routed       +32.5 ps  0        n/a      n/a      0     5,735 um2     2026-12-24-release-1.3.rst
+f20e2a0    ``cahow_dmc``   routed       +3.7 ps   0        n/a      n/a      0     n/a           2026-12-24-release-1.3.rst
+db446e1    ``dmc_channel`` routed       +28.6 ps  0        +9.1 ps  n/a      0     5,680 um2     2026-12-24-release-1.3.rst
+db446e1    ``cahow_dmc``   routed       +37.3 ps  0        +10.1 ps n/a      0     80% of core   2026-12-24-release-1.3.rst
+db446e1    ``cahow_dmc``   global route n/a       n/a      n/a      2,605    n/a   n/a           2026-12-24-release-1.3.rst
 ========== =============== ============ ========= ======== ======== ======== ===== ============= ===================================
