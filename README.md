@@ -24,7 +24,7 @@ better tests of release 1.2's ECO configurations are now part of rtl/ and tb/
 ([record](runs/2026-12-24-release-1.3.rst)). The link protocol changed: an uncorrectable request
 is answered on the new output `cliN_req_error` instead of a completion, and the client puts back
 its credit (interface specification, Request format). Every fault has a test that fails with its
-mend taken out, and the 12 bench runs pass. Release 1.3 is not signed off yet: every sign-off check passed on its layout in the partial runs of the record, and the whole `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit 87bd6a4 had not ended when this was written.
+mend taken out, and the 12 bench runs pass. Release 1.3 is not signed off yet: the sign-off checks run so far on this layout passed (figure checks, crossings, and at the top bench, coverage and mutants before the better tests), and the whole `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit 87bd6a4 had not ended when this was written.
 
 Figures come from the layout of commit bab6608 (layout inputs of commit db446e1): the sign-off
 figures from runs of the command's figure checks with `--record` (runs/signoff.csv) and from the
