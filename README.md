@@ -24,7 +24,7 @@ better tests of release 1.2's ECO configurations are now part of rtl/ and tb/
 ([record](runs/2026-12-24-release-1.3.rst)). The link protocol changed: an uncorrectable request
 is answered on the new output `cliN_req_error` instead of a completion, and the client puts back
 its credit (interface specification, Request format). Every fault has a test that fails with its
-mend taken out, and the 12 bench runs pass. Release 1.3 is not signed off yet: the sign-off checks run so far on this layout passed (figure checks, crossings, and at the top bench, coverage and mutants before the better tests), and the whole `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit 87bd6a4 had not ended when this was written.
+mend taken out, and the 12 bench runs pass. Release 1.3 is not signed off: `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit 87bd6a4 gave SIGNOFF PASS for `dmc_channel` (29 checks) and every proof and own check passing, but SIGNOFF FAIL for `cahow_dmc` on its record check alone (29 passed): the top power figure in runs/signoff.csv (35.5 mW) was written by a partial run without the partition's whole-run report, while the whole run prices 157.5 mW with the partitions and SRAMs. The next work is a `--record` run of the top after the partition's whole run, then the release run again ([excerpts](runs/excerpts/cahow_dmc_signoff_1.3_release.txt)). CI passed on commit da72db8 in 18 minutes with an empty HOME.
 
 Figures come from the layout of commit bab6608 (layout inputs of commit db446e1): the sign-off
 figures from runs of the command's figure checks with `--record` (runs/signoff.csv) and from the
@@ -43,7 +43,7 @@ partial runs named in the record, the own checks from `make checks` on that buil
 | shift, routed netlists | every chain | 40 of 40 | `checks-scan` |
 | MBIST through the TAP | March C-, 19 SRAMs, routed netlists | passes; a planted fault in each SRAM fails only its own flag | `checks-netsim` |
 | control outputs after reset | none unknown | 0 unknown bits, RTL and routed netlists | `checks-netsim` |
-| sign-off load | heavier of MBIST and commanding | workload 113.4 mW, MBIST 112.3 mW (each SRAM at 2.5 mW), so the workload is priced: 30.49 mW partition, 35.5 mW top without its partitions and SRAMs (an estimate) | `checks-timing`, sign-off power check |
+| sign-off load | heavier of MBIST and commanding | workload 113.4 mW, MBIST 112.3 mW (each SRAM at 2.5 mW), so the workload is priced: 30.49 mW partition, 157.5 mW top with its partitions and SRAMs (whole release run) | `checks-timing`, sign-off power check |
 | west entry | no detour | 0 of 176 west ports detoured | `make west-entry` on the routed top |
 | idle latency | at most 8 cycles | 6 | `FIGURE idle_latency_cycles`, test=latency |
 | throughput | at least 1000 per 1000 cycles | 1000 | `FIGURE accept_per_kcycle`, test=workload |
@@ -57,7 +57,7 @@ partial runs named in the record, the own checks from `make checks` on that buil
 - The unit bench of command selection finds a row hit's column command (23 cases) and a mid-window best-effort head (4) a cycle after the specification's pipeline; listed misses in tests/cases/fit/.
 - The top's floorplan item for the slot table fails (255 of 286 registers in the south half of the spine): the commit check's 31 window sums lie in the middle channel, and two fences overflowed global routing. It stands in [signoff/pending](signoff/pending).
 - The partition's utilisation is 53.98%, 0.02 points under the target, after synthesis at the highest effort and hold repair 6 ps past the constraints; the hold margins stay thin (+8.8 ps partition, +9.7 ps top, +9 ps flat).
-- The power loads lie within 1% (workload 113.4 mW, MBIST 112.3 mW); a layout that swaps them fails `power/heavier`. The top's sign-off power leaves out its partitions and SRAMs, whose Liberty views carry no power, so it is an estimate.
+- The power loads lie within 1% (workload 113.4 mW, MBIST 112.3 mW); a layout that swaps them fails `power/heavier`. The top's recorded power figure (35.5 mW) is wrong, so its record check fails; see Status.
 - SRAM hold is constrained at the view's 50 ps; the scaled 75 ps at SS is only reported (worst +123.5 ps, `make sram-paths`).
 - Spare cells lie up to 24.3 um from a group in the partition and 162 um at the top (specification, "Spare cells").
 - A client busy with completions on all four channels holds back its dropped requests; the specification sets no bound.
