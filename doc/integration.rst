@@ -245,9 +245,10 @@ synchroniser on its own clock, so the SoC needs no synchroniser of its own. The
 logic behind the core and APB synchronisers has synchronous resets, so a reset
 must be held for at least four cycles of its clock while that clock runs. The
 TAP registers take their synchroniser's output as an asynchronous reset, so
-``trst_n`` resets them at once. The TAP ignores ``tms`` for two or three rising
-edges of ``tck`` after ``trst_n`` rises, so the SoC must hold ``tms`` at 1 for at
-least three rising edges after the release (interface specification, TAP and
+``trst_n`` resets them at once. They have no other reset, so ``trst_n`` must be
+low at power-up. The TAP ignores ``tms`` for two or three rising edges of
+``tck`` after ``trst_n`` rises, so the SoC must hold ``tms`` at 1 for at least
+three rising edges after the release (interface specification, TAP and
 MBIST).
 
 =================== ============================================================
@@ -518,14 +519,16 @@ DFI command words              ``PRE``, ``PREab`` and ``REFab`` carry the opcode
                                LPDDR5 command truth table for BL16 in bank-group mode
                                (``dfiC_address`` 0x0078 with the bank in bits [10:7], 0x2078
                                and 0x2038).
-low-power entry                The block closes any open row with ``PREab`` and stops the WCK
-                               before it raises ``dfiC_lp_ctrl_req``.
+low-power entry                The block closes any open row with ``PREab``, and
+                               ``dfiC_wck_en`` falls at the edge at which
+                               ``dfiC_lp_ctrl_req`` rises.
 ``STATUS.running``             Rises in the cycle after ``run`` is set with a committed table,
                                before the first window. When ``run`` is cleared the current
                                window runs to its end, and when ``run`` is set again before
                                that end, ``running`` stays 1 and slot 0 follows.
-``STATUS.commit_busy``         Lasts about 1,650 cycles at the reset timing, and the first read
-                               that shows it at 0 after a commit also shows the result.
+``STATUS.commit_busy``         Lasts at most 3,968 cycles at the reset timing (interface
+                               specification, STATUS), and the first read that shows it at 0
+                               after a commit also shows the result.
 refused APB access             Every access that ends with ``apb_pslverr`` = 1 returns read
                                data 0, also during a core reset.
 TAP reset                      ``trst_n`` resets the TAP at once and is released on ``tck``

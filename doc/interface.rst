@@ -99,8 +99,11 @@ address bits field
 A request is decoded in the cycle after it is sampled. A single error is
 corrected and the request is served with status ``DONE_CORRECTED_REQUEST``. A
 request whose address bits [39:35] or reserved bits are not 0 after correction
-is dropped with ``DROPPED_ADDRESS``. A dropped request takes an ingress entry of
-its channel and returns its credit like any other.
+is dropped with ``DROPPED_ADDRESS``, also when a single error was corrected in
+it, and then raises both ``request_corrected`` and ``address_error``. A dropped
+request takes an ingress entry of its channel and returns its credit like any
+other. Its completion carries the tag, channel and write bit as received, after
+correction.
 
 No field of an uncorrectable request can be trusted, its channel bits
 included, so the block answers it by its timing alone. It takes no ingress
@@ -119,6 +122,9 @@ per channel while its link is up.
 
 * A client sends a request for channel C only with a channel-C credit, and at
   most one request per cycle (``cliN_req_valid`` = 1 for one cycle).
+* A client sends a request that is not best effort only to a channel where the
+  committed table gives it a window. Any other such request is never served and
+  holds its tracker record.
 * A one-cycle pulse on ``cliN_req_credit[C]`` returns one channel-C credit.
   Several bits can pulse in one cycle.
 * A pulse on ``cliN_req_error`` returns no credit from the block. The client
@@ -165,7 +171,8 @@ code status                               meaning
 ==== ==================================== ==========================================================
 0    ``DONE``                             served
 1    ``DONE_CORRECTED_REQUEST``           served after a single error was corrected at the ingress
-2    ``DONE_CORRECTED_DESCRIPTOR``        served after a single error was corrected in the queue
+2    ``DONE_CORRECTED_DESCRIPTOR``        served after a single error was corrected in the queue,
+                                          whether or not one was also corrected at the ingress
 4    ``DROPPED_UNCORRECTABLE_REQUEST``    not sent (answered on ``cliN_req_error``, no completion)
 5    ``DROPPED_ADDRESS``                  dropped at the ingress, address or reserved bits not 0
 6    ``DROPPED_UNCORRECTABLE_DESCRIPTOR`` not sent (an uncorrectable descriptor gives no completion)
@@ -317,7 +324,8 @@ Controller update. The block raises ``dfiC_ctrlupd_req`` once in each refresh
 run, in the cycle after the run's first ``REFab``, so that the update falls
 inside that ``REFab``'s ``t_rfc``. In a run with no refresh owed it is raised
 in window cycle 3 of the run's first window (see Refresh in the
-specification). ``dfiC_ctrlupd_req`` falls two cycles after
+specification), and in a run that owes refreshes but fits no ``REFab``, in the
+cycle after its ``PREab``. ``dfiC_ctrlupd_req`` falls two cycles after
 ``dfiC_ctrlupd_ack`` falls, but not before it has been high for 9 cycles, and
 after 64 cycles (``tctrlupd_max``) in any case, even while ``dfiC_ctrlupd_ack``
 is still high. The PHY must therefore complete a controller update within 64
@@ -327,19 +335,25 @@ PHY update. When ``dfiC_phyupd_req`` is 1, the block raises ``dfiC_phyupd_ack``
 in a refresh run, after the run's controller update, where it holds back no
 ``REFab`` that the run owes (in the cycle after a later ``REFab``, when no
 refresh is owed, or when no further ``REFab`` fits in the run), and only at an
-edge 66 or more cycles before the run ends. While the schedule is stopped and no
+edge 66 or more cycles before the run ends. In a run that still owes a refresh
+after its last ``REFab`` that fits, no further ``REFab`` fits once fewer than
+``t_rfc`` cycles of the run are left. While the schedule is stopped and no
 command is pending it raises ``dfiC_phyupd_ack`` at once. A request that comes
 too late in a run waits for the next run. The block issues no command while
 ``dfiC_phyupd_ack`` is 1, and lowers it in the cycle after ``dfiC_phyupd_req``
 falls. The PHY must lower ``dfiC_phyupd_req`` at most 64 cycles after
 ``dfiC_phyupd_ack`` rises, which keeps the update inside the run and the next
-window free.
+window free. A PHY update granted while the schedule is stopped may hold the
+bus for up to 64 cycles after ``run`` is set, and the first windows lose those
+cycles.
 
 Low power. While ``CONTROL.lp_request`` is 1, the schedule is stopped and no
 refresh is owed, the block issues ``PREab`` if a bank is open, then stops the
-WCK and raises ``dfiC_lp_ctrl_req``. ``dfiC_wck_en`` is already 0 in the cycle
-in which ``dfiC_lp_ctrl_req`` rises. The block issues no command while
-``dfiC_lp_ctrl_req`` or ``dfiC_lp_ctrl_ack`` is 1. When ``lp_request`` falls,
+WCK and raises ``dfiC_lp_ctrl_req``. ``dfiC_wck_en`` falls at the edge at which
+``dfiC_lp_ctrl_req`` rises, so it is 0 in the first cycle of the request.
+``PREab`` is left out when no bank is open, so after a refresh that woke the
+channel it enters low power again after the ``REFab``. The block issues no
+command while ``dfiC_lp_ctrl_req`` or ``dfiC_lp_ctrl_ack`` is 1. When ``lp_request`` falls,
 ``run`` is set or a refresh becomes owed, it lowers ``dfiC_lp_ctrl_req``, waits
 for ``dfiC_lp_ctrl_ack`` to fall and restarts the WCK with ``CAS`` before the
 next column command.
@@ -414,17 +428,35 @@ made and then clears.
 STATUS. ``running`` is 1 from the cycle after ``run`` is set with a committed
 table, while the first window's entries are read, until the window in which
 ``run`` is cleared ends, and stays 1 when ``run`` is set again before that end.
-``commit_busy`` is 1 during the check (about 1,650 cycles at the reset timing).
 ``commit_ok`` and ``commit_error`` give the result of the last commit and clear
 when a commit starts. A read that shows ``commit_busy`` = 0 after a commit also
 shows its result. On ``commit_ok`` the staged timing becomes the committed
-timing. A commit fails when a channel has no refresh run or its runs are too far
-apart, when ``window_length`` is below the minimum of the specification's window
-rule (which counts ``t_rc``, ``t_rrd`` and ``t_faw``), when ``t_ccd``, ``t_rtw``
-or ``t_wtr`` is below 4, or when ``t_rfc`` is below 69. A failed commit raises
-no alarm and leaves the committed timing in force. A timing write itself is
-never refused while stopped, and reads back as written. ``link_ready`` is 1
-while the links are up.
+timing. A commit fails when a channel has no refresh run, has no slot that is
+not refresh or has runs too far apart, when a field of the table is
+uncorrectable, when ``window_length`` is below the minimum of the
+specification's window rule (which counts ``t_rc``, ``t_rrd`` and ``t_faw``),
+when ``t_ccd``, ``t_rtw`` or ``t_wtr`` is below 4, or when ``t_rfc`` is below
+69. A failed commit raises no alarm for the rule that it fails, but the check's
+reads raise ``slot_corrected`` and ``slot_uncorrectable`` for the fields that
+they find in error. A failed commit leaves the committed timing in force. A
+timing write itself is never refused while stopped, and reads back as written.
+``link_ready`` is 1 while the links are up.
+
+``commit_busy`` is 1 during the check. The check reads the table from entry 0,
+one entry in six cycles. A run start is a refresh slot after a slot that is not
+refresh, and entry 0 is never one. For each channel the check ends on the entry
+one table after the channel's first run start, and the check reads up to the
+latest of these ends, or up to entry 512 when a channel has no run start. Each
+round in which at least one channel repays a refresh adds two cycles, and the
+result takes two more. A table with runs of three slots every 52 slots from
+slot 0, for example, is read from entry 0 to entry 308, which at the reset
+timing takes 309 x 6 + 5 x 2 + 2 = 1,866 cycles. One channel repays at most
+floor((255 x ``window_length`` - 3 - max(``t_rp``, 2)) / ``t_rfc``) refreshes
+in the check, so the check lasts at most 3,080 + 8 times that count cycles,
+which is 3,968 cycles (5.0 us) at the reset timing. The check runs on the
+staged timing before its rules are applied, so a ``t_rfc`` shorter than the
+window makes it longer, and at ``t_rfc`` = 0 it never ends and
+``commit_busy`` stays 1 until a core reset.
 
 TIMING0 to TIMING4. Gaps are in cycles, counted from the cycle of the first
 command to the cycle of the second (from ``ACT-2`` for a gap that starts at an
@@ -481,6 +513,8 @@ field                      reset first to       basis
                                  before a
                                  forced one
 ========================== ===== ============== ========================================================
+
+TIMING4. A ``refresh_postpone_limit`` of 0 turns forced refresh off.
 
 LATENCY_BOUND. The watchdog raises ``latency_bound`` at each visit of a record
 older than this bound, as described in the specification. At the reset value
@@ -544,6 +578,13 @@ TAP and MBIST
 The TAP follows IEEE 1149.1 without a boundary register. The instruction
 register has 4 bits and captures ``0001``. After a TAP reset IDCODE is selected.
 Codes not in the table select BYPASS.
+
+The TAP's registers are reset by ``trst_n`` alone, and the block has no
+power-on reset for them, so ``trst_n`` must be low at power-up to put the TAP in
+Test-Logic-Reset, as IEEE 1149.1 requires. A TAP that powered up in a
+data-register state with ``MBIST_CONTROL`` selected would start a run on the
+first walk with ``tms`` high, which overwrites every SRAM while the schedule
+runs.
 
 The TAP is reset as soon as ``trst_n`` falls and is released through a
 two-stage synchroniser on ``tck``. It stays in Test-Logic-Reset at the first

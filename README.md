@@ -45,7 +45,7 @@ partial runs named in the record, the own checks from `make checks` on that buil
 | control outputs after reset | none unknown | 0 unknown bits, RTL and routed netlists | `checks-netsim` |
 | sign-off load | heavier of MBIST and commanding | workload 113.4 mW, MBIST 112.3 mW (each SRAM at 2.5 mW), so the workload is priced: 30.49 mW partition, 157.5 mW top with its partitions and SRAMs (whole release run) | `checks-timing`, sign-off power check |
 | west entry | no detour | 0 of 176 west ports detoured | `make west-entry` on the routed top |
-| idle latency | at most 8 cycles | 6 | `FIGURE idle_latency_cycles`, test=latency |
+| idle latency | at most 8 cycles | 6, the largest of four probes that each open a closed bank; by the pipeline 5 to 7 (7 for a row hit sampled after window cycle 0, which no probe is) | `FIGURE idle_latency_cycles`, test=latency; specification, Pipeline and latency |
 | throughput | at least 1000 per 1000 cycles | 1000 | `FIGURE accept_per_kcycle`, test=workload |
 | mutants | 26 of 30 and 14 of 20 | met at both levels; of the survivors, top 15 and 98 and partition 15, 102, 104 and 110 are argued and the rest caught by better tests | mutant check, [record](runs/2026-12-24-release-1.3.rst) |
 | outline | 66,165 um2 top, 10,888 um2 partition | 66,164 um2, 10,887 um2 | sign-off figures |
@@ -54,7 +54,8 @@ partial runs named in the record, the own checks from `make checks` on that buil
 
 ### Open items
 
-- The unit bench of command selection finds a row hit's column command (23 cases) and a mid-window best-effort head (4) a cycle after the specification's pipeline; listed misses in tests/cases/fit/.
+- The unit bench of command selection expects a row hit's column command in the first cycle in which its head can issue (23 cases), but a column command goes out in the second cycle of its pair, as the specification's pipeline gives it. It also expects a best-effort head written in mid-window to issue its first command in its first possible cycle (4 cases), which the RTL issues a cycle later, as it does the first command of a request sampled after window cycle 0. The bench's expectations are not changed, so the 27 cases stay listed misses in tests/cases/fit/.
+- A commit with `t_rfc` = 0 never ends: the check runs on the staged timing before its rules refuse it, `commit_busy` stays 1 and only a core reset clears it (interface specification, STATUS). A `t_rfc` shorter than the window lengthens the check. It was found by reading the check's steps and seen in a bench run with a local probe ([record](runs/2026-12-24-interface-statements.rst)). The RTL is not changed and no kept test covers it.
 - The top's floorplan item for the slot table fails (255 of 286 registers in the south half of the spine): the commit check's 31 window sums lie in the middle channel, and two fences overflowed global routing. It stands in [signoff/pending](signoff/pending).
 - The partition's utilisation is 53.98%, 0.02 points under the target, after synthesis at the highest effort and hold repair 6 ps past the constraints; the hold margins stay thin (+8.8 ps partition, +9.7 ps top, +9 ps flat).
 - The power loads lie within 1% (workload 113.4 mW, MBIST 112.3 mW); a layout that swaps them fails `power/heavier`. The top's recorded power figure (35.5 mW) is wrong, so its record check fails; see Status.
