@@ -453,10 +453,8 @@ slot 0, for example, is read from entry 0 to entry 308, which at the reset
 timing takes 309 x 6 + 5 x 2 + 2 = 1,866 cycles. One channel repays at most
 floor((255 x ``window_length`` - 3 - max(``t_rp``, 2)) / ``t_rfc``) refreshes
 in the check, so the check lasts at most 3,080 + 8 times that count cycles,
-which is 3,968 cycles (5.0 us) at the reset timing. The check runs on the
-staged timing before its rules are applied, so a ``t_rfc`` shorter than the
-window makes it longer, and at ``t_rfc`` = 0 it never ends and
-``commit_busy`` stays 1 until a core reset.
+which is 3,968 cycles (5.0 us) at the reset timing. A check of a timing that
+the rules refuse repays nothing, so it lasts at most 3,080 cycles.
 
 TIMING0 to TIMING4. Gaps are in cycles, counted from the cycle of the first
 command to the cycle of the second (from ``ACT-2`` for a gap that starts at an

@@ -236,8 +236,10 @@ module dmc_slot_table
   // commit check
   // The completion queues in the top are sized for at most one completion per channel every
   // four cycles, so any column gap below four is refused. A DFI update runs inside the t_rfc of
-  // a REFab, so a t_rfc below REFRESH_MIN_RFC is refused. The timing rules are registered and
-  // applied at the end of the check, because the staged timing does not change during it.
+  // a REFab, so a t_rfc below REFRESH_MIN_RFC is refused. The timing rules are registered, since
+  // the staged timing does not change during the check (TIMING writes are refused while it is
+  // busy). They stop the refresh repayment, so that the check of a refused timing reads the
+  // table once without repaying and ends within its bound, and they are applied at the end.
   // Inside one access ACT-1 follows PRE and the column command follows ACT-2 by at least two
   // cycles, as the slot sequencer counts them.
   assign precharge_to_activate = (staged.t_rp < 6'd2) ? 6'd2 : staged.t_rp;
@@ -393,7 +395,7 @@ module dmc_slot_table
     assign run_start = entry_refresh[c] & ~previous_refresh[c] & (step != '0);
     assign slack_sum = slack[c] + ((state == CHECK_REPAY) ? refresh_slack : window_slack);
     assign avail_sum = avail[c] + ((state == CHECK_APPLY) ? window_cycles : -refresh_cycles);
-    assign owes[c] = started[c] & ~finished[c] & entry_refresh[c] & ~avail_sum[AVAIL_WIDTH-1];
+    assign owes[c] = started[c] & ~finished[c] & entry_refresh[c] & ~avail_sum[AVAIL_WIDTH-1] & ~timing_refused;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin

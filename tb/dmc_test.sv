@@ -55,6 +55,8 @@ class dmc_test;
   localparam real APB_PERIOD_NS = 10.0;
   localparam int COMMIT_SHIFT_PCLK = 16;
   localparam int COMMIT_SHIFT_CYCLES = 128;
+  localparam int REFUSED_CHECK_CYCLES = 3080;
+  localparam int REFUSED_RFC[2] = '{0, 1};
 
   virtual dmc_bench_if bench;
   dmc_apb_master apb;
@@ -3047,6 +3049,9 @@ class dmc_test;
   task test_commit_status();
     dram_timing_t t;
     dram_timing_t refused;
+    int run_starts[$];
+    int run_length;
+    int pairs;
     t = short_timing();
     refused = t;
     refused.t_ccd = 6'd3;
@@ -3083,6 +3088,92 @@ class dmc_test;
         fail($sformatf("%s: commit %s, expected it to be %s", what, status[2] ? "accepted" : "refused",
                        i % 2 == 0 ? "accepted" : "refused"));
     end
+    write_timing(t);
+
+    // Every other refresh run is doubled and the rest go to owners, so that runs repay two
+    // refreshes and the committed t_rfc shows as the gap between their REFab commands.
+    run_length = refresh_run_length(t);
+    for (int s = 0; s < SLOT_ENTRIES; s++)
+      if (candidate[s][0][3] && !candidate[(s + SLOT_ENTRIES - 1) % SLOT_ENTRIES][0][3])
+        run_starts.push_back(s);
+    foreach (run_starts[i])
+      for (int j = 0; j < run_length; j++)
+        for (int c = 0; c < NUM_CHANNELS; c++)
+          if (i % 2 == 0)
+            candidate[(run_starts[i] + run_length + j) % SLOT_ENTRIES][c] = 4'b1000;
+          else
+            candidate[(run_starts[i] + j) % SLOT_ENTRIES][c] = {1'b0, 3'((run_starts[i] + j + c) % NUM_CLIENTS)};
+    if (run_starts.size() < 5 || !table_acceptable(t))
+      fail("commit status: the table with doubled refresh runs does not pass the commit rules");
+    configure(t, "doubled refresh runs");
+
+    // t_rfc below the minimum, all else as committed
+    foreach (REFUSED_RFC[k]) begin
+      dram_timing_t short_refresh;
+      logic [31:0] status;
+      longint written;
+      longint taken;
+      longint asked;
+      longint last_busy;
+      string what;
+      short_refresh = t;
+      short_refresh.t_rfc = 9'(REFUSED_RFC[k]);
+      what = $sformatf("commit at t_rfc %0d", REFUSED_RFC[k]);
+      write_timing(short_refresh);
+      written = bench.cycle;
+      write_control(1'b1);
+      taken = bench.cycle;
+
+      // The core holds the commit when the CONTROL write ends, and a status read samples after
+      // it starts, so a read begun REFUSED_CHECK_CYCLES after that write must find the check over.
+      last_busy = taken;
+      do begin
+        asked = bench.cycle;
+        read_status(status);
+        if (status[1])
+          last_busy = asked;
+      end while (status[1] && asked < taken + longint'(REFUSED_CHECK_CYCLES));
+
+      if (status[1]) begin
+        fail($sformatf("%s: commit_busy still 1 in the status read from cycle %0d, %0d cycles after the CONTROL write, beyond the %0d of a refused timing (STATUS 0x%08h)",
+                       what, asked, asked - taken, REFUSED_CHECK_CYCLES, status));
+
+        // only a core reset ends a check that hangs
+        pulse_core_reset(20, what);
+        for (int slot = 0; slot < SLOT_ENTRIES; slot++)
+          table_known[slot] = 1'b0;
+        configure(t, {what, ", after the core reset"});
+      end else begin
+        note($sformatf("%s: commit_busy for %0d to %0d cycles", what, last_busy - taken, bench.cycle - written));
+        if (status[3] != 1'b1 || status[2] != 1'b0)
+          fail($sformatf("%s: ended with STATUS 0x%08h, commit_ok %0b and commit_error %0b, expected a refusal", what,
+                         status, status[2], status[3]));
+      end
+    end
+
+    // committed t_rfc between REFab commands of one run
+    start_schedule();
+    wait_cycles(FIRST_WINDOW_DELAY + (run_starts[4] + 2 * run_length) * int'(t.window_length));
+    pairs = 0;
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      longint previous;
+      previous = -1;
+      foreach (command_log[c][i]) begin
+        if (command_log[c][i].kind != COMMAND_REFRESH_ALL || command_log[c][i].cycle < epoch_start)
+          continue;
+        if (previous >= 0 && command_log[c][i].cycle - previous < longint'(2 * run_length * int'(t.window_length))) begin
+          pairs++;
+          if (command_log[c][i].cycle - previous != longint'(t.t_rfc))
+            fail($sformatf("channel %0d: REFab at cycles %0d and %0d of one run, %0d apart, expected the committed t_rfc %0d",
+                           c, previous, command_log[c][i].cycle, command_log[c][i].cycle - previous, t.t_rfc));
+        end
+        previous = command_log[c][i].cycle;
+      end
+    end
+    note($sformatf("after the refused commits: %0d REFab pairs within a run", pairs));
+    if (pairs == 0)
+      fail("after the refused commits: no run repaid two refreshes, so the committed t_rfc was not seen");
+    stop_schedule();
     write_timing(t);
   endtask
 

@@ -55,7 +55,6 @@ partial runs named in the record, the own checks from `make checks` on that buil
 ### Open items
 
 - The unit bench of command selection expects a row hit's column command in the first cycle in which its head can issue (23 cases), but a column command goes out in the second cycle of its pair, as the specification's pipeline gives it. It also expects a best-effort head written in mid-window to issue its first command in its first possible cycle (4 cases), which the RTL issues a cycle later, as it does the first command of a request sampled after window cycle 0. The bench's expectations are not changed, so the 27 cases stay listed misses in tests/cases/fit/.
-- A commit with `t_rfc` = 0 never ends: the check runs on the staged timing before its rules refuse it, `commit_busy` stays 1 and only a core reset clears it (interface specification, STATUS). A `t_rfc` shorter than the window lengthens the check. It was found by reading the check's steps and seen in a bench run with a local probe ([record](runs/2026-12-24-interface-statements.rst)). The RTL is not changed and no kept test covers it.
 - The top's floorplan item for the slot table fails (255 of 286 registers in the south half of the spine): the commit check's 31 window sums lie in the middle channel, and two fences overflowed global routing. It stands in [signoff/pending](signoff/pending).
 - The partition's utilisation is 53.98%, 0.02 points under the target, after synthesis at the highest effort and hold repair 6 ps past the constraints; the hold margins stay thin (+8.8 ps partition, +9.7 ps top, +9 ps flat).
 - The power loads lie within 1% (workload 113.4 mW, MBIST 112.3 mW); a layout that swaps them fails `power/heavier`. The top's recorded power figure (35.5 mW) is wrong, so its record check fails; see Status.
