@@ -35,7 +35,8 @@ end (interface specification, STATUS). With ``t_rfc`` = 0 the last status read,
 about 31,600 cycles after the commit, still showed ``commit_busy`` = 1
 (``STATUS`` = ``0x0000_0012``). In the RTL a round subtracts ``t_rfc`` from the
 run's cycles and repeats while the result is not negative, so at 0 it never
-ends. This is a fault of the RTL, listed as an open item in the README. The
+ends. This fault of the RTL is mended in commit 635d01d
+(record 2026-12-24-commit-check.rst). The
 all-refresh channel fails because the check finds no run start on it.
 
 Idle latency

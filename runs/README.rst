@@ -47,4 +47,5 @@ f20e2a0    ``cahow_dmc``   routed       +3.7 ps   0        n/a      n/a      0  
 db446e1    ``dmc_channel`` routed       +28.6 ps  0        +9.1 ps  n/a      0     5,680 um2     2026-12-24-release-1.3.rst
 db446e1    ``cahow_dmc``   routed       +37.3 ps  0        +10.1 ps n/a      0     80% of core   2026-12-24-release-1.3.rst
 db446e1    ``cahow_dmc``   global route n/a       n/a      n/a      2,605    n/a   n/a           2026-12-24-release-1.3.rst
+635d01d    ``cahow_dmc``   routed       +45.0 ps  0        +9.4 ps  n/a      0     80% of core   2026-12-24-commit-check.rst
 ========== =============== ============ ========= ======== ======== ======== ===== ============= ===================================
