@@ -12,7 +12,7 @@ SoC needs to place, supply, clock, constrain and test the block.
 
 Release 1.3 is a new layout of both levels, placed and routed from the
 corrected RTL of this release, and it replaces the ECO layouts of release 1.2.
-Figures below come from the build of commit db446e1 unless a table or
+Figures below come from the build of commit a8e7523 unless a table or
 paragraph names another run. Changes in release 1.3 gives what the SoC must
 know of the corrections. Every figure that rests on the typical-only SRAM
 models is an estimate (see Estimates).
@@ -53,7 +53,7 @@ pins on one layer are at least one routing track apart (0.048 um on M4 and M5,
 ===== ================================================= ======= ==================== ===================== =====================
 edge  ports                                             signals layers               span along the edge   pins placed
 ===== ================================================= ======= ==================== ===================== =====================
-north ``cli0_*`` to ``cli3_*`` (4 x 112)                448     M5, M7               x 86.772 to 110.772   x 98.508 to 110.748
+north ``cli0_*`` to ``cli3_*`` (4 x 112)                448     M5, M7               x 86.772 to 110.772   x 86.796 to 110.748
 north ``rdbus_out_valid``, ``rdbus_out_data``           513     M5, M7               x 110.772 to 128.772  x 110.796 to 128.748
 north ``cli4_*`` to ``cli7_*`` (4 x 112)                448     M5, M7               x 128.772 to 152.772  x 128.784 to 152.748
 south ``dfi0_*``, ``dfi1_*`` (2 x 30)                   60      ``dfi0`` M5,         x 4.16 to 90.772      x 15.612 to 90.704
@@ -85,7 +85,7 @@ of the south partitions and north of the north ones. The spans are set by
 ``flow/cahow_dmc/pins.tcl`` from the partition outline and, on the west edge,
 from the placed partitions. The pin count, the layers and the range of pin
 centres in each group (all in um) were read from the routed DEF of the build
-of commit db446e1.
+of commit a8e7523.
 
 Power
 =====
@@ -139,38 +139,31 @@ Supply current
 The static IR drop inside the block is budgeted at 2.4% of the supply at the
 sign-off load, shared between the partitions and the top as derived in the
 specification (Routing layers and power), and the SoC's own budget ends at the
-bumps. The currents below are power / 0.7 V, at the typical corner. The two
-loads of the power comparison come from ``make checks`` on the build of commit
-db446e1. The sign-off command has not been run on the release 1.3 layout, so
-the sign-off rows are those of the whole sign-off runs on the clean build of
-release 1.1, commit d8615d7
-(``runs/excerpts/cahow_dmc_signoff_1.1_release.txt`` and
-``runs/excerpts/dmc_channel_signoff_1.1_release.txt``).
+bumps. The currents below are power / 0.7 V, at the typical corner, from the
+release run of commit a8e7523: the two loads of the power comparison from
+``make checks``, the rest from the sign-off command
+(``runs/excerpts/cahow_dmc_signoff_1.3_release.txt``).
 
-=================================================== ======== ======== ===============================
-load                                                power    current  run
-=================================================== ======== ======== ===============================
-four channels commanding every cycle                113.4 mW 162.0 mA power comparison, commit db446e1
-all 19 SRAMs in MBIST                               112.3 mW 160.4 mA power comparison, commit db446e1
-the whole block, sign-off power of ``test=mbist``   157.3 mW 224.6 mA sign-off, release 1.1
-one partition, within the above                     30.60 mW 43.7 mA  sign-off, release 1.1
-the top's own cells, within the above               16.2 mW  23.1 mA  sign-off, release 1.1
-the top's three SRAMs, within the above             18.7 mW  26.7 mA  sign-off, release 1.1
-=================================================== ======== ======== ===============================
+===================================================== ========= ======== ==================================
+load                                                  power     current  run
+===================================================== ========= ======== ==================================
+four channels commanding every cycle                  113.4 mW  162.0 mA power comparison
+all 19 SRAMs in MBIST                                 112.3 mW  160.4 mA power comparison
+the whole block, sign-off power of ``test=workload``  157.45 mW 224.9 mA sign-off
+one partition, within the above                       30.49 mW  43.6 mA  sign-off
+the top's own cells and three SRAMs, within the above 35.49 mW  50.7 mA  sign-off, less the four partitions
+===================================================== ========= ======== ==================================
 
 Sign-off must price the heavier of the two loads (the specification, Routing
-layers and power). On the release 1.3 layout that is the commanding workload,
-by 1.1 mW. The sign-off configuration prices the sustained traffic of
-``test=workload``, over the window in which the bench counts accepts, so the
-power comparison of ``make checks`` passes on the build of commit db446e1.
-Sign-off counts each SRAM at its Liberty power in the priced run plus 2.5 mW,
-where the comparison counts exactly 2.5 mW for each of the 19 SRAMs, so the
-sign-off figure lies above the comparison's. The release 1.1 rows price
-``test=mbist``, which was the heavier load on that layout.
+layers and power). On this layout that is the commanding workload, by 1.1 mW,
+so the sign-off configuration prices the sustained traffic of
+``test=workload`` over the window in which the bench counts accepts. Sign-off
+counts each SRAM at its Liberty power in the priced run plus 2.5 mW, where the
+comparison counts exactly 2.5 mW for each of the 19 SRAMs, so the sign-off
+figure lies above the comparison's.
 
-In the release 1.1 runs the sign-off command measured a static drop of 0.377%
-in the partition and of 1.22% on ``VDD`` and 1.29% on ``VSS`` in the top,
-against 0.7% and 1.7%.
+The sign-off command measured a static drop of 0.377% in the partition and of
+1.21% on ``VDD`` and 1.29% on ``VSS`` in the top, against 0.7% and 1.7%.
 
 Clocks
 ======
@@ -195,25 +188,25 @@ delay below.
 ======== ================================= ========= ================= ========= =================
 clock    registers                         SS mean   SS range          FF mean   FF range
 ======== ================================= ========= ================= ========= =================
-``clk``  all 22,704, top and partitions    401.2 ps  381.8 to 423.3 ps 221.9 ps  210.4 to 237.5 ps
-``clk``  7,880 of the top                  412.0 ps  395.1 to 423.3 ps 225.8 ps  213.7 to 237.5 ps
-``pclk`` all 86                            134.7 ps  133.5 to 136.1 ps 70.4 ps   68.9 to 71.3 ps
-``tck``  all 50 on the rising edge         207.5 ps  205.2 to 208.1 ps 116.6 ps  115.8 to 117.0 ps
+``clk``  all 22,704, top and partitions    407.9 ps  388.0 to 437.0 ps 226.3 ps  212.6 to 251.0 ps
+``clk``  7,880 of the top                  416.6 ps  403.0 to 437.0 ps 229.9 ps  219.9 to 251.0 ps
+``pclk`` all 86                            132.5 ps  131.1 to 133.2 ps 71.0 ps   69.8 to 71.9 ps
+``tck``  all 50 on the rising edge         147.3 ps  146.8 to 149.0 ps 84.2 ps   83.8 to 85.1 ps
 ======== ================================= ========= ================= ========= =================
 
 =================== =============== ========= ================= =================
 ports               clock           registers SS range          FF range
 =================== =============== ========= ================= =================
-``cliN_*``          ``clk``         889       397.2 to 414.9 ps 216.0 to 230.0 ps
-``dfiC_*``          ``clk``         132       386.7 to 402.7 ps 213.2 to 223.1 ps
-``rdbus_in_*``      ``clk``         513       409.6 to 417.8 ps 225.1 to 233.9 ps
-``rdbus_out_*``     ``clk``         513       405.7 to 411.4 ps 217.9 to 223.0 ps
-``alarm_*``         ``clk``         3         410.0 to 410.3 ps 222.0 to 227.6 ps
-``scan_in``         ``clk``         40        398.7 to 422.8 ps 217.1 to 237.3 ps
-``scan_out``        ``clk``         40        384.7 to 407.6 ps 212.0 to 227.1 ps
-``apb_*``           ``pclk``        80        133.5 to 136.1 ps 68.9 to 71.3 ps
-``tms``, ``tdi``    ``tck``         9         207.4 to 208.1 ps 116.4 to 117.0 ps
-``tdo``, ``tdo_en`` ``tck`` falling 2         202.9 to 202.9 ps 108.3 to 108.3 ps
+``cliN_*``          ``clk``         889       403.0 to 418.2 ps 220.0 to 234.2 ps
+``dfiC_*``          ``clk``         132       392.9 to 411.7 ps 215.4 to 229.3 ps
+``rdbus_in_*``      ``clk``         513       416.6 to 428.7 ps 227.2 to 239.6 ps
+``rdbus_out_*``     ``clk``         513       409.9 to 416.5 ps 223.3 to 228.6 ps
+``alarm_*``         ``clk``         3         409.9 to 419.1 ps 223.2 to 234.7 ps
+``scan_in``         ``clk``         40        405.5 to 433.7 ps 222.4 to 248.2 ps
+``scan_out``        ``clk``         40        390.9 to 416.5 ps 214.2 to 233.3 ps
+``apb_*``           ``pclk``        80        131.1 to 133.2 ps 69.8 to 71.9 ps
+``tms``, ``tdi``    ``tck``         9         147.1 to 147.9 ps 83.9 to 84.5 ps
+``tdo``, ``tdo_en`` ``tck`` falling 2         163.2 to 163.3 ps 88.0 to 88.1 ps
 =================== =============== ========= ================= =================
 
 The insertion delay is the clock arrival at the register clock pins, from the
@@ -225,16 +218,16 @@ partitions as well (the timing fan-out of an input and the fan-in of an
 output). ``tdo`` and ``tdo_en`` are launched on the falling edge of ``tck``,
 so their figure counts from that edge. The figures come from
 ``make clock-figures`` (``doc/clock_figures.tcl``) on the build of commit
-db446e1. It runs one OpenSTA session per corner on the routed netlists, flat
+a8e7523. It runs one OpenSTA session per corner on the routed netlists, flat
 with the routed partition netlist in all four places, the extracted parasitics
 of both levels and the func constraints, loaded as the flat timing check of
 ``make checks`` loads them.
 
 The core skew across the hierarchy is the spread of ``clk`` over all its
-registers, the range of the first row. It is 41.5 ps at SS and 27.1 ps at FF,
+registers, the range of the first row. It is 49.0 ps at SS and 38.3 ps at FF,
 against the specification's limit of 100 ps. The flat timing check of
 ``make checks`` measures the same spread on the same build and reports it in
-ns, as 0.041 at SS and 0.027 at FF.
+ns, as 0.049 at SS and 0.038 at FF.
 
 Resets
 ======
@@ -368,9 +361,9 @@ latches (``DLLx1`` to ``DLLx3`` of any threshold voltage, as sized in the
 layout) sit wherever a chain crosses a partition edge or changes clock. The
 TAP is not on the chains. The chain trace of ``make checks``
 (``checks/scan/chains.tcl``), run on the routed databases of the build of
-commit db446e1, traced 40 chains of 569 to 570 cells (0.18% apart), each with
-199 cells in the top and a partition segment of 370 or 371, and 45 lockup
-latches in all: one where each chain enters its partition and five where a
+commit a8e7523, traced 40 chains of 569 to 570 cells (0.18% apart), each with
+199 cells in the top and a partition segment of 370 or 371, and 42 lockup
+latches in all: one where each chain enters its partition and two where a
 top segment changes between ``clk`` and ``pclk``. The shift simulation of
 ``make checks`` passed through all 40 chains on the routed netlists of that
 build. The top's scan stitching cuts each scan input from the net that placement
@@ -455,7 +448,7 @@ slot table and bits 19 and 20 the two tracker SRAMs. The generator reads the
 instruction codes and register lengths from the RTL and fails when any SRAM
 behind a flag is missing from the routed netlists. The netlist MBIST check of
 ``make checks`` replays this file on the routed netlists. On the build of
-commit db446e1 the clean run passed and each of the 19 fail flags failed,
+commit a8e7523 the clean run passed and each of the 19 fail flags failed,
 alone, with a fault planted in its SRAM.
 
 Views
@@ -526,9 +519,10 @@ low-power entry                The block closes any open row with ``PREab``, and
                                before the first window. When ``run`` is cleared the current
                                window runs to its end, and when ``run`` is set again before
                                that end, ``running`` stays 1 and slot 0 follows.
-``STATUS.commit_busy``         Lasts at most 3,968 cycles at the reset timing (interface
-                               specification, STATUS), and the first read that shows it at 0
-                               after a commit also shows the result.
+``STATUS.commit_busy``         Lasts at most 3,968 cycles at the reset timing and at most 3,080
+                               when the staged timing is refused, whatever its ``t_rfc``
+                               (interface specification, STATUS), and the first read that
+                               shows it at 0 after a commit also shows the result.
 refused APB access             Every access that ends with ``apb_pslverr`` = 1 returns read
                                data 0, also during a core reset.
 TAP reset                      ``trst_n`` resets the TAP at once and is released on ``tck``

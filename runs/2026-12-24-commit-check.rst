@@ -75,3 +75,31 @@ holds the top's whole-run power figure in place of the 35.5 mW of a partial
 run. The run failed only on the top's floorplan check: the slot table's
 registers now lie 266 of 286 in the south half of the spine, over the item's
 90%, so its row in signoff/pending stood over nothing. The row is removed.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit
+a8e7523, with an empty build folder, took 52 minutes at eight layout threads.
+It rebuilt both levels to GDS, and the routed DEF, the picture and every own
+check's figure equal those of the build above::
+
+  SIGNOFF PASS dmc_channel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS cahow_dmc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  PASS  record       21 of 21 items passed, 0 s
+
+Every step of ``make signoff`` ended with 0: both equivalence proofs, the
+unit bench of command selection (its 27 listed misses), the floorplan check
+of the top, the west entries (0 of 176 detoured) and ``make checks``. The own
+checks moved on the new top: skew 49 ps at SS and 38 ps at FF (41 and 27 on
+the layout of release 1.3), SLVT 10.81% at the top and 4.69% in all (8.50%
+and 3.98%), 42 lockup latches (45) and scan wires 4.87% of the top's (4.81%).
+``make sram-paths`` on the same layout gives setup at SS of +90.7 ps or
+more, hold at FF of +41.8 ps or more, and +131.5 ps or more against the
+scaled 75 ps hold at SS (+123.5 ps before). Excerpts are in
+``runs/excerpts/cahow_dmc_signoff_1.3_release.txt`` and
+``runs/excerpts/dmc_channel_signoff_1.3_release.txt``; those of the release
+run of commit 87bd6a4 are kept as ``*_1.3_87bd6a4.txt``.
+
+Not run for this layout: the hand-off views (``make handoff``), the
+Murphi models and the bad inputs of ``tests/cases/tb/``.
