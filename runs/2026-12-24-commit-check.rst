@@ -101,5 +101,8 @@ scaled 75 ps hold at SS (+123.5 ps before). Excerpts are in
 ``runs/excerpts/dmc_channel_signoff_1.3_release.txt``; those of the release
 run of commit 87bd6a4 are kept as ``*_1.3_87bd6a4.txt``.
 
-Not run for this layout: the hand-off views (``make handoff``), the
+``make handoff`` on the build of the ``--record`` run, whose layout equals
+the release run's, wrote the views and passed its checks: the abstract's pins
+against the routed layout, the timing models at the three corners and the
+constraints of the four modes at each corner. Not run for this layout: the
 Murphi models and the bad inputs of ``tests/cases/tb/``.

@@ -32,7 +32,8 @@ its credit (interface specification, Request format). A last mend lets the commi
 timing that its rules refuse, so that every commit ends within 3,080 cycles; the top was laid out
 again for it at commit 635d01d, and the partition's layout did not change
 ([record](runs/2026-12-24-commit-check.rst)). Every fault has a test that fails with its mend
-taken out, and the 12 bench runs pass.
+taken out, and the 12 bench runs pass. CI passed on commit 748f23f in 12 minutes with an
+empty HOME, and `make handoff` passed its checks on the signed-off layout.
 
 Figures come from the release run of commit a8e7523: the sign-off figures from its two sign-off
 runs (equal to those recorded in runs/signoff.csv by the `--record` run before it), the own
