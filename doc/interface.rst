@@ -439,7 +439,7 @@ when ``t_ccd``, ``t_rtw`` or ``t_wtr`` is below 4, or when ``t_rfc`` is below
 69. A failed commit raises no alarm for the rule that it fails, but the check's
 reads raise ``slot_corrected`` and ``slot_uncorrectable`` for the fields that
 they find in error. A failed commit leaves the committed timing in force. A
-timing write itself is never refused while stopped, and reads back as written.
+timing write is never refused for its value, and reads back as written.
 ``link_ready`` is 1 while the links are up.
 
 ``commit_busy`` is 1 during the check. The check reads the table from entry 0,

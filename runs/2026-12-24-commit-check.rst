@@ -40,8 +40,12 @@ pairs 90 apart against 72). Without the mend the run also met the bench's
 
 Not covered: the slot monitor checks the place of a ``REFab`` only once owner
 traffic has fixed the window phase, so without the new check a committed
-``t_rfc`` of the wrong value showed in no run. The documents do not say
-whether the slot table keeps its entries across a core reset.
+``t_rfc`` of the wrong value showed in no run. The bench does not test
+whether the slot table keeps its entries across a core reset, since
+test=core_reset writes the table again after the reset. (This record first
+said that the documents were silent on it; the specification's Resets table,
+row core, says that the contents are kept and that a commit is needed before
+``run``.)
 
 Layout and sign-off
 -------------------
