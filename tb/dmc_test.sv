@@ -1382,11 +1382,61 @@ class dmc_test;
     end
     refresh_forced_expected = 1'b1;
     start_schedule();
+    anchor_phase(0, 3);
     wait_cycles(3 * int'(timing.t_refi) + 200);
+    check_forced_places(bench.cycle);
     stop_schedule();
     expect_alarms(32'(1) << ALARM_REFRESH_FORCED, ALARM_BITS, "postponement limit 2");
     if (!bench.alarm_error)
       fail("forced refresh: alarm_error low");
+  endtask
+
+  // A forced refresh takes the next windows whoever owns them (specification, Refresh), so its
+  // sequence begins at the edge S of a window, where window cycle 0 begins on DFI: its PREab goes
+  // out no later than a run's, at S + 3, and its REFab P later. The specification gives no nearer
+  // edge; the RTL issues it at S + 2. A PREab outside the refresh slots, from the first window of
+  // the schedule to the cycle given, is taken as forced and checked, and each channel must show one.
+  task check_forced_places(input longint stop_at);
+    longint window;
+    longint from;
+    window = longint'(timing.window_length);
+    if (!phase_known || phase_low != phase_high) begin
+      fail("forced refresh: the window phase is not fixed, so no forced PREab was placed");
+      return;
+    end
+    from = epoch_start + longint'(FIRST_WINDOW_DELAY);
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      int forced;
+      string line;
+      forced = 0;
+      line = $sformatf("channel %0d: forced PREab at window cycle", c);
+      foreach (command_log[c][i]) begin
+        longint offset;
+        longint begin_at;
+        longint refresh;
+        int slot;
+        if (command_log[c][i].kind != COMMAND_PRECHARGE_ALL || command_log[c][i].cycle < from
+            || command_log[c][i].cycle >= stop_at)
+          continue;
+        offset = ((command_log[c][i].cycle - phase_low) % window + window) % window;
+        begin_at = command_log[c][i].cycle - offset;
+        slot = slot_of(begin_at);
+        if (slot_refresh(slot, c))
+          continue;
+        forced++;
+        line = {line, $sformatf(" %0d (slot %0d)", offset, slot)};
+        if (offset > longint'(REFRESH_RUN_LEAD))
+          fail($sformatf("channel %0d: forced PREab at cycle %0d, window cycle %0d of slot %0d, expected window cycle %0d or earlier",
+                         c, command_log[c][i].cycle, offset, slot, REFRESH_RUN_LEAD));
+        refresh = logged_command(c, COMMAND_REFRESH_ALL, -1, command_log[c][i].cycle, begin_at + window);
+        if (refresh != command_log[c][i].cycle + longint'(precharge_gap(timing)))
+          fail($sformatf("channel %0d: forced PREab at cycle %0d followed by REFab at %0d, expected %0d", c,
+                         command_log[c][i].cycle, refresh, command_log[c][i].cycle + longint'(precharge_gap(timing))));
+      end
+      note(line);
+      if (forced == 0)
+        fail($sformatf("forced refresh: channel %0d issued no PREab outside its refresh slots", c));
+    end
   endtask
 
   // requests to a stopped channel: the heads fill first and the next one is written to the queue SRAM
