@@ -70,6 +70,7 @@ checks from its `make checks`, and the SRAM margins from `make sram-paths` on th
 - Spare cells lie up to 24.3 um from a group in the partition and 144 um at the top (specification, "Spare cells").
 - A client busy with completions on all four channels holds back its dropped requests; the specification sets no bound.
 - The bench's slot monitor checks the place of a `REFab` only once owner traffic has fixed the window phase, so a wrong committed `t_rfc` shows only in test=commit_status, which checks the spacing of the `REFab` commands of a run itself.
+- The bench checks where a forced refresh begins only in test=tracker, which sends no traffic while forced refreshes run, so it does not test that the owners of the windows that a forced refresh takes are kept out of them.
 - The bench does not test that the slot table keeps its entries across a core reset: test=core_reset writes the table again after the reset.
 - Mutant survivors argued without proof: top 15 and 98, partition 15, 102, 104 and 110 ([arguments](tests/cases/tb/README.rst)).
 - The TAP's registers are listed as a crossing of scheme other (taken on its reason, not verified by structure), since they take the TAP reset synchroniser's output as an asynchronous reset, as IEEE 1149.1 asks.
